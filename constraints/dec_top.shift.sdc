@@ -5,9 +5,6 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# scan_en is held high so that every flop shifts from its scan input
-set_case_analysis 1 [get_ports scan_en]
-
 # outside driver and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -22,6 +19,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 # every port
+# scan_en is one of them and is timed as data, to every scan flop, every clock gate's test enable and every
+# tile's scan_en pin, so that its change between shift and capture has a checked settle time
 set data_in [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5000 $data_in
 set_input_delay {*}$outside -min 0 $data_in
