@@ -104,6 +104,8 @@ make target              script                             what it holds
                                                             instance, idle against virus power, IR maps of both rails
 ``slvt-share``           ``tests/power/slvt_share.py``      SLVT share of the tile, the top and the block
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
-                                                            clock arrival at the top's and the tiles' registers
+                                                            clock arrival at the top's and the tiles' registers; in shift,
+                                                            a setup and a hold check at every scan flop's and clock gate's
+                                                            test enable, with ``scan_en``'s insertion delay and settle time
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports
 =======================  =================================  ==================================================================
