@@ -23,9 +23,11 @@ constraints           ``dec_top.func.sdc``, ``dec_top.shift.sdc``  ``dec_tile.fu
 
 Each Liberty corner is written in a session with that corner alone, from constraints without the driving cells, so
 that the fast view carries fast clock-to-output delays. The models carry no derate: chip timing applies its own 5%.
-They cover the functional mode only, so ``scan_en`` has no arcs. ASAP7 has one set of extraction rules, so one SPEF
-serves every corner. The constraints read the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port
-budgets, which count from the mean clock arrival at the registers; a flow without it needs those delays written out.
+The top's models cover the functional mode only, so its ``scan_en`` has no arcs. The tile's models are written from
+the layout's constraints, in which ``scan_en`` is free, so they carry its setup and hold against ``clk``. ASAP7 has
+one set of extraction rules, so one SPEF serves every corner. The constraints read the sign-off command's helper
+(``/opt/signoff/sdc.tcl``) for the port budgets, which count from the mean clock arrival at the registers; a flow
+without it needs those delays written out.
 ``make handoff-check`` holds the set to the RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and
 directions, and the FF view's clock-to-output below the SS view's.
 
@@ -55,7 +57,8 @@ Timing at the boundary
 Port budgets count from the mean clock arrival at the block's registers. Inputs from the predecoder and ``rst_n`` may
 arrive up to 500 ps after that, ``uop_ready`` up to 610 ps. Records and ``uop_valid`` leave within 445 ps, ``pd_ready``
 within 390 ps. The outside driver is taken as BUFx2_ASAP7_75t_L and the load as 4 fF. In scan shift every port has
-5 ns. ``scan_en`` is static in functional operation, and chip-level timing must hold it at 0 there.
+5 ns, ``scan_en`` included, which is timed there as data. In functional operation ``scan_en`` is static, and
+chip-level timing must hold it at 0.
 
 Reset and scan
 --------------
@@ -63,6 +66,33 @@ Reset and scan
 ``rst_n`` is synchronous to ``clk`` and is sampled by one register. There is no asynchronous reset. The 56 scan chains
 have at most 256 flops each. ``scan_in[4k+c]`` and ``scan_out[4k+c]`` are chain c of tile k, and bits 55 to 32 are the
 top's own chains. Every clock gate is open while ``scan_en`` is 1.
+
+Scan enable
+-----------
+
+``scan_en`` enters on the west edge and drives, through a buffer tree that the layout builds, the test enables of
+4,103 scan flops and 19 clock gates in the top and, through each tile's ``scan_en`` pin, of 600 scan flops and the
+root gate in every tile. Sign-off times all 8,930 in shift mode against ``scan_clk``. The insertion delays below
+count from the port to the test enable, the latest arrival at SS and the earliest at FF. They come from the flat
+timing of the routed layouts of runs 7 and 8 in the table of runs (``make flat-timing``).
+
+==================  ======  =========================  =========================
+test enables        count   SS, nearest to farthest    FF, nearest to farthest
+==================  ======  =========================  =========================
+top scan flops      4,103   150.4 to 758.2 ps          59.7 to 307.4 ps
+top clock gates     19      255.7 to 667.8 ps          107.8 to 286.0 ps
+tile scan flops     4,800   280.8 to 856.0 ps          115.0 to 373.3 ps
+tile root gates     8       357.9 to 746.0 ps          155.6 to 328.3 ps
+==================  ======  =========================  =========================
+
+The farthest test enables are in ``u_tile_6`` and the nearest in the output stage of slot 4. The window in which a
+tester may change ``scan_en`` follows from these paths and is given in the interface specification, section Scan.
+
+The tile's shift constraints give its ``scan_en`` 5.7 ns, counted from the tile's own clock arrival. That covers what
+the top delivers at each tile's pin: the top's 5 ns at its port, the top's distribution to the tile, and the offset
+between the two levels' clock arrivals. ``u_tile_6`` receives it latest, 550.6 ps after the port and 5,567.5 ps after
+its own clock arrival at SS, which leaves a margin of 132.5 ps. The earliest arrival, at ``u_tile_4`` at FF, is
+68.0 ps after that tile's clock, so the tile's earliest budget of 0 holds as well.
 
 Power
 -----

@@ -104,12 +104,12 @@ advance register and the reset register). ``rec_valid`` and ``rec_data`` come st
 Clocks, modes and reset
 -----------------------
 
-============  =======  ===========  =========  ================  =========
+============  =======  ===========  =========  ================  ===========================
 clock         mode     source       period     setup, hold unc.  scan_en
-============  =======  ===========  =========  ================  =========
-``clk``       func     port clk     1.111 ns   30 ps, 8 ps       0
-``scan_clk``  shift    port clk     10 ns      30 ps, 8 ps       1
-============  =======  ===========  =========  ================  =========
+============  =======  ===========  =========  ================  ===========================
+``clk``       func     port clk     1.111 ns   30 ps, 8 ps       held at 0
+``scan_clk``  shift    port clk     10 ns      30 ps, 8 ps       timed as data, 5 ns budget
+============  =======  ===========  =========  ================  ===========================
 
 The core's clock controller delivers the shift clock on the same ``clk`` port, so each mode holds one clock and no
 clock crossing lies inside the block. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates
