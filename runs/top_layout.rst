@@ -150,3 +150,72 @@ matched their inputs, and a make of the README's picture rebuilt the top from
 its floorplan at 07:37. The new ``final.def`` has the same SHA-256 as the one
 that sign-off had judged (``24cedb13...``), and the tile's synthesized netlist
 too (``85538df5...``): the flow repeats exactly at a fixed thread count.
+
+Scan enable in shift
+--------------------
+
+Both shift constraints held ``scan_en`` at 1 by case analysis, so its paths to
+the 8,903 scan flops and to the test enables of the 27 clock gates, the tiles'
+root gates among them, had no setup or hold check in either mode. The layout
+had buffered and repaired those paths against the flow's constraints, which
+leave ``scan_en`` free, but sign-off never judged them. The shift constraints
+of both levels now time ``scan_en`` as data. The top's port takes the 5 ns of
+every shift port. The tile's pin takes 5.7 ns, which covers what the top
+delivers there: at SS the flat timing found ``u_tile_6`` latest, 550.6 ps
+after the top's port and 5,567.5 ps after the tile's own clock arrival, so the
+margin is 132.5 ps. The sign-off's own extraction of the top reads 561.3 ps
+from the port to the same pin (arrival 5,830.1 ps against 5,268.8 ps at the
+port), 10.7 ps more, which the margin covers. The functional constraints keep
+``scan_en`` at 0, since it is static in functional operation.
+
+The runs were ``signoff run --only timing`` on each level, before and after
+the change, and ``make flat-timing`` after it, all on the layouts of runs 7
+and 8 (top ``final.def`` ``24cedb13...``). The flow constraints' comments
+changed with it, and the rebuild that this caused at four threads gave byte
+for byte the same DEFs, netlists and tile views. Each level passed::
+
+    dec_tile setup/shift/SS: 3.8799 ns (at least 0), scan_en to u_align.insn_bytes[97]$_DFF_P_/SE
+    dec_tile hold/shift/FF: 0.011678 ns (at least 0), scan_in[0] to u_extract.rec_data[4]$_DFF_P_/SI
+    dec_top setup/shift/SS: 3.9789 ns (at least 0), scan_en to u_tile_6/scan_en
+    dec_top hold/shift/FF: 0.008996 ns (at least 0), u_broadcast.end_q[45]$_DFF_P_/QN to u_broadcast.remain_q[39]$_DFF_P_/SI
+    INFO shift slow scan_en: 8930 test enables timed
+    INFO shift slow scan_en fall: settles 743.5 ps before the next edge (u_tile_6/u_align.insn_bytes[97]$_DFF_P_/SE),
+        waits 157.1 ps after an edge (u_out_4.s6_data_q[23]$_DFF_P_/SE)
+
+Endpoints are counted from the sign-off's timing sessions in shift, setup and
+hold alike at each corner. At the tile, the 601 new ones are the SE pins of
+its 600 flops and of its root gate. At the top they are the SE pins of its
+4,103 flops and 19 clock gates and the ``scan_en`` pins of the eight tiles,
+which the tile's timing model checks against ``clk``.
+
+==============================  ===========  ==============================
+shift mode                      before       after
+==============================  ===========  ==============================
+tile endpoints timed            1,201        1,802 (601 from ``scan_en``)
+tile ``scan_en`` setup, SS      untimed      +3,879.9 ps
+tile ``scan_en`` hold, FF       untimed      +23.2 ps
+tile setup, SS, every path      +4,380.1 ps  +3,879.9 ps
+tile hold, FF, every path       +11.7 ps     +11.7 ps
+top endpoints timed             13,393       17,523 (4,130 from ``scan_en``)
+top ``scan_en`` setup, SS       untimed      +3,978.9 ps (``u_tile_6``)
+top ``scan_en`` hold, FF        untimed      +20.0 ps (``u_out_4``)
+top setup, SS, every path       +4,480.7 ps  +3,978.9 ps
+top hold, FF, every path        +9.0 ps      +9.0 ps
+flat test enables timed         0            8,930
+flat setup, SS                  +4,463.9 ps  +3,991.4 ps
+flat hold, FF                   +9.3 ps      +9.3 ps
+==============================  ===========  ==============================
+
+The insertion delays and the tester's settle window derived from these paths
+are in the integration notes and the interface specification. The flat
+timing script now fails when a test enable has no setup or hold check in
+shift: it was seen to fail on the former shift constraints (no timed path
+from ``scan_en``) and on the new ones with a false path added to two test
+enables (8,928 timed, 2 without a check).
+
+Sign-off's ``record`` figures moved with the change (timed endpoints 2,732 to
+3,333 at the tile and 29,476 to 33,606 at the top, exceptions 2 to 1 at
+each), so both timing runs were repeated with ``--record``. Not checked here:
+the top's timing models, which cover the functional mode only and so carry no
+``scan_en`` arc, and a capture at the functional clock right after shift,
+which no mode of the block times.
