@@ -72,9 +72,10 @@ Scan enable
 
 ``scan_en`` enters on the west edge and drives, through a buffer tree that the layout builds, the test enables of
 4,103 scan flops and 19 clock gates in the top and, through each tile's ``scan_en`` pin, of 600 scan flops and the
-root gate in every tile. Sign-off times all 8,930 in shift mode against ``scan_clk``. The insertion delays below
-count from the port to the test enable, the latest arrival at SS and the earliest at FF. They come from the flat
-timing of the routed layouts of runs 7 and 8 in the table of runs (``make flat-timing``).
+root gate in every tile. In shift mode each level's sign-off times its own test enables against ``scan_clk``, the
+top's sign-off also each tile's ``scan_en`` pin through the tile's timing model, and the flat timing all 8,930. The
+insertion delays below count from the port to the test enable, the latest arrival at SS and the earliest at FF. They
+come from the flat timing of the routed layouts of runs 7 and 8 in the table of runs (``make flat-timing``).
 
 ==================  ======  =========================  =========================
 test enables        count   SS, nearest to farthest    FF, nearest to farthest
