@@ -205,7 +205,8 @@ ci:
 	tests/ci.sh
 
 # every level from its sources to the layout stream, the sign-off of each
-# level in turn, then the project's own scripts; a failure of any stops it
+# level in turn, then the project's own scripts and the power report that
+# collects their figures; a failure of any stops it
 .PHONY: signoff
 signoff: tile top handoff
 	signoff run signoff/dec_tile.toml -j $(THREADS)
@@ -214,6 +215,7 @@ signoff: tile top handoff
 	    CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def \
 	    SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
 	    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v
+	$(MAKE) power-report
 
 # the README's picture, a reduced copy of the routed top
 runs/dec_top_routed_small.png: runs/dec_top_routed.png

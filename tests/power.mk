@@ -1,4 +1,4 @@
-.PHONY: power power-tile power-top slvt-share flat-timing
+.PHONY: power power-tile power-top slvt-share flat-timing power-report power-report-runs
 
 POWER := build/power
 POWER_PYTHON ?= python3
@@ -174,3 +174,18 @@ power-top: $(POWER)/tile/power.tsv $(POWER_BLOCK)/power.tsv $(POWER_BLOCK)/ir_ca
 	    --def $(POWER_TOP_DEF) --limit 1.8 --images $(POWER_TOP_IMAGES)
 
 power: power-tile power-top
+
+# power and drop of both levels for the hand-off, from the whole sign-off runs
+# and the power scripts' outputs on the final layouts
+POWER_REPORT_TILE ?= build/signoff/dec_tile
+POWER_REPORT_TOP ?= build/signoff/dec_top
+POWER_REPORT := build/handoff/power
+
+power-report:
+	$(POWER_PYTHON) tests/power/power_handoff.py --tile-signoff $(POWER_REPORT_TILE) --top-signoff $(POWER_REPORT_TOP) \
+	    --tile-power $(POWER)/tile --block-power $(POWER)/final --out $(POWER_REPORT)
+
+# the report and the drop maps kept in runs/
+power-report-runs: power-report
+	cp $(POWER_REPORT)/power_ir.txt runs/power_ir.txt
+	cp $(foreach level,tile top,$(foreach net,VDD VSS,$(POWER_REPORT)/ir_$(level)_$(net).png)) runs/
