@@ -80,3 +80,8 @@ A second set of cases (D1 to D3) was found later by reading the plan, and was ha
      - A window with a carried instruction and eight complete starts needs two passes, so "one window every cycle for windows of at most eight complete instructions" and "records launched at edge 6" were not true of every window.
      - The interface counts the carried instruction among the eight, and gives pass n's records at edge 5 + n.
      - The testbench's cycle model predicts ``pd_ready`` and every ``uop_valid`` in every cycle of every run; runs ``straddle`` and ``multipass``.
+   * - F4
+     - medium
+     - The README gave mutants of 100% and 100%, where the tile's report gives 85% in control logic by the design's bench alone, which is what binds at a release. It gave the block's virus power as 40.24 mW and 42.23 mW and the heaviest tile as 3.069 mW and 3.007 mW, with no run or basis, so it could not be seen at which power each level's drop was signed off.
+     - Each figure names its run, window, corner, netlist and activity. The tile's sign-off and the power script take the same activity (``u_tile_4`` in the 15-byte run, 31 to 439 ns) and differ only in parasitics, and with the sign-off's extraction the script also gives 3.007 mW. The top's 42.23 mW counts every tile at 3.007 mW and bounds the virus run's 40.24 mW, against which the idle ratio is taken. Mutants are quoted per level, with and without the tile bench.
+     - ``make power-report`` and ``runs/power_ir.txt``; the power record ``runs/power_basis.rst``; ``signoff run --only mutants`` of both levels.

@@ -68,4 +68,12 @@ Power
 -----
 
 The block idles most cycles behind the op cache. With the clock running and ``pd_valid`` low, each tile's root gate
-closes once its pipeline drains. The virus and idle power results, and the IR maps of both rails, are in ``runs/``.
+closes once its pipeline drains.
+
+``make power-report`` collects the hand-off's power and drop figures into ``build/handoff/power/``, each with the run,
+commit, corner, activity and window that it comes from, together with maps of the static drop on VDD and VSS of each
+level at sign-off power. ``runs/power_ir.txt`` and ``runs/ir_*.png`` hold them for the current layouts. For the
+package's power budget the measured runs of ``make power-top`` apply: the virus run for full load and the idle run
+for idle. The top's sign-off power is higher than the virus run, because it counts every tile at the heaviest tile's
+power, and is the load at which the drop is signed off. That drop is taken with ideal supplies at the feed points
+under the bumps that ``signoff/dec_top_sources.toml`` lists, so the package's own drop comes on top of it.

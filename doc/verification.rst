@@ -83,7 +83,8 @@ Tile bench
 ``tb/dec_tile_tb.sv`` drives one tile alone. It checks that ``rec_valid`` follows ``slot_valid`` four edges later,
 that every output holds while ``ctl_advance`` is low and once the pipeline has drained while the view and slot inputs
 keep changing, and that reset clears every valid in mid-traffic. It runs as an extra bench of the tile's sign-off
-configuration, where it counts for coverage and mutants.
+configuration, where it counts for coverage and mutants. At a release only the design's own bench binds, so the
+tile's mutant figures are given with and without this bench.
 
 Own checks
 ----------
@@ -105,5 +106,9 @@ make target              script                             what it holds
 ``slvt-share``           ``tests/power/slvt_share.py``      SLVT share of the tile, the top and the block
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
                                                             clock arrival at the top's and the tiles' registers
+``power-report``         ``tests/power/power_handoff.py``   power and drop of both levels from the whole sign-off runs and
+                                                            the power scripts, each figure with its run and basis, the sum of
+                                                            the levels' drops at 1.25 times, idle ratios, SLVT shares and the
+                                                            drop maps
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports
 =======================  =================================  ==================================================================

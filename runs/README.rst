@@ -40,5 +40,9 @@ Records
 * ``tile_layout.rst``: runs 1, 3, 4 and 7, the tile's outline, clock tree, IR fix and sign-off.
 * ``top_layout.rst``: runs 2, 5, 6 and 8, the top's floorplan, congestion, grid and sign-off.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
+* ``power_basis.rst``: where each power and mutant figure comes from, and why the tile is signed off at 3.007 mW.
+* ``power_ir.txt``, ``ir_tile_VDD.png``, ``ir_tile_VSS.png``, ``ir_top_VDD.png``, ``ir_top_VSS.png``: the power
+  report (``make power-report``) and its drop maps at sign-off power, from the whole runs of both levels at commit
+  ba936da.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the sign-off reports.
 * ``signoff.csv``: the figures recorded by the last whole runs, which ``record`` holds later runs to.
