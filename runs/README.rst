@@ -41,6 +41,10 @@ Records
 * ``top_layout.rst``: runs 2, 5, 6 and 8, the top's floorplan, congestion, grid and sign-off, and ``scan_en`` timed
   in shift at both levels.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
+* ``power_basis.rst``: where each power and mutant figure comes from, and why the tile is signed off at 3.007 mW.
+* ``power_ir.txt``, ``ir_tile_VDD.png``, ``ir_tile_VSS.png``, ``ir_top_VDD.png``, ``ir_top_VSS.png``: the power
+  report (``make power-report``) and its drop maps at sign-off power, from the whole runs of both levels at commit
+  ba936da.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the sign-off reports.
 * ``signoff.csv``: the figures that ``record`` holds later runs to, from the last whole runs and, for timing, from
   the timing runs of ``scan_en`` in shift.
