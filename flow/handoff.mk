@@ -1,21 +1,39 @@
-.PHONY: handoff views-top handoff-check
+.PHONY: handoff views-top models-tile plain-sdc handoff-check handoff-timing-check
 
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
 TOP_VIEWS := $(TOP)/views
+TILE_VIEWS := $(TILE)/views
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+# set here rather than in tools/tools.mk, whose content is in the synthesis stamps of both levels
+VIEW_SETUP := tools/view_setup.tcl
+
+# The tile's models for chip integration, one corner a session, from the layout's constraints with scan_en
+# free, so that one model holds both modes. They are written with the setup that makes the timer agree with
+# sign-off's. The top's layout and sign-off keep the views of the tile rules, since those views are in every
+# stamp of the top.
+TILE_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/dec_tile_$(corner).lib)
+models-tile: $(TILE_MODELS)
+
+$(TILE_VIEWS)/dec_tile_%.lib: $(TILE)/final.odb $(VIEW_SDC) flow/tile/views.tcl $(VIEW_SETUP)
+	$(call run_logged,$(TILE_VIEWS)/models_$*.log,$(TILE_ENV) TILE_DIR=$(TILE) VIEW_CORNER=$* \
+	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) VIEW_OUT=$@ $(PNR) flow/tile/views.tcl)
+	@ls -l $@
 
 # the top's views: abstract and parasitics in one session, then each corner's
-# timing model in a session of its own
-TOP_VIEW_SDC := $(TOP_VIEWS)/$(notdir $(TOP_SDC))
+# timing model in a session of its own, on the tile's model of that corner and
+# from the layout's constraints, so that it too holds both modes
+TOP_VIEW_SDC := $(TOP_VIEWS)/$(notdir $(TOP_FLOW_SDC))
 TOP_VIEW_ENV = env VIEW_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEFS="$(LEFS)" \
     TILE_LEF=$(TOP_TILE_LEF) TOP_BUILD=$(TOP) VIEW_DIR=$(TOP_VIEWS)
 views-top: $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dec_top_$(corner).lib)
 
-$(TOP_VIEW_SDC): $(TOP_SDC)
+$(TOP_VIEW_SDC): $(TOP_FLOW_SDC) $(TOP_SDC)
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' $(TOP_SDC) > $(@D)/$(notdir $(TOP_SDC))
+	sed '/set_driving_cell/d' $(TOP_FLOW_SDC) > $@
 
 $(TOP_VIEWS)/layout.sum: $(TOP)/final.odb $(TOP_TILE_LEF) flow/top/views.tcl FORCE
 	$(call stamp,$(PNR) $(LEFS))
@@ -25,15 +43,38 @@ $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef &: $(TOP_VIEWS)/layout.sum
 	@ls -l $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef
 
 $(TOP_VIEWS)/dec_top_%.sum: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TOP_VIEW_SDC) $(TOP_TILE_LEF) \
-    $(TILE)/dec_tile_%.lib flow/top/views.tcl FORCE
+    $(TILE_VIEWS)/dec_tile_%.lib flow/top/views.tcl $(VIEW_SETUP) FORCE
 	$(call stamp,$(PNR) $(LEFS) $(VIEW_LIBS_$*))
 
 # the stamps are kept, or make would take them for intermediate files
 .PRECIOUS: $(TOP_VIEWS)/dec_top_%.sum
 $(TOP_VIEWS)/dec_top_%.lib: $(TOP_VIEWS)/dec_top_%.sum
 	$(call run_logged,$(TOP_VIEWS)/views_$*.log,$(TOP_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	    VIEW_TILE_LIB=$(TILE)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) $(PNR) flow/top/views.tcl)
+	    VIEW_TILE_LIB=$(TILE_VIEWS)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) \
+	    $(PNR) flow/top/views.tcl)
 	@ls -l $@
+
+# Plain constraints, a file for each level, mode and corner: the sign-off constraints as the timer reads them on
+# the routed level, with each port budget moved from the mean clock arrival at the registers to the clock edge at
+# the port. The files of the layout's constraints (flow) serve the correlation of the models alone.
+PLAIN_SDC = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(3),$(1)/$(2)_$(corner).$(mode).sdc))
+PLAIN_ENV = env VIEW_THREADS=$(HANDOFF_THREADS) VIEW_SETUP=$(VIEW_SETUP) PLAIN_CORNER=$(1) PLAIN_OUT=$@ \
+    PLAIN_SOURCE=constraints/$(3).$(2).sdc
+plain-sdc: $(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES) flow) \
+    $(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES) flow)
+
+$(TILE_VIEWS)/dec_tile_%.sdc: $(TILE)/final.odb $(TILE)/dec_tile.spef $(wildcard constraints/dec_tile.*.sdc) \
+    flow/handoff_sdc.tcl $(VIEW_SETUP)
+	@mkdir -p $(@D)
+	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_tile) \
+	    PLAIN_LEFS="$(LEFS)" PLAIN_LIBS="$(VIEW_LIBS_$(basename $*))" PLAIN_DB=$(TILE)/final.odb \
+	    PLAIN_SPEF=$(TILE)/dec_tile.spef $(PNR) flow/handoff_sdc.tcl)
+
+$(TOP_VIEWS)/dec_top_%.sdc: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MODELS) \
+    $(wildcard constraints/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
+	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_top) \
+	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE_VIEWS)/dec_tile_$(basename $*).lib" \
+	    PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef $(PNR) flow/handoff_sdc.tcl)
 
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
@@ -44,15 +85,13 @@ HANDOFF_SOURCES := \
     $(foreach corner,$(HANDOFF_CORNERS),dec_top_$(corner).lib:$(TOP_VIEWS)/dec_top_$(corner).lib) \
     dec_top.v:$(TOP)/final.v:$(TOP)/final.odb \
     dec_top.spef:$(TOP_VIEWS)/dec_top.spef \
-    dec_top.func.sdc:constraints/dec_top.func.sdc \
-    dec_top.shift.sdc:constraints/dec_top.shift.sdc \
+    $(foreach sdc,$(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc)) \
     dec_tile.gds:$(TILE)/final.gds \
     dec_tile.lef:$(TILE)/dec_tile.lef:$(TILE)/final.odb \
-    $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(TILE)/dec_tile_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(TILE_VIEWS)/dec_tile_$(corner).lib) \
     dec_tile.v:$(TILE)/final.v:$(TILE)/final.odb \
     dec_tile.spef:$(TILE)/dec_tile.spef:$(TILE)/final.odb \
-    dec_tile.func.sdc:constraints/dec_tile.func.sdc \
-    dec_tile.shift.sdc:constraints/dec_tile.shift.sdc
+    $(foreach sdc,$(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc))
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_SOURCES),$(HANDOFF)/$(word 1,$(subst :, ,$(entry))))
 
 define handoff_copy
@@ -62,7 +101,9 @@ $(HANDOFF)/$(word 1,$(1)): $(wordlist 2,3,$(1))
 endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
-handoff: tile top views-tile views-top $(HANDOFF_FILES)
+# files of an earlier set that this one no longer holds are taken out
+handoff: tile top views-tile views-top plain-sdc $(HANDOFF_FILES)
+	@for file in $(HANDOFF)/*; do case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; done
 	@ls -l $(HANDOFF_FILES)
 
 # the hand-off set as it stands: files, cells and pins against the LEF and the RTL, and clock-to-output
@@ -73,3 +114,15 @@ handoff-check:
 	@status=0; timeout $(HANDOFF_CHECK_TIMEOUT) python3 tests/handoff_check.py $(HANDOFF) --rtl rtl \
 	    > $(TOP_VIEWS)/handoff_check.log 2>&1 || status=$$?; cat $(TOP_VIEWS)/handoff_check.log; \
 	if [ $$status -ne 0 ]; then echo "failed with exit code $$status, log in $(TOP_VIEWS)/handoff_check.log"; exit 1; fi
+
+# the models against the plain constraints of each mode and corner, and each model against its netlist and
+# parasitics under the layout's constraints made plain
+HANDOFF_TIMING_TIMEOUT ?= 1800
+handoff-check: handoff-timing-check
+handoff-timing-check:
+	@mkdir -p $(TOP_VIEWS)
+	@status=0; timeout $(HANDOFF_TIMING_TIMEOUT) python3 tests/handoff_timing.py $(HANDOFF) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner) "$(VIEW_LIBS_$(corner))") \
+	    --flow-sdc dec_tile $(TILE_VIEWS) --flow-sdc dec_top $(TOP_VIEWS) --jobs $(HANDOFF_THREADS) \
+	    > $(TOP_VIEWS)/handoff_timing.log 2>&1 || status=$$?; cat $(TOP_VIEWS)/handoff_timing.log; \
+	if [ $$status -ne 0 ]; then echo "failed with exit code $$status, log in $(TOP_VIEWS)/handoff_timing.log"; exit 1; fi

@@ -9,7 +9,9 @@ from pathlib import Path
 
 LEVELS = ("dec_top", "dec_tile")
 CORNERS = ("SS", "TT", "FF")
-SUFFIXES = [".gds", ".lef", ".v", ".spef", ".func.sdc", ".shift.sdc"] + [f"_{corner}.lib" for corner in CORNERS]
+MODES = (("func", "clk"), ("shift", "scan_clk"))
+SUFFIXES = [".gds", ".lef", ".v", ".spef"] + [f"_{corner}.lib" for corner in CORNERS] \
+    + [f"_{corner}.{mode}.sdc" for corner in CORNERS for mode, _ in MODES]
 LOAD_FF = 4.0
 
 
@@ -126,14 +128,16 @@ def check_layout_files(level, handoff, rtl, failures):
     except OSError as error:
         failures.append(f"{level}.spef: {error}")
 
-    for mode, clock in (("func", "clk"), ("shift", "scan_clk")):
-        try:
-            if re.search(rf"create_clock\s+-name\s+{clock}\b", (handoff / f"{level}.{mode}.sdc").read_text()):
-                print(f"{level}.{mode}.sdc: clock {clock}")
-            else:
-                failures.append(f"{level}.{mode}.sdc: no clock {clock}")
-        except OSError as error:
-            failures.append(f"{level}.{mode}.sdc: {error}")
+    for mode, clock in MODES:
+        for corner in CORNERS:
+            name = f"{level}_{corner}.{mode}.sdc"
+            try:
+                if re.search(rf"create_clock\s+-name\s+{clock}\b", (handoff / name).read_text()):
+                    print(f"{name}: clock {clock}")
+                else:
+                    failures.append(f"{name}: no clock {clock}")
+            except OSError as error:
+                failures.append(f"{name}: {error}")
 
 
 def run_sta(script, work, name, timeout):

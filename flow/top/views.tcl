@@ -22,6 +22,7 @@ if {$corner eq "layout"} {
     read_liberty $::env(VIEW_TILE_LIB)
     read_db $::env(TOP_BUILD)/final.odb
     read_spef $views/dec_top.spef
+    if {[info exists ::env(VIEW_SETUP)]} { source $::env(VIEW_SETUP) }
 
     # the view's SDC has no set_driving_cell, whose cell delay would otherwise
     # be counted into every arc of the model
