@@ -10,24 +10,29 @@ Views
 
 ``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
 
-====================  ===========================================  =======================================
-view                  top                                          tile
-====================  ===========================================  =======================================
-layout stream         ``dec_top.gds`` (tiles merged in)            ``dec_tile.gds``
-abstract              ``dec_top.lef``                              ``dec_tile.lef``
-timing models         ``dec_top_{SS,TT,FF}.lib``                   ``dec_tile_{SS,TT,FF}.lib``
-netlist               ``dec_top.v`` (tiles as instances)           ``dec_tile.v``
-parasitics            ``dec_top.spef``                             ``dec_tile.spef``
-constraints           ``dec_top.func.sdc``, ``dec_top.shift.sdc``  ``dec_tile.func.sdc``, ``dec_tile.shift.sdc``
-====================  ===========================================  =======================================
+====================  =============================================  =============================================
+view                  top                                            tile
+====================  =============================================  =============================================
+layout stream         ``dec_top.gds`` (tiles merged in)              ``dec_tile.gds``
+abstract              ``dec_top.lef``                                ``dec_tile.lef``
+timing models         ``dec_top_{SS,TT,FF}.lib``                     ``dec_tile_{SS,TT,FF}.lib``
+netlist               ``dec_top.v`` (tiles as instances)             ``dec_tile.v``
+parasitics            ``dec_top.spef``                               ``dec_tile.spef``
+constraints           ``dec_top_{SS,TT,FF}.{func,shift}.sdc``        ``dec_tile_{SS,TT,FF}.{func,shift}.sdc``
+====================  =============================================  =============================================
 
-Each Liberty corner is written in a session with that corner alone, from constraints without the driving cells, so
-that the fast view carries fast clock-to-output delays. The models carry no derate: chip timing applies its own 5%.
-They cover the functional mode only, so ``scan_en`` has no arcs. ASAP7 has one set of extraction rules, so one SPEF
-serves every corner. The constraints read the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port
-budgets, which count from the mean clock arrival at the registers; a flow without it needs those delays written out.
-``make handoff-check`` holds the set to the RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and
-directions, and the FF view's clock-to-output below the SS view's.
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. ``make handoff-check`` holds the set to the
+RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and directions, and the FF view's
+clock-to-output below the SS view's, and times the models and constraints as the next two sections describe.
+
+Timing models
+-------------
+
+Each Liberty corner is written in a session with that corner alone, from the layout's constraints without the
+driving cells, so that the fast view carries fast clock-to-output delays. Those constraints leave ``scan_en`` free,
+so one model holds both modes: ``scan_in``, ``scan_out`` and ``scan_en`` have arcs beside the functional ports, and
+each arc is the worse of the two modes. Chip timing loads the same model in both modes. The top's model is written
+on the tile's model of the same corner.
 
 =========  ============  ===============  ================
 corner     ``pd_ready``  ``uop_valid``    ``uop_record``
@@ -39,6 +44,110 @@ FF         349.0 ps      388.1 ps         274.1 ps
 
 These are the top model's clock-to-output delays from the ``clk`` port at 4 fF, with the clock tree's insertion in
 them.
+
+The models carry the 5% on-chip variation in their check arcs and not in their delay arcs. A derate set at chip
+level does not reach a model's setup and hold arcs, which hold the level's own data paths and its clock insertion
+(251 ps at SS in the top). Writing a model applies the constraints' ``set_timing_derate`` to the setup, hold,
+pulse-width and minimum-period arcs, and leaves the clock-to-output and clock tree arcs without it. The tile's FF
+model, written once with the derates and once without, shows this (rising edges, smallest slew and load):
+
+==================================  =============  ================
+arc                                 with derates   without derates
+==================================  =============  ================
+``slot_start[5]`` setup             213.4 ps       197.8 ps
+``rst_n`` hold                      21.5 ps        16.1 ps
+``clk`` minimum period              552.8 ps       524.1 ps
+``rec_data[0]`` clock-to-output     130.6 ps       130.6 ps
+``clk`` clock tree, late            67.4 ps        67.4 ps
+==================================  =============  ================
+
+Chip timing must set its 5% on cell delays as for any other cell, which reaches the clock-to-output arcs, and no
+``-cell_check`` derate on the models, which would count the derate twice. The clock tree arcs serve clock balancing
+only.
+
+The models time the inputs of a gate one by one, as sign-off's timer (OpenSTA) does. The router's timer, which
+writes them, times inputs that carry one signal as switching together unless it is told otherwise
+(``tools/README.rst``). With that default the tile model's hold slack at the window inputs came out up to 47 ps
+below that of the netlist. The tile views that the top's layout and sign-off read (``build/tile/dec_tile_*.lib``)
+were written with the default and are kept as they are, since every stage of the top depends on them. The hand-off
+tile models are written beside them in ``build/tile/views/``.
+
+``make handoff-check`` times each model in a harness, and the level's netlist with its SPEF (the top flat, with the
+tile's netlist and SPEF under each instance), in OpenSTA under the layout's constraints made plain as in the next
+section (``build/tile/views/dec_tile_SS.flow.sdc`` and so on, not delivered). It compares the worst setup and the
+worst hold slack at every port, and fails on a difference over 3 ps or on a port that is timed in one of the two
+alone.
+
+==========  ======  =============================  ============================
+level       corner  largest setup difference       largest hold difference
+==========  ======  =============================  ============================
+dec_tile    SS      -0.47 ps (``rec_data[108]``)   +0.14 ps (``ctl_advance``)
+dec_tile    TT      -0.36 ps (``rec_data[113]``)   -0.26 ps (``rec_data[150]``)
+dec_tile    FF      -0.32 ps (``rec_data[116]``)   -0.14 ps (``slot_start[4]``)
+dec_top     SS      -1.79 ps (``scan_out[5]``)     -0.86 ps (``scan_in[36]``)
+dec_top     TT      -1.61 ps (``scan_out[5]``)     -0.86 ps (``scan_in[21]``)
+dec_top     FF      -1.52 ps (``scan_out[12]``)    -0.97 ps (``pd_start[48]``)
+==========  ======  =============================  ============================
+
+A negative difference is a model slack below the netlist's. The functional constraints, run once in place of the
+layout's, gave the same figures. The shift constraints cannot be compared on the netlist: while ``scan_en`` is held
+at 1, OpenSTA passes no clock edge through the kit's clock gate, so most registers go untimed. The layout's
+constraints, with ``scan_en`` free, compare the shift paths instead.
+
+Constraints
+-----------
+
+The constraints are plain SDC, one file for each level, mode and corner, made by ``flow/handoff_sdc.tcl`` from the
+sign-off constraints in ``constraints/``, and their first line says so. Sign-off counts each port budget from the
+clock arrival at one register of the level, which it finds when it reads its constraints on the layout. A chip has
+no such pin, so the script reads the sign-off constraints on the routed level at one corner and moves every budget
+to the clock edge at the ``clk`` port: it adds the mean clock arrival at the level's registers in that corner to
+each input delay and takes it from each output delay. The file of a corner goes with the model of that corner.
+
+==========  ========  ========  ========
+level       SS        TT        FF
+==========  ========  ========  ========
+dec_tile    121.4 ps  87.7 ps   68.4 ps
+dec_top     251.3 ps  183.5 ps  145.1 ps
+==========  ========  ========  ========
+
+These are the mean clock arrivals folded in, from ``make handoff`` on the layouts of runs 7 and 8. In the
+functional file of the top at SS, for example, ``pd_valid`` has an input delay of 751.3 ps and ``pd_ready`` an
+output delay of 138.7 ps. Each file names only the level's ports and its clock, beside the kit's
+``BUFx2_ASAP7_75t_L`` as the outside driver. It also holds the 4 fF load, the case analysis of ``scan_en`` and the
+5% derates. No virtual clock is used, so the budgets of a corner are read from its own file.
+
+Sign-off times each budget from the reference register's late clock arrival for setup and from its early arrival
+for hold. The plain files count from the mean, so against the sign-off constraints on the same netlist and SPEF they
+give every input more slack and every output less, by the amounts below (setup, hold).
+
+==========  ================  ================
+level       SS                FF
+==========  ================  ================
+dec_tile    10.7 ps, 10.8 ps  5.7 ps, 5.7 ps
+dec_top     17.0 ps, 17.5 ps  9.6 ps, 9.9 ps
+==========  ================  ================
+
+``make handoff-check`` reads each file into a fresh OpenSTA session with the model of its corner and the kit's
+libraries, without the sign-off helper. It first holds the text to plain SDC commands on ports and clocks, with no
+variable, sourced file or reference pin. It fails on a warning while the file is read, on a port that is neither
+timed nor held by case analysis, and on negative slack.
+
+==========  =====  ======  ==================================  ==============================
+level       mode   corner  worst setup slack                   worst hold slack
+==========  =====  ======  ==================================  ==============================
+dec_tile    func   SS      44.2 ps (``slot_start``)            54.2 ps (``slot_cfg``)
+dec_tile    func   FF      337.9 ps (``slot_start``)           17.5 ps (``scan_in``)
+dec_tile    shift  SS      4,383.2 ps (``slot_start``)         54.2 ps (``slot_cfg``)
+dec_tile    shift  FF      4,676.9 ps (``slot_start``)         17.5 ps (``scan_in``)
+dec_top     func   SS      77.4 ps (``uop_ready``)             61.0 ps (``pd_start``)
+dec_top     func   FF      267.4 ps (``uop_ready``)            21.4 ps (``pd_start``)
+dec_top     shift  SS      4,429.0 ps (``scan_out``)           61.0 ps (``pd_start``)
+dec_top     shift  FF      4,687.8 ps (``scan_out``)           21.4 ps (``pd_start``)
+==========  =====  ======  ==================================  ==============================
+
+The TT files pass as well. ``runs/handoff_timing.rst`` records these runs and the bad inputs on which both checks
+were seen to fail.
 
 Pins and supplies
 -----------------

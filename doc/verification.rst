@@ -106,4 +106,6 @@ make target              script                             what it holds
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
                                                             clock arrival at the top's and the tiles' registers
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports
+\                        ``tests/handoff_timing.py``        each model against the plain constraints of its corner in both
+                                                            modes, and against its netlist and SPEF within 3 ps
 =======================  =================================  ==================================================================

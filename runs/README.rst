@@ -39,6 +39,7 @@ Records
 * ``mutants.rst``: mutant survivors in the prefix scan and the tile's root gate, and the tests that caught them.
 * ``tile_layout.rst``: runs 1, 3, 4 and 7, the tile's outline, clock tree, IR fix and sign-off.
 * ``top_layout.rst``: runs 2, 5, 6 and 8, the top's floorplan, congestion, grid and sign-off.
+* ``handoff_timing.rst``: the hand-off models and plain constraints, their derate, correlation and checks.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the sign-off reports.
 * ``signoff.csv``: the figures recorded by the last whole runs, which ``record`` holds later runs to.
