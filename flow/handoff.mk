@@ -73,8 +73,8 @@ $(TILE_VIEWS)/dec_tile_%.sdc: $(TILE)/final.odb $(TILE)/dec_tile.spef $(wildcard
 $(TOP_VIEWS)/dec_top_%.sdc: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MODELS) \
     $(wildcard constraints/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_top) \
-	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE_VIEWS)/dec_tile_$(basename $*).lib" \
-	    PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef $(PNR) flow/handoff_sdc.tcl)
+	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
+	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE_VIEWS)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
 
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
