@@ -113,4 +113,6 @@ make target              script                             what it holds
                                                             the levels' drops at 1.25 times, idle ratios, SLVT shares and the
                                                             drop maps
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports
+\                        ``tests/handoff_timing.py``        each model against the plain constraints of its corner in both
+                                                            modes, and against its netlist and SPEF within 3 ps
 =======================  =================================  ==================================================================

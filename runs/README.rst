@@ -40,6 +40,7 @@ Records
 * ``tile_layout.rst``: runs 1, 3, 4 and 7, the tile's outline, clock tree, IR fix and sign-off.
 * ``top_layout.rst``: runs 2, 5, 6 and 8, the top's floorplan, congestion, grid and sign-off, and ``scan_en`` timed
   in shift at both levels.
+* ``handoff_timing.rst``: the hand-off models and plain constraints, their derate, correlation and checks.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``power_basis.rst``: where each power and mutant figure comes from, and why the tile is signed off at 3.007 mW.
 * ``power_ir.txt``, ``ir_tile_VDD.png``, ``ir_tile_VSS.png``, ``ir_top_VDD.png``, ``ir_top_VSS.png``: the power
