@@ -135,6 +135,8 @@ VIEW_LIBS_SS := $(SLOW_LIBS)
 VIEW_LIBS_TT := $(subst _SS_,_TT_,$(SLOW_LIBS))
 VIEW_LIBS_FF := $(FAST_LIBS)
 VIEW_SDC := $(TILE)/views/dec_tile.flow.sdc
+# the timer setup that makes the router's timer agree with sign-off's (tools/README.rst)
+VIEW_SETUP := tools/view_setup.tcl
 views-tile: $(foreach corner,SS TT FF,$(TILE)/dec_tile_$(corner).lib)
 
 $(VIEW_SDC): $(TILE_FLOW_SDC) $(TILE_SDC)
@@ -142,9 +144,9 @@ $(VIEW_SDC): $(TILE_FLOW_SDC) $(TILE_SDC)
 	sed '/set_driving_cell/d' $(TILE_SDC) > $(@D)/$(notdir $(TILE_SDC))
 	cp $(TILE_FLOW_SDC) $@
 
-$(TILE)/dec_tile_%.lib: $(TILE)/final.odb $(VIEW_SDC) flow/tile/views.tcl
+$(TILE)/dec_tile_%.lib: $(TILE)/final.odb $(VIEW_SDC) flow/tile/views.tcl $(VIEW_SETUP)
 	$(call run_logged,$(TILE)/views_$*.log,$(TILE_ENV) TILE_DIR=$(TILE) VIEW_CORNER=$* \
-	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) $(PNR) flow/tile/views.tcl)
+	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) $(PNR) flow/tile/views.tcl)
 	@ls -l $@
 
 # the tile to layout stream and views

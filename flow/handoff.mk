@@ -6,20 +6,10 @@ TOP_VIEWS := $(TOP)/views
 TILE_VIEWS := $(TILE)/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-# set here rather than in tools/tools.mk, whose content is in the synthesis stamps of both levels
-VIEW_SETUP := tools/view_setup.tcl
-
-# The tile's models for chip integration, one corner a session, from the layout's constraints with scan_en
-# free, so that one model holds both modes. They are written with the setup that makes the timer agree with
-# sign-off's. The top's layout and sign-off keep the views of the tile rules, since those views are in every
-# stamp of the top.
-TILE_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/dec_tile_$(corner).lib)
+# The tile's models for chip integration are the views that the top's layout and sign-off read (views-tile),
+# written one corner a session from the layout's constraints with scan_en free, so that one model holds both modes.
+TILE_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/dec_tile_$(corner).lib)
 models-tile: $(TILE_MODELS)
-
-$(TILE_VIEWS)/dec_tile_%.lib: $(TILE)/final.odb $(VIEW_SDC) flow/tile/views.tcl $(VIEW_SETUP)
-	$(call run_logged,$(TILE_VIEWS)/models_$*.log,$(TILE_ENV) TILE_DIR=$(TILE) VIEW_CORNER=$* \
-	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) VIEW_OUT=$@ $(PNR) flow/tile/views.tcl)
-	@ls -l $@
 
 # the top's views: abstract and parasitics in one session, then each corner's
 # timing model in a session of its own, on the tile's model of that corner and
@@ -43,14 +33,14 @@ $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef &: $(TOP_VIEWS)/layout.sum
 	@ls -l $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef
 
 $(TOP_VIEWS)/dec_top_%.sum: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TOP_VIEW_SDC) $(TOP_TILE_LEF) \
-    $(TILE_VIEWS)/dec_tile_%.lib flow/top/views.tcl $(VIEW_SETUP) FORCE
+    $(TILE)/dec_tile_%.lib flow/top/views.tcl $(VIEW_SETUP) FORCE
 	$(call stamp,$(PNR) $(LEFS) $(VIEW_LIBS_$*))
 
 # the stamps are kept, or make would take them for intermediate files
 .PRECIOUS: $(TOP_VIEWS)/dec_top_%.sum
 $(TOP_VIEWS)/dec_top_%.lib: $(TOP_VIEWS)/dec_top_%.sum
 	$(call run_logged,$(TOP_VIEWS)/views_$*.log,$(TOP_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	    VIEW_TILE_LIB=$(TILE_VIEWS)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) \
+	    VIEW_TILE_LIB=$(TILE)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) \
 	    $(PNR) flow/top/views.tcl)
 	@ls -l $@
 
@@ -74,7 +64,7 @@ $(TOP_VIEWS)/dec_top_%.sdc: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MO
     $(wildcard constraints/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_top) \
 	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
-	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE_VIEWS)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
+	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
 
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
@@ -88,7 +78,7 @@ HANDOFF_SOURCES := \
     $(foreach sdc,$(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc)) \
     dec_tile.gds:$(TILE)/final.gds \
     dec_tile.lef:$(TILE)/dec_tile.lef:$(TILE)/final.odb \
-    $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(TILE_VIEWS)/dec_tile_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(TILE)/dec_tile_$(corner).lib) \
     dec_tile.v:$(TILE)/final.v:$(TILE)/final.odb \
     dec_tile.spef:$(TILE)/dec_tile.spef:$(TILE)/final.odb \
     $(foreach sdc,$(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc))
