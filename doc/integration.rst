@@ -68,9 +68,8 @@ only.
 The models time the inputs of a gate one by one, as sign-off's timer (OpenSTA) does. The router's timer, which
 writes them, times inputs that carry one signal as switching together unless it is told otherwise
 (``tools/README.rst``). With that default the tile model's hold slack at the window inputs came out up to 47 ps
-below that of the netlist. The tile views that the top's layout and sign-off read (``build/tile/dec_tile_*.lib``)
-were written with the default and are kept as they are, since every stage of the top depends on them. The hand-off
-tile models are written beside them in ``build/tile/views/``.
+below that of the netlist. Every view is therefore written with the inputs timed one by one, and the tile models
+that are delivered are the ones that the top's layout and sign-off read.
 
 ``make handoff-check`` times each model in a harness, and the level's netlist with its SPEF (the top flat, with the
 tile's netlist and SPEF under each instance), in OpenSTA under the layout's constraints made plain as in the next
