@@ -22,6 +22,24 @@ top = layout.cell("dec_top")
 if top is None:
     sys.exit(f"gds: no cell dec_top in {def_file}")
 
+# supply pins: the DEF reader draws each bump pad's pin on M9.PIN and puts its net's name on M9.LABEL, the label
+# that the layout's port check and chip LVS read, once for each pad
+supply_nets = ("VDD", "VSS")
+pin_layer = layout.find_layer("M9.PIN")
+label_layer = layout.find_layer("M9.LABEL")
+if pin_layer is None or label_layer is None:
+    sys.exit(f"gds: no M9 pins or labels in {def_file}")
+labels = [(shape.text_string, shape.text_pos) for shape in top.shapes(label_layer).each() if shape.is_text()]
+pads = []
+for net in supply_nets:
+    shapes = db.Region([shape.polygon for shape in top.shapes(pin_layer).each() if shape.property(1) == net])
+    pads += [(net, pad) for pad in shapes.merged().each()]
+unlabelled = [f"{net} at {pad.bbox().center()}" for net, pad in pads
+              if not any(text == net and pad.inside(position) for text, position in labels)]
+if not pads or unlabelled:
+    sys.exit(f"gds: {len(pads)} supply pads on M9, {len(unlabelled)} without their label"
+             + (f", such as {unlabelled[0]}" if unlabelled else ""))
+
 # library cells and the tile keep their place as instances; their LEF views are emptied
 library_cells = set()
 for path in cell_gds:
@@ -65,4 +83,5 @@ for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 layout.write(out_file)
-print(f"gds: dec_top with {len(called)} cells below it, eight tiles of {tile_gds}, to {out_file}")
+print(f"gds: dec_top with {len(called)} cells below it, eight tiles of {tile_gds}, {len(pads)} labelled supply pads, "
+      f"to {out_file}")

@@ -61,10 +61,9 @@ define_pdn_grid -name tile_grid -macro -cells dec_tile -voltage_domains CORE -gr
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
-check_power_grid -net VDD -dont_require_terminals
-check_power_grid -net VSS -dont_require_terminals
 
-set die [[ord::get_db_block] getDieArea]
+set block [ord::get_db_block]
+set die [$block getDieArea]
 set die_w [expr {[$die xMax] / double($dbu)}]
 set die_h [expr {[$die yMax] / double($dbu)}]
 
@@ -73,7 +72,7 @@ set columns [expr {int(floor(($die_w - $bump_first) / $bump_pitch)) + 1}]
 set rows [expr {int(floor(($die_h - $bump_first) / $bump_pitch)) + 1}]
 foreach net {VDD VSS} {
     set found {M8 0 M9 0}
-    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {![$wire isVia] && [[$wire getTechLayer] getName] in {M8 M9}} { dict incr found [[$wire getTechLayer] getName] }
         }
@@ -85,28 +84,100 @@ foreach net {VDD VSS} {
 puts [format "grid: M7 %.3f um at %.1f um, M8 and M9 %.1f um, two of each net under every bump and a pair every 12 um between" \
     $m7_width $m7_pitch $bump_width]
 
+# bumps
+set bumps {}
+for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+        lappend bumps [list [expr {$bump_first + $i * $bump_pitch}] [expr {$bump_first + $j * $bump_pitch}] \
+            [expr {($i + $j) % 2 ? "VSS" : "VDD"}]]
+    }
+}
+
+# bump pads and supply pins
+# each bump lands on a 16 um square pad on M9. The kit's deck allows M9 no wider than 2 um (M9.W.5), so the pad is
+# a mesh of 1.6 um bars, and the pin is those bars, since the router flags a pin shape that metal does not cover. A
+# column runs over each of the four bump straps, and five rows cross them, one through the centre. The other net's
+# two M9 straps under the pad are cut 1.2 um clear of it, with their vias to M8, and each end that is left is fed
+# from the M8 straps below it.
+set pad_half 8.0
+set pad_clearance 1.2
+set pad_rows {-7.2 -3.6 0.0 3.6 7.2}
+set m9 [[ord::get_db_tech] findLayer M9]
+proc to_dbu {args} { lmap value $args { expr {round($value * $::dbu)} } }
+foreach net {VDD VSS} use {POWER GROUND} {
+    set term [odb::dbBTerm_create [$block findNet $net] $net]
+    $term setSigType $use
+    $term setIoType INOUT
+    $term setSpecial
+    set pads($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
+}
+set reach [expr {$pad_half + $pad_clearance}]
+set bar_half [expr {$bump_width / 2}]
+set cuts 0
+foreach bump $bumps {
+    lassign $bump x y net
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    lassign [to_dbu [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]] \
+        west south east north
+    foreach swire [[$block findNet $other] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire xMax] <= $west || [$wire xMin] >= $east || [$wire yMax] <= $south || [$wire yMin] >= $north} continue
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} { set via [$wire getTechVia] }
+                if {[[$via getTopLayer] getName] eq "M9"} { odb::dbSBox_destroy $wire }
+            } elseif {[$wire getTechLayer] eq $m9} {
+                foreach {from to} [list [$wire yMin] $south $north [$wire yMax]] {
+                    if {$to > $from} {
+                        odb::dbSBox_create $swire $m9 [$wire xMin] $from [$wire xMax] $to [$wire getWireShapeType]
+                    }
+                }
+                odb::dbSBox_destroy $wire
+                incr cuts
+            }
+        }
+    }
+
+    set bars {}
+    foreach {strap_net column} $bump_straps {
+        lappend bars [to_dbu [expr {$x + $column - $bar_half}] [expr {$y - $pad_half}] \
+            [expr {$x + $column + $bar_half}] [expr {$y + $pad_half}]]
+    }
+    foreach row $pad_rows {
+        lappend bars [to_dbu [expr {$x - $pad_half}] [expr {$y + $row - $bar_half}] \
+            [expr {$x + $pad_half}] [expr {$y + $row + $bar_half}]]
+    }
+    set pin [odb::dbBPin_create [$block findBTerm $net]]
+    foreach bar $bars {
+        odb::dbSBox_create $pads($net) $m9 {*}$bar STRIPE
+        odb::dbBox_create $pin $m9 {*}$bar
+    }
+    $pin setPlacementStatus FIRM
+}
+puts "grid: [llength $bumps] pads of [expr {2 * $pad_half}] um on M9, each [llength $bars] bars of $bump_width um,\
+    $cuts straps of the other net cut"
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # bump feed points: where the straps of the bump's net cross under its pad, on M9 and on M8, as sign-off's
 # power sources
 set points {VDD {} VSS {}}
-set bumps {VDD 0 VSS 0}
-for {set i 0} {$bump_first + $i * $bump_pitch < $die_w} {incr i} {
-    for {set j 0} {$bump_first + $j * $bump_pitch < $die_h} {incr j} {
-        set x [expr {$bump_first + $i * $bump_pitch}]
-        set y [expr {$bump_first + $j * $bump_pitch}]
-        set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
-        dict incr bumps $net
-        foreach {column_net column} $bump_straps {
-            if {$column_net ne $net} continue
-            foreach {row_net row} $bump_straps {
-                if {$row_net ne $net} continue
-                foreach layer {M9 M8} {
-                    dict lappend points $net [format {["%s", %.3f, %.3f]} $layer [expr {$x + $column}] [expr {$y + $row}]]
-                }
+set counts {VDD 0 VSS 0}
+foreach bump $bumps {
+    lassign $bump x y net
+    dict incr counts $net
+    foreach {column_net column} $bump_straps {
+        if {$column_net ne $net} continue
+        foreach {row_net row} $bump_straps {
+            if {$row_net ne $net} continue
+            foreach layer {M9 M8} {
+                dict lappend points $net [format {["%s", %.3f, %.3f]} $layer [expr {$x + $column}] [expr {$y + $row}]]
             }
         }
     }
 }
-dict for {net count} $bumps { puts "grid: $count $net bumps" }
+dict for {net count} $counts { puts "grid: $count $net bumps" }
 
 set sources [open $::env(TOP_SOURCES) w]
 puts $sources "# written by flow/top/pdn.tcl from the die and the bump map; rebuilt by make floorplan-top"
