@@ -35,6 +35,11 @@ $(TOP_VIEWS)/dec_top_%.lib: $(TOP_VIEWS)/dec_top_%.sum
 	    VIEW_TILE_LIB=$(TILE)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) $(PNR) flow/top/views.tcl)
 	@ls -l $@
 
+# hand-off netlist: the routed netlist with the layout's supply pins as ports of the top
+$(TOP_VIEWS)/dec_top.v: $(TOP)/final.odb flow/top/supply_ports.py
+	@mkdir -p $(@D)
+	python3 flow/top/supply_ports.py $(TOP)/final.v $(TOP)/final.def $@ dec_top
+
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
 # no rule of its own, so that a parallel make waits for that database
@@ -42,7 +47,7 @@ HANDOFF_SOURCES := \
     dec_top.gds:$(TOP)/final.gds \
     dec_top.lef:$(TOP_VIEWS)/dec_top.lef \
     $(foreach corner,$(HANDOFF_CORNERS),dec_top_$(corner).lib:$(TOP_VIEWS)/dec_top_$(corner).lib) \
-    dec_top.v:$(TOP)/final.v:$(TOP)/final.odb \
+    dec_top.v:$(TOP_VIEWS)/dec_top.v \
     dec_top.spef:$(TOP_VIEWS)/dec_top.spef \
     dec_top.func.sdc:constraints/dec_top.func.sdc \
     dec_top.shift.sdc:constraints/dec_top.shift.sdc \
