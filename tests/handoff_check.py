@@ -98,6 +98,176 @@ def netlist_ports(path, module):
     return ports
 
 
+# supply pins of the top
+# every bump has a pad on the top supply layer, VDD where the bump's column and row indices add to an even
+# number. The labels are on that layer's label purpose in the kit's layer map.
+SUPPLY_PINS = {"VDD": "power", "VSS": "ground"}
+SUPPLY_LAYER = "M9"
+SUPPLY_LABEL = (90, 2)
+BUMP_FIRST_UM = 24.0
+BUMP_PITCH_UM = 48.0
+PAD_UM = 16.0
+TOLERANCE_UM = 0.0015
+GDS_UNITS, GDS_TEXT, GDS_LAYER, GDS_XY, GDS_ENDEL, GDS_TEXTTYPE, GDS_STRING = 0x03, 0x0C, 0x0D, 0x10, 0x11, 0x16, 0x19
+
+
+def bump_sites(width, height):
+    sites = {}
+    columns = int((width - BUMP_FIRST_UM) // BUMP_PITCH_UM) + 1 if width > BUMP_FIRST_UM else 0
+    rows = int((height - BUMP_FIRST_UM) // BUMP_PITCH_UM) + 1 if height > BUMP_FIRST_UM else 0
+    for i in range(columns):
+        for j in range(rows):
+            sites[(BUMP_FIRST_UM + i * BUMP_PITCH_UM, BUMP_FIRST_UM + j * BUMP_PITCH_UM)] = \
+                "VDD" if (i + j) % 2 == 0 else "VSS"
+    return sites
+
+
+def lef_supply_ports(path, module):
+    macro = re.search(rf"^MACRO\s+{module}\s*$(.*?)^END\s+{module}\s*$", path.read_text(), re.S | re.M)
+    if not macro:
+        raise CheckError(f"no MACRO {module}")
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", macro.group(1), re.M)
+    if not size:
+        raise CheckError(f"MACRO {module} has no SIZE")
+    supplies = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1), re.S | re.M):
+        use = re.search(r"USE\s+(\w+)", body)
+        if not use or use.group(1) not in ("POWER", "GROUND"):
+            continue
+        ports = []
+        for port in re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", body, re.S | re.M):
+            layer, shapes = None, []
+            for keyword, values in re.findall(r"^\s*(LAYER|RECT|POLYGON|VIA)\s+([^;]*);", port, re.M):
+                if keyword == "LAYER":
+                    layer = values.split()[0]
+                elif keyword == "RECT":
+                    shapes.append((layer, tuple(float(value) for value in values.split()[-4:])))
+                else:
+                    shapes.append((layer if keyword == "POLYGON" else "VIA", None))
+            ports.append(shapes)
+        supplies[name] = (use.group(1).lower(), ports)
+    return (float(size.group(1)), float(size.group(2))), supplies
+
+
+def gds_real(data):
+    mantissa = int.from_bytes(data[1:8], "big") / 2 ** 56
+    return (-1 if data[0] & 0x80 else 1) * mantissa * 16.0 ** ((data[0] & 0x7F) - 64)
+
+
+def gds_labels(path, cell):
+    data = path.read_bytes()
+    labels, unit_um, structure, text = [], None, None, None
+    at = 0
+    while at < len(data):
+        length = int.from_bytes(data[at:at + 2], "big")
+        if length < 4 or at + length > len(data):
+            raise CheckError(f"unreadable record at byte {at}")
+        kind, body = data[at + 2], data[at + 4:at + length]
+        if kind == GDS_ENDLIB:
+            if unit_um is None:
+                raise CheckError("no units record")
+            return [(string, layer, texttype, x * unit_um, y * unit_um) for string, layer, texttype, x, y in labels]
+        if kind == GDS_UNITS:
+            unit_um = gds_real(body[8:16]) * 1e6
+        elif kind == GDS_STRNAME:
+            structure = body.rstrip(b"\0").decode()
+        elif kind == GDS_TEXT and structure == cell:
+            text = {}
+        elif text is not None:
+            if kind in (GDS_LAYER, GDS_TEXTTYPE):
+                text[kind] = int.from_bytes(body[:2], "big")
+            elif kind == GDS_XY:
+                text[kind] = (int.from_bytes(body[0:4], "big", signed=True), int.from_bytes(body[4:8], "big", signed=True))
+            elif kind == GDS_STRING:
+                text[kind] = body.rstrip(b"\0").decode()
+            elif kind == GDS_ENDEL:
+                if not all(key in text for key in (GDS_LAYER, GDS_TEXTTYPE, GDS_XY, GDS_STRING)):
+                    raise CheckError(f"text element without layer, type, place or string before byte {at}")
+                labels.append((text[GDS_STRING], text[GDS_LAYER], text[GDS_TEXTTYPE], *text[GDS_XY]))
+                text = None
+        at += length
+    raise CheckError("no end of library record")
+
+
+def netlist_supply_ports(path, module):
+    text = path.read_text()
+    header = re.search(rf"^module\s+{module}\s*\((.*?)\);", text, re.S | re.M)
+    body = re.search(rf"^module\s+{module}\b(.*?)^endmodule", text, re.S | re.M)
+    if not header or not body:
+        raise CheckError(f"no module {module}")
+    listed = set(re.findall(r"\w+", header.group(1)))
+    return sorted(name for name in re.findall(r"^\s*inout\s+(\w+)\s*;", body.group(1), re.M) if name in listed)
+
+
+def on_bumps(label, places, sites, reach, failures):
+    covered, stray = set(), []
+    for net, x, y in places:
+        site = next((site for site in sites if abs(x - site[0]) <= reach and abs(y - site[1]) <= reach), None)
+        if site is None or sites[site] != net:
+            stray.append(f"{net} at ({x:.3f}, {y:.3f})")
+        else:
+            covered.add(site)
+    bare = [f"{net} at ({x:g}, {y:g})" for (x, y), net in sorted(sites.items()) if (x, y) not in covered]
+    if stray:
+        failures.append(f"{label}: {len(stray)} off the bump map or on the other net's bump, first {', '.join(stray[:3])}")
+    if bare:
+        failures.append(f"{label}: {len(bare)} of {len(sites)} bumps without one, first {', '.join(bare[:3])}")
+    return not stray and not bare
+
+
+def check_supply_pins(level, handoff, failures):
+    try:
+        (width, height), supplies = lef_supply_ports(handoff / f"{level}.lef", level)
+    except (CheckError, OSError, ValueError) as error:
+        failures.append(f"{level}.lef: {error}")
+        return
+    sites = bump_sites(width, height)
+    if not sites:
+        failures.append(f"{level}: no bump site on the {width:g} x {height:g} um die")
+        return
+    print(f"{level}: {len(sites)} bump sites on the {width:g} x {height:g} um die")
+
+    uses = {name: use for name, (use, _) in supplies.items()}
+    if uses != SUPPLY_PINS:
+        failures.append(f"{level}.lef: supply pins {uses or 'none'}, expected {SUPPLY_PINS}")
+    pads, odd = [], []
+    for name, (_, ports) in sorted(supplies.items()):
+        for shapes in ports:
+            rects = [rect for layer, rect in shapes if layer == SUPPLY_LAYER and rect is not None]
+            if not rects or len(rects) != len(shapes):
+                odd.append(f"{name} port with {len(shapes) - len(rects)} shapes off {SUPPLY_LAYER} or not rectangles")
+                continue
+            box = (min(r[0] for r in rects), min(r[1] for r in rects), max(r[2] for r in rects), max(r[3] for r in rects))
+            if any(abs(size - PAD_UM) > TOLERANCE_UM for size in (box[2] - box[0], box[3] - box[1])):
+                odd.append(f"{name} port spanning {box}")
+            else:
+                pads.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    if odd:
+        failures.append(f"{level}.lef: {len(odd)} supply ports not a {PAD_UM:g} um square on {SUPPLY_LAYER}, "
+                        f"first {odd[0]}")
+    if on_bumps(f"{level}.lef supply pads", pads, sites, TOLERANCE_UM, failures) and not odd and uses == SUPPLY_PINS:
+        print(f"{level}.lef: " + ", ".join(f"{name} {use}" for name, use in sorted(uses.items()))
+              + f", {len(pads)} ports spanning {PAD_UM:g} um squares on {SUPPLY_LAYER}, one centred on every bump")
+
+    layer_name = f"{SUPPLY_LABEL[0]}/{SUPPLY_LABEL[1]}"
+    try:
+        labels = [(string, x, y) for string, layer, texttype, x, y in gds_labels(handoff / f"{level}.gds", level)
+                  if string in SUPPLY_PINS and (layer, texttype) == SUPPLY_LABEL]
+        if on_bumps(f"{level}.gds supply labels on {layer_name}", labels, sites, PAD_UM / 2, failures):
+            print(f"{level}.gds: {len(labels)} supply labels on {layer_name}, one on every bump's pad")
+    except (CheckError, OSError, UnicodeDecodeError) as error:
+        failures.append(f"{level}.gds: {error}")
+
+    try:
+        ports = netlist_supply_ports(handoff / f"{level}.v", level)
+        if ports == sorted(SUPPLY_PINS):
+            print(f"{level}.v: supply ports {', '.join(ports)}")
+        else:
+            failures.append(f"{level}.v: supply ports {ports or 'none'}, expected {sorted(SUPPLY_PINS)}")
+    except (CheckError, OSError) as error:
+        failures.append(f"{level}.v: {error}")
+
+
 def check_layout_files(level, handoff, rtl, failures):
     try:
         names, tops = gds_cells(handoff / f"{level}.gds")
@@ -284,6 +454,9 @@ def check_level(level, handoff, rtl_dir, work, timeout, failures):
             print(f"{level}: LEF pins and directions equal the RTL's")
     except (CheckError, OSError) as error:
         failures.append(f"{level}.lef: {error}")
+
+    if level == "dec_top":
+        check_supply_pins(level, handoff, failures)
 
     delays = {}
     for corner in CORNERS:
