@@ -23,6 +23,10 @@ TILE_LAYER_LIMIT = 6
 TOP_LAYER_LIMIT = 7
 TILE_GRID_LAYER = 6
 TOP_GRID_LAYER = 9
+BUMP_FIRST = 24.0
+BUMP_PITCH = 48.0
+BUMP_PAD = 16.0
+SUPPLY_USES = ("POWER", "GROUND")
 
 TILE_FUNCTIONAL_PREFIXES = ("win_", "slot_", "ctl_", "rec_")
 TILE_FUNCTIONAL_NAMES = ("clk", "rst_n")
@@ -590,16 +594,56 @@ def layer_number(layer):
 
 
 def check_pin_layers(level, limit, lowest=1):
+    signals = [pin for pin in level.design.pins.values() if pin.use not in SUPPLY_USES]
     wrong = []
-    for pin in level.design.pins.values():
+    for pin in signals:
         for layer, _ in level.pin_boxes(pin):
             number = layer_number(layer)
             if number is None or not lowest <= number <= limit:
                 wrong.append(f"{pin.name} on {layer}")
-    used = sorted({layer for pin in level.design.pins.values() for layer, _ in level.pin_boxes(pin)},
+    used = sorted({layer for pin in signals for layer, _ in level.pin_boxes(pin)},
                   key=lambda name: layer_number(name) or 0)
-    level.report(not wrong, f"pins on M{lowest} to M{limit}", f"layers {' '.join(used)}"
+    level.report(not wrong, f"signal pins on M{lowest} to M{limit}", f"layers {' '.join(used)}"
                  + (f", {len(wrong)} outside (e.g. {wrong[0]})" if wrong else ""))
+
+
+def check_supply_pins(level, grid_layer):
+    supplies = [pin for pin in level.design.pins.values() if pin.use in SUPPLY_USES]
+    ports, wrong = [], []
+    for pin in supplies:
+        for port in pin.shapes:
+            if port["place"] is None:
+                raise InputError(f"pin {pin.name} is not placed")
+            boxes = [(layer, transform(rect, port["place"])) for layer, rect in port["shapes"]]
+            wrong += [f"{pin.name} on {layer}" for layer, _ in boxes if layer != f"M{grid_layer}"]
+            if boxes:
+                ports.append((pin.net or pin.name, (min(box[0] for _, box in boxes), min(box[1] for _, box in boxes),
+                                                    max(box[2] for _, box in boxes), max(box[3] for _, box in boxes))))
+    level.report(bool(ports) and not wrong, f"supply pins on M{grid_layer}",
+                 f"{len(ports)} ports of {', '.join(sorted({pin.name for pin in supplies})) or 'no pin'}"
+                 + (f", {len(wrong)} shapes elsewhere (e.g. {wrong[0]})" if wrong else ""))
+    return ports
+
+
+def check_bump_pads(level, ports):
+    um = level.um
+    die = level.design.die
+    sites = {}
+    for i in range(int((um(die[2]) - BUMP_FIRST) // BUMP_PITCH) + 1):
+        for j in range(int((um(die[3]) - BUMP_FIRST) // BUMP_PITCH) + 1):
+            sites[(BUMP_FIRST + i * BUMP_PITCH, BUMP_FIRST + j * BUMP_PITCH)] = "VDD" if (i + j) % 2 == 0 else "VSS"
+    found = {}
+    for net, (x1, y1, x2, y2) in ports:
+        centre = (round(um(x1 + x2) / 2, 3), round(um(y1 + y2) / 2, 3))
+        size = (round(um(x2 - x1), 3), round(um(y2 - y1), 3))
+        found.setdefault(centre, []).append((net, size))
+    wrong = [f"{net} at {centre}" for centre, pads in found.items() for net, size in pads
+             if sites.get(centre) != net or size != (BUMP_PAD, BUMP_PAD) or len(pads) > 1]
+    bare = [f"{net} at {site}" for site, net in sorted(sites.items()) if site not in found]
+    level.report(bool(sites) and not wrong and not bare, f"supply pads of {BUMP_PAD:g} um on the bumps",
+                 f"{len(ports)} pads for {len(sites)} bumps"
+                 + (f", {len(wrong)} misplaced (e.g. {wrong[0]})" if wrong else "")
+                 + (f", {len(bare)} bumps bare (e.g. {bare[0]})" if bare else ""))
 
 
 def check_tile(level):
@@ -637,6 +681,7 @@ def check_tile(level):
     level.report(len(scan) == 2 * TILE_CHAINS + 1 and not off, "scan pins on the west edge",
                  f"{len(scan) - len(off)} of {len(scan)}" + (f" (e.g. {off[0]})" if off else ""))
     check_pin_layers(level, TILE_LAYER_LIMIT)
+    check_supply_pins(level, TILE_GRID_LAYER)
 
     # root clock gate
     gates = [component for name, component in design.components.items() if "u_root_gate" in name]
@@ -808,6 +853,7 @@ def check_top(level, scripts, sites):
     level.report(bool(scan) and not off, "scan pins on the west edge",
                  f"{len(scan) - len(off)} of {len(scan)}" + (f" (e.g. {off[0]})" if off else ""))
     check_pin_layers(level, TOP_LAYER_LIMIT)
+    check_bump_pads(level, check_supply_pins(level, TOP_GRID_LAYER))
 
     # the top's own chains
     scan_flops = level.scan_flops_check("top")
