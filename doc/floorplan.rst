@@ -101,15 +101,25 @@ Power grid
 ~~~~~~~~~~
 
 Bumps stand at a 48 um pitch at (24 + 48i, 24 + 48j) um from the die's lower-left corner, VDD where i + j is even and
-VSS where it is odd. On this die that is six columns and two rows, six bumps of each net. Each bump feeds the straps of
-its net under its 16 um pad, and those points are the only sources given to sign-off. Four M8 straps of 1.6 um run
-under every bump row and four M9 straps under every bump column, VDD and VSS in turn, so each bump feeds two straps of
-its own net. A pair of 1.6 um straps every 12 um between the bump rows and columns spreads the current: with the bump
-straps alone the drop was 1.77% on each rail, at the spine's west end and the west tiles, against the top's limit of
-1.8%. With them, and every tile counted at 3.007 mW, the top's drop is 1.24% on VDD and 1.39% on VSS, and the levels'
-drops add to at most 1.59%. M7 straps of 0.544 um at a 4.8 um pitch cross the tiles and the spine and join the tiles' M6 straps. The vias
-between M6 and M7 and between M8 and M9 use a wider cut pitch than the generator's default, which breaks the kit's
-cut spacing.
+VSS where it is odd. On this die that is six columns and two rows, six bumps of each net. Each bump lands on a 16 um
+square pad of M9 on its own net, centred on the bump. The kit's deck allows M9 no wider than 2 um, so the pad is a
+mesh of 1.6 um bars, a column over each of the four bump straps and five rows across them, and those bars are also
+the shapes of its pin. The twelve pads are the block's supply pins (``VDD`` and ``VSS``, six each), and the supply
+enters nowhere else.
+
+Four M8 straps of 1.6 um run under every bump row and four M9 straps under every bump column, VDD and VSS in turn, so
+each pad joins two M9 straps of its own net and, through their vias, two M8 straps. Under a pad the two M9 straps of
+the other net are cut 1.2 um clear of its edge, together with their vias to M8, and the ends that are left are fed
+from the M8 straps below them. The points where a pad's own straps cross under it are the feed points given to sign-off.
+
+A pair of 1.6 um straps every 12 um between the bump rows and columns spreads the current: with the bump straps alone
+the drop was 1.77% on each rail, at the spine's west end and the west tiles, against the top's limit of 1.8%. With
+them, and every tile counted at 3.007 mW, the top's drop is 1.21% on VDD and 1.38% on VSS, and the levels' drops add
+to at most 1.58%. Before the pads were drawn it was 1.24% and 1.39% (see Top layout and its sign-off, Supply pins).
+
+M7 straps of 0.544 um at a 4.8 um pitch cross the tiles and the spine and join the tiles' M6 straps. The vias between
+M6 and M7 and between M8 and M9 use a wider cut pitch than the generator's default, which breaks the kit's cut
+spacing.
 
 IR budget
 ~~~~~~~~~

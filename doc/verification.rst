@@ -93,9 +93,10 @@ These are the project's own scripts. Each was seen to fail on a bad input, and e
 =======================  =================================  ==================================================================
 make target              script                             what it holds
 =======================  =================================  ==================================================================
-``floorplan-check-*``    ``tests/floorplan_check.py``       outline, utilization, pin sides and layers, tile orientation,
-                                                            channels, margins, keep-outs, root gate by ``clk``, scan flops
-                                                            and chains, routing and grid layers of the flow scripts
+``floorplan-check-*``    ``tests/floorplan_check.py``       outline, utilization, pin sides and layers, the top's supply pads
+                                                            on the bumps, tile orientation, channels, margins, keep-outs,
+                                                            root gate by ``clk``, scan flops and chains, routing and grid
+                                                            layers of the flow scripts
 ``scan-shift-*``         ``tests/scan_shift/``              a pattern shifted through every chain of the netlist arrives
                                                             after the chain's length, with its inversions
 ``xprop``                ``tests/xprop/``                   four-state runs of the RTL and the netlists: no control output is
@@ -105,5 +106,6 @@ make target              script                             what it holds
 ``slvt-share``           ``tests/power/slvt_share.py``      SLVT share of the tile, the top and the block
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
                                                             clock arrival at the top's and the tiles' registers
-``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports
+``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports, and
+                                                            the top's supply pins on the bumps in the LEF, GDS and netlist
 =======================  =================================  ==================================================================

@@ -19,6 +19,7 @@ without fill. The records below the table explain the runs that decided somethin
 7   tile   power on u_tile_4, 15-byte run    sign-off PASS        +41.1   0      +11.7 (FF)  0         0       5,122, 671.4     59.562 x 25.110
 8   top    tiles at their heaviest power     sign-off PASS        +34.1   0      +9.0 (FF)   0         0       29,884, 3,869    275.832 x 98.820
 9   both   make signoff, clean clone         sign-off PASS        as 7-8  0      as 7-8      0         0       as 7 and 8       as 7 and 8
+10  top    supply pads on the bumps          sign-off PARTIAL     +34.0   0      +9.0 (FF)   0         0       29,884, 3,869    275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -38,7 +39,7 @@ Records
 * ``first_synthesis.rst``: first synthesis, the fast-path depth and the tile's size against the plan.
 * ``mutants.rst``: mutant survivors in the prefix scan and the tile's root gate, and the tests that caught them.
 * ``tile_layout.rst``: runs 1, 3, 4 and 7, the tile's outline, clock tree, IR fix and sign-off.
-* ``top_layout.rst``: runs 2, 5, 6 and 8, the top's floorplan, congestion, grid and sign-off.
+* ``top_layout.rst``: runs 2, 5, 6, 8 and 10, the top's floorplan, congestion, grid, sign-off and supply pins.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the sign-off reports.
 * ``signoff.csv``: the figures recorded by the last whole runs, which ``record`` holds later runs to.

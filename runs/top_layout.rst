@@ -150,3 +150,87 @@ matched their inputs, and a make of the README's picture rebuilt the top from
 its floorplan at 07:37. The new ``final.def`` has the same SHA-256 as the one
 that sign-off had judged (``24cedb13...``), and the tile's synthesized netlist
 too (``85538df5...``): the flow repeats exactly at a fixed thread count.
+
+Supply pins
+-----------
+
+The routed top had no supply terminals. The grid step drew the straps, and sign-off
+fed them at the bump points of ``signoff/dec_top_sources.toml``, but ``VDD`` and
+``VSS`` were not ports of the block. Sign-off's lvs counted 2,054 ports, all of them
+signals, the timing models had no supply pins and the netlist had no supply ports.
+The abstract did list ``PIN VDD`` and ``PIN VSS``, but only because the abstract
+writer turned the whole special wiring into their ports (38,673 rectangles and vias
+on M1 to M9 for VDD alone), with no pad among them. At chip level the bumps had nothing
+to land on.
+
+The grid step now puts a 16 um pad of M9 on each of the 12 bumps, on the bump's net,
+and makes it a port of a ``VDD`` or ``VSS`` terminal (``USE POWER`` or
+``USE GROUND``, fixed). Under each pad the two M9 straps of the other net are cut
+1.2 um clear of it, with their vias to M8 (24 cuts in all). The feed points are
+unchanged and lie on the pads. Two earlier tries failed:
+
+* A solid 16 um square breaks the deck's M9.W.5 (M9 no wider than 2 um) on every
+  pad, as the rule's own sizing showed on the GDS's M9. The pad is now a mesh of
+  1.6 um bars, a column over each bump strap and five rows across.
+* With the mesh under a single 16 um pin box the router reported 12 markers
+  ``Port Not Drawn``, one for each pad, since metal did not cover the whole box.
+  The pin's shapes are now the bars themselves.
+
+``make top`` rebuilt the top from the grid on (run 10). Its components, signal nets
+and routes are those of run 8: the COMPONENTS and NETS of ``final.def``, ``final.v``
+and the route summary are identical. Extraction sees the changed M9 above the
+wiring, so the top model's clock-to-output moved by up to 0.3 ps. The checks that
+see the grid, the pins or the GDS were run with ``--only``, on run 8's layout as
+built in the same folder and on run 10::
+
+    ir: drop/VDD 1.2126 % (at most 1.8), 8.49 mV at u_tile_0 (34.821, 84.105)
+    ir: drop/VSS 1.3787 % (at most 1.8), 9.65 mV at u_tile_4 (34.821, 14.895)
+    lvs: ports 0 of 2056 ports lack their label on their pin
+    lvs: opens 0 of 31918 nets open
+
+============================  ======================  ======================  ======================
+check                         run 8                   solid pads (rejected)   run 10, mesh pads
+============================  ======================  ======================  ======================
+lvs ports                     0 of 2,054 unlabelled   0 of 2,056 unlabelled   0 of 2,056 unlabelled
+lvs opens and shorts          0 of 31,918, 0          0 of 31,918, 0          0 of 31,918, 0
+ir VDD                        1.2444%, 8.71 mV        1.1807%, 8.26 mV        1.2126%, 8.49 mV
+ir VSS                        1.3947%, 9.76 mV        1.3579%, 9.50 mV        1.3787%, 9.65 mV
+grid, routing, placement      not run                 pass                    pass
+============================  ======================  ======================  ======================
+
+Every tile is counted at 3.007 mW, from the tile's whole sign-off on the same GDS and
+RTL. The first pair of ir runs in this build found no tile run and counted the tiles
+at 0 mW: 0.736% and 0.931% on run 8, 0.671% and 0.870% with the solid pads.
+
+The hand-off check now requires the pins in the LEF, the GDS labels and the netlist.
+On run 8's hand-off set it fails::
+
+    FAIL dec_top.lef: 2 supply ports not a 16 um square on M9, first VDD port with 38673 shapes off M9 or not rectangles
+    FAIL dec_top.lef supply pads: 12 of 12 bumps without one, first VDD at (24, 24), VSS at (24, 72), VSS at (72, 24)
+    FAIL dec_top.gds supply labels on 90/2: 12 of 12 bumps without one, first VDD at (24, 24), VSS at (24, 72), VSS at (72, 24)
+    FAIL dec_top.v: supply ports none, expected ['VDD', 'VSS']
+
+and on run 10's it passes::
+
+    dec_top.lef: VDD power, VSS ground, 12 ports spanning 16 um squares on M9, one centred on every bump
+    dec_top.gds: 12 supply labels on 90/2, one on every bump's pad
+    dec_top.v: supply ports VDD, VSS
+    HANDOFF PASS
+
+The floorplan check fails run 8's final DEF on its two new items (``supply pins on
+M9: 0 ports``, ``12 bumps bare``) and passes run 10's placed and final DEFs. The scan
+shift check, which reads the same DEF, passes on run 10 (56 of 56 chains).
+
+On run 10, slack and electrical pass (setup +34.0 ps at SS against +34.1 ps in run
+8, hold +9.0 ps at FF), and drc passes with no marker beyond the rules that stock
+blocks break::
+
+    drc: 3 of 3 items passed
+    note: the deck ran on 56 of the die's 280 windows; --seed draws others
+
+Because drc samples windows, the flow's KLayout deck was also run on a clip of M8,
+V8, M9 and V9 around all 12 pads of run 10: no marker. The same clip with one pad
+filled solid gives one M9.W.5 marker.
+
+Not run: a whole sign-off, and the project's power and IR scripts, so the IR maps
+in ``runs/`` are still those of run 8's grid.
