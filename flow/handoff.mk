@@ -66,6 +66,11 @@ $(TOP_VIEWS)/dec_top_%.sdc: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MO
 	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
 	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
 
+# hand-off netlist: the routed netlist with the layout's supply pins as ports of the top
+$(TOP_VIEWS)/dec_top.v: $(TOP)/final.odb flow/top/supply_ports.py
+	@mkdir -p $(@D)
+	python3 flow/top/supply_ports.py $(TOP)/final.v $(TOP)/final.def $@ dec_top
+
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
 # no rule of its own, so that a parallel make waits for that database
@@ -73,7 +78,7 @@ HANDOFF_SOURCES := \
     dec_top.gds:$(TOP)/final.gds \
     dec_top.lef:$(TOP_VIEWS)/dec_top.lef \
     $(foreach corner,$(HANDOFF_CORNERS),dec_top_$(corner).lib:$(TOP_VIEWS)/dec_top_$(corner).lib) \
-    dec_top.v:$(TOP)/final.v:$(TOP)/final.odb \
+    dec_top.v:$(TOP_VIEWS)/dec_top.v \
     dec_top.spef:$(TOP_VIEWS)/dec_top.spef \
     $(foreach sdc,$(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc)) \
     dec_tile.gds:$(TILE)/final.gds \
