@@ -22,8 +22,9 @@ constraints           ``dec_top_{SS,TT,FF}.{func,shift}.sdc``        ``dec_tile_
 ====================  =============================================  =============================================
 
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. ``make handoff-check`` holds the set to the
-RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and directions, the top's supply pins (below) in the LEF, the GDS labels
-and the netlist, and the FF view's clock-to-output below the SS view's, and times the models and constraints as the next two sections describe.
+RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and directions, the top's supply pins (below)
+in the LEF, the GDS labels and the netlist, and the FF view's clock-to-output below the SS view's, and times the
+models and constraints as the next two sections describe.
 
 The top's netlist is the routed netlist with ``VDD`` and ``VSS`` added as ``inout`` ports of ``dec_top``, taken from
 the supply pins of the routed DEF by ``flow/top/supply_ports.py``. The cells and tiles inside it keep their supply
