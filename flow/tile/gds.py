@@ -51,5 +51,8 @@ if not vias:
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(out_file)
+# no date in the header, so that the same layout streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds: {top_name} with {len(called) - len(vias)} library cells and {len(vias)} vias below it, to {out_file}")

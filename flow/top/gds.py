@@ -82,6 +82,9 @@ if len(tiles) != 8:
 for cell in layout.top_cells():
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(out_file)
+# no date in the header, so that the same layout streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_file, options)
 print(f"gds: dec_top with {len(called)} cells below it, eight tiles of {tile_gds}, {len(pads)} labelled supply pads, "
       f"to {out_file}")
