@@ -105,5 +105,8 @@ make target              script                             what it holds
 ``slvt-share``           ``tests/power/slvt_share.py``      SLVT share of the tile, the top and the block
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
                                                             clock arrival at the top's and the tiles' registers
+``tile-budgets``         ``tests/timing/tile_budgets.tcl``  every pin of all eight tiles in the flat block against the tile's
+                                                            port budgets, setup at SS and hold at FF, and the root gates'
+                                                            enables
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports
 =======================  =================================  ==================================================================

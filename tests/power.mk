@@ -1,4 +1,4 @@
-.PHONY: power power-tile power-top slvt-share flat-timing
+.PHONY: power power-tile power-top slvt-share flat-timing tile-budgets
 
 POWER := build/power
 POWER_PYTHON ?= python3
@@ -121,6 +121,26 @@ $(FLAT)/$(POWER_TOP_STAGE)_%.rpt: $(FLAT_TOP_SPEF) $(FLAT_MENDED) $(POWER_TOP_NE
 
 flat-timing: $(FLAT_REPORTS)
 	@echo "flat timing of the $(POWER_TOP_STAGE) top: $(FLAT_REPORTS)"
+
+# the tiles' port budgets against the flat top: every pin of every tile, setup
+# at the slow corner and hold at the fast one, held to the tile's constraints
+BUDGET_TILE_SDC ?= $(TILE_SDC)
+BUDGET_REPORTS := $(foreach corner,slow fast,$(FLAT)/budgets_$(POWER_TOP_STAGE)_$(corner).rpt)
+
+$(FLAT)/budgets_$(POWER_TOP_STAGE)_%.rpt: $(FLAT_TOP_SPEF) $(FLAT_MENDED) $(POWER_TOP_NETLIST) $(POWER_TILE_DIR)/final.v \
+        $(POWER_TILE_DIR)/dec_tile.spef tests/timing/tile_budgets.tcl flow/top/budgets.tcl constraints/dec_top.func.sdc \
+        $(BUDGET_TILE_SDC)
+	@rm -f $@
+	@env BUDGET_CORNER=$* BUDGET_LIBS="$(FLAT_LIBS_$*)" BUDGET_TOP_SDC=constraints/dec_top.func.sdc \
+	    BUDGET_TILE_SDC=$(BUDGET_TILE_SDC) BUDGET_TILE_NETLIST=$(POWER_TILE_DIR)/final.v \
+	    BUDGET_TOP_NETLIST=$(POWER_TOP_NETLIST) BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    BUDGET_TILE_SPEF=$(POWER_TILE_DIR)/dec_tile.spef BUDGET_OUT=$@.new \
+	    sta -no_init -exit -threads 1 tests/timing/tile_budgets.tcl > $(FLAT)/budgets_$(POWER_TOP_STAGE)_$*.log 2>&1; \
+	    status=$$?; cat $@.new 2>/dev/null || tail -20 $(FLAT)/budgets_$(POWER_TOP_STAGE)_$*.log; \
+	    grep -q "^BUDGETS PASS" $@.new 2>/dev/null && [ $$status -eq 0 ] && mv $@.new $@
+
+tile-budgets: $(BUDGET_REPORTS)
+	@echo "tile port budgets against the $(POWER_TOP_STAGE) top: $(BUDGET_REPORTS)"
 
 # block runs: the top's gate-level netlist with the tiles', activity of every cell
 $(POWER)/$(POWER_TOP_STAGE)/%/done: $(POWER_TOP_NETLIST) $(POWER)/tile/inputs/dec_tile.v $(CELL_MODELS) \
