@@ -23,27 +23,32 @@ set_timing_derate -late 1.05 -net_delay
 set outside [at_mean_arrival clk]
 
 # window view from the spine
-set_input_delay {*}$outside -max 450 [get_ports win_bytes*]
+set_input_delay {*}$outside -max 685 [get_ports win_bytes*]
 set_input_delay {*}$outside -min 0 [get_ports win_bytes*]
 
 # slot fields
 set slot_fields [get_ports {slot_valid slot_start* slot_len* slot_cfg* slot_group slot_last}]
-set_input_delay {*}$outside -max 450 $slot_fields
+set_input_delay {*}$outside -max 680 $slot_fields
 set_input_delay {*}$outside -min 0 $slot_fields
 
 # pipeline control and reset
 set control [get_ports {ctl_advance rst_n}]
-set_input_delay {*}$outside -max 450 $control
+set_input_delay {*}$outside -max 685 $control
 set_input_delay {*}$outside -min 0 $control
 
 # record to the output stage
+# The output stage's registers clock later than the tile's, so the record
+# must hold for 50 ps past the tile's mean clock arrival.
 set record [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$outside -max 350 $record
-set_output_delay {*}$outside -min 0 $record
+set_output_delay {*}$outside -max 390 $record
+set_output_delay {*}$outside -min -50 $record
 
 # scan ports
-# The chains stay wired in func, so their ends get the functional budgets.
-set_input_delay {*}$outside -max 450 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 350 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The chains stay wired in func and run to the top's scan ports on the west
+# edge, so their ends get budgets of their own. At the fast corner the scan
+# input can change 20 ps before the mean clock arrival, and the scan output
+# must hold for 5 ps past it.
+set_input_delay {*}$outside -max 905 [get_ports scan_in*]
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
+set_output_delay {*}$outside -max 835 [get_ports scan_out*]
+set_output_delay {*}$outside -min -5 [get_ports scan_out*]

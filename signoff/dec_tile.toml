@@ -15,19 +15,42 @@ sdc = ["constraints/dec_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dec_tile.shift.sdc"]
 
-# port budgets, from the top's floorplan: the view and the slot fields come
-# from S1 registers at the spine's west end, the record goes to S6 beside the tile
+# port budgets by group, from the routed top's arrivals at all eight tiles
+# with margins of 60 ps for setup and 25 ps for hold, as the floorplan
+# document derives them
 [[timing.port]]
-name = ["win_bytes*", "slot_*", "ctl_advance", "rst_n"]
+name = ["win_bytes*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.685]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["slot_*"]
+modes = ["func"]
+input_ns = [0.0, 0.68]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ctl_advance", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.685]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["rec_valid", "rec_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.35]
+output_ns = [-0.05, 0.39]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [-0.02, 0.905]
+output_ns = [-0.005, 0.835]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
