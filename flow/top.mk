@@ -17,15 +17,21 @@ TOP_SDC := constraints/dec_top.func.sdc
 TOP_FLOW_SDC := constraints/dec_top.flow.sdc
 TOP_SOURCES := signoff/dec_top_sources.toml
 
+# the layout reads the tile's slow view with the tile's port budgets added as
+# arcs of their own, so that it holds every tile pin to its budget
+TOP_TILE_DIR ?= $(patsubst %/,%,$(dir $(TOP_TILE_LIB)))
+TOP_TILE_SDC := constraints/dec_tile.func.sdc
+TOP_BUDGET_LIB := $(TOP)/budget/dec_tile_SS.lib
+
 TOP_ENV = env TOP_THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
     TOP_LEFS="$(LEFS)" TOP_LIBS="$(SLOW_LIBS)" TOP_FAST_LIBS="$(FAST_LIBS)" \
-    TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SLOW=$(TOP_TILE_LIB) TILE_LIB_FAST=$(TOP_TILE_FAST_LIB) \
+    TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SLOW=$(TOP_BUDGET_LIB) TILE_LIB_FAST=$(TOP_TILE_FAST_LIB) \
     TOP_SDC=$(TOP_FLOW_SDC) TOP_NETLIST=$(TOP)/synth/dec_top.v TOP_SOURCES=$(TOP_SOURCES)
 # make builds the tile's views and stream for the top through the tile's rules; TOP_TILE_DEPS= takes them as
 # they stand, and their content is in every stamp either way
 TOP_TILE_DEPS ?= $(TOP_TILE_VIEWS) $(TOP_TILE_GDS)
 TOP_TILE_HASH = $(shell cat $(TOP_TILE_VIEWS) 2> /dev/null | sha256sum)
-TOP_LOAD := flow/top/libs.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(filter-out %.gds,$(TOP_TILE_DEPS))
+TOP_LOAD := flow/top/libs.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(filter-out %.gds,$(TOP_TILE_DEPS)) $(TOP_BUDGET_LIB)
 
 top: $(TOP)/final.gds
 
@@ -47,6 +53,13 @@ $(TOP)/synth/dec_top.v: $(TOP)/synth/inputs.sum
 	$(call run_logged,$(@D)/synth.log,env SYNTH_TOP=dec_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(TOP_THREADS) \
 	    SYNTH_LIBS="$(SLOW_LIBS) $(TOP)/synth/dec_tile.lib" SYNTH_SOURCES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) $(SYNTH))
 	@grep -h "cells\|area\|slack" $(@D)/results.txt | head -8
+
+# the tile's budget view
+$(TOP_BUDGET_LIB): $(TOP_TILE_LIB) $(TOP_TILE_SDC) flow/top/budget_view.tcl flow/top/budgets.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(@D)/budget_view.log,$(TOP_ENV) TILE_DIR=$(TOP_TILE_DIR) TILE_SDC=$(TOP_TILE_SDC) \
+	    VIEW_IN=$(TOP_TILE_LIB) VIEW_OUT=$@ $(PNR) flow/top/budget_view.tcl)
+	@tail -1 $(@D)/budget_view.log
 
 # floorplan, power grid and pins
 # the layout needs the tile's own views, never the port-only one
