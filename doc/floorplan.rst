@@ -17,7 +17,8 @@ The tile's outline comes from a trial layout with scan flops, the clock tree and
 531.2 um2 at synthesis (4,026 cells) to 583 um2 with scan flops and taps, 669 um2 placed, 675 um2 after the clock tree
 and 679 um2 routed. For 52% utilization (cells and taps over the core, fill and decap aside) the core takes
 679 / 0.52 = 1,306 um2. At 2.5 to 1 this is 85 rows of 1,063 sites, a core of 57.402 x 22.950 um (2.501 to 1), and with
-a margin of 1.08 um a die of 59.562 x 25.110 um. The routed tile sits at 51.5%.
+a margin of 1.08 um a die of 59.562 x 25.110 um. The routed tile sat at 51.5%, and sits at 52.4% since the port
+budgets below added hold buffers at its record pins.
 
 Pins
 ~~~~
@@ -40,8 +41,55 @@ Clock
 
 The root clock gate (ICGx4) stands 1.45 um from the ``clk`` pin. It drives four BUFx12 trunk buffers, each at the
 centre of a quarter of the registers, so that the first level of buffers does not cluster at the gate, where the plan
-expects an IR hot spot. The tree below them is built with a skew bound of 20 ps. Insertion delay is 108 to 136 ps at
-SS and 61 to 77 ps at FF.
+expects an IR hot spot. The tree below them is built with a skew bound of 20 ps. Insertion delay is 109 to 134 ps at
+SS and 61 to 76 ps at FF.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each tile input has a latest arrival and each output a latest required time, both counted from the mean clock arrival
+at the tile's own registers, which is how the sign-off command's helper places the SDC's delays. The budgets are taken
+from flat timing of the routed block, with every tile's own netlist and parasitics, by ``make tile-budgets``. It times
+every pin of all eight instances at the cell just inside it, the port buffer's input for an input and the output
+buffer's output for an output, so the tile's own short wire from the pin is counted against the top. For an input the
+budget taken is the latest arrival less that instance's mean clock arrival. For an output it is the mean plus the
+period, less the setup uncertainty and the earliest required time. At FF the same script takes the earliest arrival
+less the mean for an input, and the mean plus the hold uncertainty less the latest hold requirement for an output.
+Neither may fall below the ``-min`` budget.
+
+The ``-max`` budgets are the worst figures of the first routed block at SS over all eight instances, with a margin of
+60 ps, rounded up to 5 ps. The margin gives the top's layout room to move between builds, and the layout is held
+10 ps inside each budget (see Tile budgets under Top).
+
+===========================  ============================  ========  ======  ======
+group                        worst instance and pin        measured  margin  budget
+===========================  ============================  ========  ======  ======
+``win_bytes``                u_tile_7, ``win_bytes[569]``  624.3 ps  60 ps   685 ps
+``slot_*``                   u_tile_3, ``slot_cfg[0]``     618.4 ps  60 ps   680 ps
+``ctl_advance``, ``rst_n``   u_tile_4, ``rst_n``           620.3 ps  60 ps   685 ps
+``rec_valid``, ``rec_data``  u_tile_5, ``rec_valid``       328.8 ps  60 ps   390 ps
+``scan_in``                  u_tile_7, ``scan_in[1]``      841.1 ps  60 ps   905 ps
+``scan_out``                 u_tile_3, ``scan_out[1]``     772.7 ps  60 ps   835 ps
+===========================  ============================  ========  ======  ======
+
+The ``-min`` budgets stay at 0 wherever the fast corner's figure lies more than 25 ps above 0. Elsewhere they are the
+figure less 25 ps, rounded down to 5 ps. The record's is the one that binds. The output stage's registers and clock
+gates in the spine are clocked later than the tile's registers, so the record must hold for 50 ps past the tile's mean
+clock arrival. The tile meets it with about 190 hold buffers at its record pins.
+
+===========================  ============================  ========  ======  ======
+group                        worst instance and pin        measured  margin  budget
+===========================  ============================  ========  ======  ======
+``win_bytes``                u_tile_0, ``win_bytes[407]``  42.3 ps   25 ps   0
+``slot_*``                   u_tile_4, ``slot_cfg[2]``     50.8 ps   25 ps   0
+``ctl_advance``, ``rst_n``   u_tile_5, ``ctl_advance``     119.4 ps  25 ps   0
+``rec_valid``, ``rec_data``  u_tile_4, ``rec_data[133]``   -24.9 ps  25 ps   -50 ps
+``scan_in``                  u_tile_0, ``scan_in[0]``      8.7 ps    25 ps   -20 ps
+``scan_out``                 u_tile_4, ``scan_out[3]``     21.1 ps   25 ps   -5 ps
+===========================  ============================  ========  ======  ======
+
+The scan pins have budgets of their own because the chains stay wired in functional mode and each tile's chains run
+to and from the top's scan ports on the west edge, so the east tiles see the longest wires.
 
 Power grid
 ~~~~~~~~~~
@@ -54,7 +102,8 @@ drops about 0.15 mV, the M5 straps about 0.2 mV and the via stacks about 0.3 mV.
 span. Each M5 strap therefore has a local twin half a pitch east over that band, from the rails to its net's second
 M6 strap. The drop is then 1.36 mV (0.19%) on VDD and 1.33 mV on VSS, at leaf clock buffers mid-tile. The heaviest
 tile instance (``u_tile_4`` in the 15-byte run) draws 3.007 mW over that run's steady window, and with it the drop is
-1.41 mV (0.201%) on VDD and 1.39 mV (0.199%) on VSS.
+1.41 mV (0.201%) on VDD and 1.39 mV (0.199%) on VSS. These power and drop figures are of the tile before its port
+budgets (run 7) and have not been measured on the current layout.
 
 Top
 ---
@@ -93,9 +142,20 @@ Clock
 
 The top's tree is rooted in the spine and balances the top's registers against the tiles' registers, taking each
 tile's internal insertion delay from its timing view. Flat timing of the routed block, with each tile's own
-parasitics, gives the clock at the top's 4,103 registers at 219 to 272 ps at SS and at the tiles' 4,800 registers at
-210 to 257 ps, 11.9 ps earlier on average and 62.5 ps apart at most. The earlier tiles take that time from the S1 to
-S2 broadcast. The block's flat setup slack at SS is +33.7 ps and its hold slack at FF +9.3 ps.
+parasitics, gives the clock at the top's 4,103 registers at 206 to 262 ps at SS and at the tiles' 4,800 registers at
+217 to 262 ps, 6.0 ps later on average and 55.8 ps apart at most. The block's flat setup slack at SS is +42.8 ps and
+its hold slack at FF +11.0 ps.
+
+Tile budgets
+~~~~~~~~~~~~
+
+The top's layout reads the tile's slow view with one more arc at every budgeted tile pin, written by
+``flow/top/budget_view.tcl``: a setup check at an input and a clock-to-output delay at an output, placed from the
+tile's budgets and its mean clock arrival so that a path meets the arc exactly when it meets the budget with 10 ps to
+spare. The 10 ps cover the clock path credit that the layout's timer takes and the budget check does not. The timer
+checks both arcs at a pin, and hold still sees only the view's own arcs. Without them the layout sees only the tile's
+own paths, and the top's arrivals at the tile pins move freely within the tile's slack from one build to the next.
+Sign-off, flat timing and the hand-off views use the tile's own views.
 
 Power grid
 ~~~~~~~~~~
@@ -107,7 +167,7 @@ under every bump row and four M9 straps under every bump column, VDD and VSS in 
 its own net. A pair of 1.6 um straps every 12 um between the bump rows and columns spreads the current: with the bump
 straps alone the drop was 1.77% on each rail, at the spine's west end and the west tiles, against the top's limit of
 1.8%. With them, and every tile counted at 3.007 mW, the top's drop is 1.24% on VDD and 1.39% on VSS, and the levels'
-drops add to at most 1.59%. M7 straps of 0.544 um at a 4.8 um pitch cross the tiles and the spine and join the tiles' M6 straps. The vias
+drops add to at most 1.59%, on the layouts before the tile's port budgets (runs 7 and 8). M7 straps of 0.544 um at a 4.8 um pitch cross the tiles and the spine and join the tiles' M6 straps. The vias
 between M6 and M7 and between M8 and M9 use a wider cut pitch than the generator's default, which breaks the kit's
 cut spacing.
 

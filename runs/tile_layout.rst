@@ -85,3 +85,46 @@ next whole run, with ``--record``, gave::
     drop/VDD 0.20129 % (at most 0.6), 1.41 mV at clkbuf_leaf_3_clock_trunk_1 (11.07, 19.17)
     drop/VSS 0.199 % (at most 0.6), 1.39 mV at clkbuf_leaf_3_clock_trunk_2 (42.552, 11.88)
     SIGNOFF PASS dec_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Port budgets
+------------
+
+Flat timing of the routed block showed the top driving the tile's inputs up to
+841 ps after the tile's mean clock arrival and needing its record to hold 25 ps
+past it, against the 450 ps, 350 ps and 0 that the tile had been closed to (see
+``top_layout.rst``, Tile port budgets). The budgets in the floorplan document
+replaced them, and the tile was rebuilt from synthesis with no change to the
+flow scripts, first with 25 ps of margin (run 10) and then with 60 ps for setup
+(run 12). Synthesis reads the same constraints, and for the later slot fields it
+decodes ``slot_start`` in two levels instead of five, ahead of a byte select one
+level deeper::
+
+    before  slot_start[4] INV AND2 AND3 AND2 AND2 AO221 AO221 AO32 OR3   -126.6 ps (estimate, 450 ps)
+    after   slot_start[4] INV AND2 AO332 AO21 AO32 AO32 AO32             -131.7 ps (estimate, 680 ps)
+
+The layout's repair then closed the rest. The record's hold budget of -50 ps
+added about 190 hold buffers at the record pins, and the scan inputs' window of
+-20 to 905 ps left the least hold slack, on ``scan_in[2]`` into its first flop.
+Run 12's sign-off with ``--only timing`` gave::
+
+    setup/func/SS: 0.016526 ns (at least 0), slot_start[6] to u_align.insn_bytes[44]$_DFF_P_/D
+    hold/func/FF: 0.00133 ns (at least 0), scan_in[2] to u_prefix_scan.opc_bytes[21]$_DFF_P_/SI
+    output_hold/func/FF: 0.018427 ns (at least 0), u_extract.rec_data[104]$_DFF_P_/QN to rec_data[104]
+
+=======================  ===============  ===============  ===============
+figure                   run 7            run 10           run 12
+=======================  ===============  ===============  ===============
+budgets (in, out)        450, 350 ps      650, 355 ps      685, 390 ps
+setup slack, SS          +41.1 ps         +22.6 ps         +16.5 ps
+hold slack, FF           +11.7 ps         +8.8 ps          +1.3 ps
+cells                    5,122            5,265            5,267
+cell area (flow)         679 um2          690 um2          690 um2
+hold buffers             25               not counted      213
+SLVT share               0.10%            0.70%            2.51%
+=======================  ===============  ===============  ===============
+
+Run 7's figures are from its whole sign-off, the others from ``--only timing``
+and the flow. The slot fields' budget in run 10 was 645 ps and the control
+pins' 650 ps. On run 12 the stitched netlist was proved equal to the RTL
+(``make equiv-tile``) and the placed tile passed the floorplan check at 50.6%.
+Power, IR drop, DRC, LVS and the benches were not run again on its layout.

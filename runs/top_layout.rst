@@ -150,3 +150,109 @@ matched their inputs, and a make of the README's picture rebuilt the top from
 its floorplan at 07:37. The new ``final.def`` has the same SHA-256 as the one
 that sign-off had judged (``24cedb13...``), and the tile's synthesized netlist
 too (``85538df5...``): the flow repeats exactly at a fixed thread count.
+
+Tile port budgets
+-----------------
+
+The tile had been signed off with every input arriving 450 ps and every output
+required 350 ps after the mean clock arrival at its registers. The budget check
+(``make tile-budgets``) times every pin of the eight tiles in the flat routed
+block, with each level's own netlist and parasitics, and on run 8's layout it
+failed 31 of the 48 pairs of tile and port group at SS, and all eight tiles'
+records at FF::
+
+    FAIL slow u_tile_3 slot: slot_cfg[0] takes 618.4 ps of its setup, -max budget of 450.0 ps
+    FAIL slow u_tile_7 win_bytes: win_bytes[569] takes 624.3 ps of its setup, -max budget of 450.0 ps
+    FAIL slow u_tile_7 scan_in: scan_in[1] takes 841.1 ps of its setup, -max budget of 450.0 ps
+
+The top closed because its layout times each tile pin against the tile's
+timing view, which carries the tile's own slack there and not its budget. At FF
+the record failed its hold budget of 0 by 24.9 ps, because the output stage in
+the spine is clocked later than the tile's registers. The floorplan document gives the new
+budgets, 60 ps above run 8's worst figures for setup and 25 ps below them for
+hold. With them the tile was closed again (``tile_layout.rst``) and the top was
+rebuilt on it, and the check failed twice more, on groups that run 8's layout
+meets:
+
+===========================  =====  ======  ======  ======  ======
+group                        run 8  run 11  run 13  run 14  budget
+===========================  =====  ======  ======  ======  ======
+``win_bytes``                624.3  612.5   667.1   559.5   685
+``slot_*``                   618.4  665.1   524.4   486.2   680
+``ctl_advance``, ``rst_n``   620.3  590.7   656.9   490.1   685
+``rec_valid``, ``rec_data``  328.8  375.8   422.1   304.6   390
+``scan_in``                  841.1  776.3   820.2   792.3   905
+``scan_out``                 772.7  719.2   768.3   681.7   835
+===========================  =====  ======  ======  ======  ======
+
+Figures are budget taken at SS in ps, worst over the eight tiles. Run 11's tile
+had budgets with 25 ps of margin (645 ps for the slot fields, 355 ps for the
+record). Run 13 failed on the record::
+
+    FAIL slow u_tile_4 record: rec_valid takes 422.1 ps of its setup, -max budget of 390.0 ps
+
+``rec_valid`` feeds the enable of slot 4's S6 clock gate, whose clock pin is
+more than 100 ps earlier than the tile's registers, and the layout had left
+three buffers on the way, with 412 ps of slack in flat timing. Nothing in the
+top's layout held the tile pins to their budgets, so from one build to the next
+their arrivals moved by up to 141 ps (the slot fields) within the tile's slack.
+
+The top's layout now reads the tile's view with one more arc at each budgeted
+pin, written by ``flow/top/budget_view.tcl``, which holds every pin 10 ps inside
+its budget (floorplan document, Top, Tile budgets). Run 14 is the top rebuilt
+with it on run 12's tile, and the check passes with 85.4 ps left on the record
+at SS and 23.1 ps on the scan inputs at FF:
+
+===========================  =====  ======  ======  ======  ======
+group                        run 8  run 11  run 13  run 14  budget
+===========================  =====  ======  ======  ======  ======
+``win_bytes``                42.3   44.3    39.5    35.5    0
+``slot_*``                   50.8   41.8    51.9    35.1    0
+``ctl_advance``, ``rst_n``   119.4  102.1   121.3   99.8    0
+``rec_valid``, ``rec_data``  -24.9  -16.7   -23.1   -19.0   -50
+``scan_in``                  8.7    5.9     -1.2    3.1     -20
+``scan_out``                 21.1   24.5    32.0    27.0    -5
+===========================  =====  ======  ======  ======  ======
+
+Hold figures are at FF in ps: an input's earliest arrival less the mean, and for
+an output the mean and the hold uncertainty less its latest hold requirement.
+
+The root gate's enable, from the top's advance, slot valid and reset registers
+through the tile pins to the gate, checked against the gate's own clock pin
+(111 to 116 ps into the clock at SS in run 14, against the registers' 237 to
+242 ps mean), has this slack in ps, from the same flat sessions:
+
+========  ============  =============  ===========  ============
+tile      setup, run 8  setup, run 14  hold, run 8  hold, run 14
+========  ============  =============  ===========  ============
+u_tile_0  +197.4        +327.6         +153.3       +162.2
+u_tile_1  +311.7        +505.5         +153.3       +155.3
+u_tile_2  +198.3        +363.5         +152.8       +162.6
+u_tile_3  +189.5        +322.2         +153.3       +162.3
+u_tile_4  +128.1        +327.0         +153.2       +162.2
+u_tile_5  +414.7        +527.2         +153.3       +151.4
+u_tile_6  +308.1        +468.4         +152.8       +162.6
+u_tile_7  +242.1        +366.7         +153.3       +162.3
+========  ============  =============  ===========  ============
+
+Run 14's sign-off of the top, with ``--only timing``::
+
+    setup/func/SS: 0.052348 ns (at least 0), u_broadcast.more_q$_DFFE_PP_/QN to u_broadcast.start_q[45]$_DFF_P_/D
+    hold/func/FF: 0.005131 ns (at least 0), scan_in[42] to u_window_in.s0_bytes_q[172]$_DFF_P_/SI
+
+========================  =============  ==============
+figure                    run 8          run 14
+========================  =============  ==============
+setup slack, sign-off SS  +34.1 ps       +52.3 ps (t)
+hold slack, sign-off FF   +9.0 ps        +5.1 ps (t)
+flat setup slack, SS      +33.7 ps       +42.8 ps
+flat hold slack, FF       +9.3 ps        +11.0 ps
+tile port budgets         fail           pass
+SLVT share, top / block   1.08% / 0.51%  14.78% / 7.59%
+========================  =============  ==============
+
+(t) sign-off with ``--only timing``. Run 8's figures are from its whole run. The
+layout met the budget arcs mostly with SLVT buffers on the broadcast nets, which
+raised the top's SLVT share against a limit of 35%. Not run on run 14: a whole
+sign-off of either level, power and IR drop, which still stand at runs 7 and 8,
+the scan shift and four-state scripts, and the hand-off check.
