@@ -19,19 +19,19 @@ without fill. The records below the table explain the runs that decided somethin
 7   tile   power on u_tile_4, 15-byte run    sign-off PASS        +41.1   0      +11.7 (FF)  0         0       5,122, 671.4     59.562 x 25.110
 8   top    tiles at their heaviest power     sign-off PASS        +34.1   0      +9.0 (FF)   0         0       29,884, 3,869    275.832 x 98.820
 9   both   make signoff, clean clone         sign-off PASS        as 7-8  0      as 7-8      0         0       as 7 and 8       as 7 and 8
-10  tile   port budgets, 25 ps margin        timing PASS (t)      +22.6   0      +8.8 (FF)   0         0 (r)   5,265, 690 (f)   59.562 x 25.110
-11  top    on run 10's tile                  budget check FAIL    +67.6   0      +10.5 (f)   0         0 (r)   28,654 (f)       275.832 x 98.820
-12  tile   budgets with 60 ps setup margin   timing PASS (t)      +16.5   0      +1.3 (FF)   0         0 (r)   5,267, 690 (f)   59.562 x 25.110
-13  top    on run 12's tile                  budget check FAIL    +21.9   0      +9.4 (f)    0         0 (r)   28,518 (f)       275.832 x 98.820
-14  top    layout held to the tile budgets   timing PASS (t)      +52.3   0      +5.1 (FF)   0         0 (r)   28,468 (f)       275.832 x 98.820
+11  tile   port budgets, 25 ps margin        timing PASS (t)      +22.6   0      +8.8 (FF)   0         0 (r)   5,265, 690 (f)   59.562 x 25.110
+12  top    on run 11's tile                  budget check FAIL    +67.6   0      +10.5 (f)   0         0 (r)   28,654 (f)       275.832 x 98.820
+13  tile   budgets with 60 ps setup margin   timing PASS (t)      +16.5   0      +1.3 (FF)   0         0 (r)   5,267, 690 (f)   59.562 x 25.110
+14  top    on run 13's tile                  budget check FAIL    +21.9   0      +9.4 (f)    0         0 (r)   28,518 (f)       275.832 x 98.820
+15  top    layout held to the tile budgets   timing PASS (t)      +52.3   0      +5.1 (FF)   0         0 (r)   28,468 (f)       275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
 next run before its figures were copied, (t) sign-off with ``--only timing``, (f) the flow's own figure (for the top,
 cells without the tiles, taps and end caps).
 
-Runs 10 to 14 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
-the top on it. Runs 11 and 13 failed the budget check, and the top's layout is held to the budgets since run 14.
+Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
+the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
 
 The RTL was frozen at commit 536a5e4, after the tile's first whole sign-off and the top's first whole run called for
 no RTL change. Runs 3 to 8 are on that RTL, and coverage joined the landing check then.
@@ -46,8 +46,8 @@ Records
 
 * ``first_synthesis.rst``: first synthesis, the fast-path depth and the tile's size against the plan.
 * ``mutants.rst``: mutant survivors in the prefix scan and the tile's root gate, and the tests that caught them.
-* ``tile_layout.rst``: runs 1, 3, 4, 7, 10 and 12, the tile's outline, clock tree, IR fix, sign-off and port budgets.
-* ``top_layout.rst``: runs 2, 5, 6, 8, 11, 13 and 14, the top's floorplan, congestion, grid, sign-off and the tile's
+* ``tile_layout.rst``: runs 1, 3, 4, 7, 11 and 13, the tile's outline, clock tree, IR fix, sign-off and port budgets.
+* ``top_layout.rst``: runs 2, 5, 6, 8, 12, 14 and 15, the top's floorplan, congestion, grid, sign-off and the tile's
   port budgets.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the sign-off reports.

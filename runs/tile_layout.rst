@@ -94,8 +94,8 @@ Flat timing of the routed block showed the top driving the tile's inputs up to
 past it, against the 450 ps, 350 ps and 0 that the tile had been closed to (see
 ``top_layout.rst``, Tile port budgets). The budgets in the floorplan document
 replaced them, and the tile was rebuilt from synthesis with no change to the
-flow scripts, first with 25 ps of margin (run 10) and then with 60 ps for setup
-(run 12). Synthesis reads the same constraints, and for the later slot fields it
+flow scripts, first with 25 ps of margin (run 11) and then with 60 ps for setup
+(run 13). Synthesis reads the same constraints, and for the later slot fields it
 decodes ``slot_start`` in two levels instead of five, ahead of a byte select one
 level deeper::
 
@@ -105,14 +105,14 @@ level deeper::
 The layout's repair then closed the rest. The record's hold budget of -50 ps
 added about 190 hold buffers at the record pins, and the scan inputs' window of
 -20 to 905 ps left the least hold slack, on ``scan_in[2]`` into its first flop.
-Run 12's sign-off with ``--only timing`` gave::
+Run 13's sign-off with ``--only timing`` gave::
 
     setup/func/SS: 0.016526 ns (at least 0), slot_start[6] to u_align.insn_bytes[44]$_DFF_P_/D
     hold/func/FF: 0.00133 ns (at least 0), scan_in[2] to u_prefix_scan.opc_bytes[21]$_DFF_P_/SI
     output_hold/func/FF: 0.018427 ns (at least 0), u_extract.rec_data[104]$_DFF_P_/QN to rec_data[104]
 
 =======================  ===============  ===============  ===============
-figure                   run 7            run 10           run 12
+figure                   run 7            run 11           run 13
 =======================  ===============  ===============  ===============
 budgets (in, out)        450, 350 ps      650, 355 ps      685, 390 ps
 setup slack, SS          +41.1 ps         +22.6 ps         +16.5 ps
@@ -124,7 +124,7 @@ SLVT share               0.10%            0.70%            2.51%
 =======================  ===============  ===============  ===============
 
 Run 7's figures are from its whole sign-off, the others from ``--only timing``
-and the flow. The slot fields' budget in run 10 was 645 ps and the control
-pins' 650 ps. On run 12 the stitched netlist was proved equal to the RTL
+and the flow. The slot fields' budget in run 11 was 645 ps and the control
+pins' 650 ps. On run 13 the stitched netlist was proved equal to the RTL
 (``make equiv-tile``) and the placed tile passed the floorplan check at 50.6%.
 Power, IR drop, DRC, LVS and the benches were not run again on its layout.

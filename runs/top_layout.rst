@@ -175,7 +175,7 @@ rebuilt on it, and the check failed twice more, on groups that run 8's layout
 meets:
 
 ===========================  =====  ======  ======  ======  ======
-group                        run 8  run 11  run 13  run 14  budget
+group                        run 8  run 12  run 14  run 15  budget
 ===========================  =====  ======  ======  ======  ======
 ``win_bytes``                624.3  612.5   667.1   559.5   685
 ``slot_*``                   618.4  665.1   524.4   486.2   680
@@ -185,9 +185,9 @@ group                        run 8  run 11  run 13  run 14  budget
 ``scan_out``                 772.7  719.2   768.3   681.7   835
 ===========================  =====  ======  ======  ======  ======
 
-Figures are budget taken at SS in ps, worst over the eight tiles. Run 11's tile
+Figures are budget taken at SS in ps, worst over the eight tiles. Run 12's tile
 had budgets with 25 ps of margin (645 ps for the slot fields, 355 ps for the
-record). Run 13 failed on the record::
+record). Run 14 failed on the record::
 
     FAIL slow u_tile_4 record: rec_valid takes 422.1 ps of its setup, -max budget of 390.0 ps
 
@@ -199,12 +199,12 @@ their arrivals moved by up to 141 ps (the slot fields) within the tile's slack.
 
 The top's layout now reads the tile's view with one more arc at each budgeted
 pin, written by ``flow/top/budget_view.tcl``, which holds every pin 10 ps inside
-its budget (floorplan document, Top, Tile budgets). Run 14 is the top rebuilt
-with it on run 12's tile, and the check passes with 85.4 ps left on the record
+its budget (floorplan document, Top, Tile budgets). Run 15 is the top rebuilt
+with it on run 13's tile, and the check passes with 85.4 ps left on the record
 at SS and 23.1 ps on the scan inputs at FF:
 
 ===========================  =====  ======  ======  ======  ======
-group                        run 8  run 11  run 13  run 14  budget
+group                        run 8  run 12  run 14  run 15  budget
 ===========================  =====  ======  ======  ======  ======
 ``win_bytes``                42.3   44.3    39.5    35.5    0
 ``slot_*``                   50.8   41.8    51.9    35.1    0
@@ -219,11 +219,11 @@ an output the mean and the hold uncertainty less its latest hold requirement.
 
 The root gate's enable, from the top's advance, slot valid and reset registers
 through the tile pins to the gate, checked against the gate's own clock pin
-(111 to 116 ps into the clock at SS in run 14, against the registers' 237 to
+(111 to 116 ps into the clock at SS in run 15, against the registers' 237 to
 242 ps mean), has this slack in ps, from the same flat sessions:
 
 ========  ============  =============  ===========  ============
-tile      setup, run 8  setup, run 14  hold, run 8  hold, run 14
+tile      setup, run 8  setup, run 15  hold, run 8  hold, run 15
 ========  ============  =============  ===========  ============
 u_tile_0  +197.4        +327.6         +153.3       +162.2
 u_tile_1  +311.7        +505.5         +153.3       +155.3
@@ -235,13 +235,13 @@ u_tile_6  +308.1        +468.4         +152.8       +162.6
 u_tile_7  +242.1        +366.7         +153.3       +162.3
 ========  ============  =============  ===========  ============
 
-Run 14's sign-off of the top, with ``--only timing``::
+Run 15's sign-off of the top, with ``--only timing``::
 
     setup/func/SS: 0.052348 ns (at least 0), u_broadcast.more_q$_DFFE_PP_/QN to u_broadcast.start_q[45]$_DFF_P_/D
     hold/func/FF: 0.005131 ns (at least 0), scan_in[42] to u_window_in.s0_bytes_q[172]$_DFF_P_/SI
 
 ========================  =============  ==============
-figure                    run 8          run 14
+figure                    run 8          run 15
 ========================  =============  ==============
 setup slack, sign-off SS  +34.1 ps       +52.3 ps (t)
 hold slack, sign-off FF   +9.0 ps        +5.1 ps (t)
@@ -253,6 +253,6 @@ SLVT share, top / block   1.08% / 0.51%  14.78% / 7.59%
 
 (t) sign-off with ``--only timing``. Run 8's figures are from its whole run. The
 layout met the budget arcs mostly with SLVT buffers on the broadcast nets, which
-raised the top's SLVT share against a limit of 35%. Not run on run 14: a whole
+raised the top's SLVT share against a limit of 35%. Not run on run 15: a whole
 sign-off of either level, power and IR drop, which still stand at runs 7 and 8,
 the scan shift and four-state scripts, and the hand-off check.
