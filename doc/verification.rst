@@ -113,6 +113,9 @@ make target              script                             what it holds
                                                             the power scripts, each figure with its run and basis, the sum of
                                                             the levels' drops at 1.25 times, idle ratios, SLVT shares and the
                                                             drop maps
+``tile-budgets``         ``tests/timing/tile_budgets.tcl``  every pin of all eight tiles in the flat block against the tile's
+                                                            port budgets, setup at SS and hold at FF, and the root gates'
+                                                            enables
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports, and
                                                             the top's supply pins on the bumps in the LEF, GDS and netlist
 \                        ``tests/handoff_timing.py``        each model against the plain constraints of its corner in both
