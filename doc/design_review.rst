@@ -5,6 +5,7 @@ The plan was reviewed before design work against the requirements, by working co
 gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 A second set of cases (D1 to D3) was found later by reading the plan, and was handled the same way. A third set
 (E1 to E4) came from a review of the plan after the real tile's size had moved the floorplan, the die and the bumps.
+A fourth set (F1 to F6) came from a read of the signed-off design and its hand-off views before release.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +81,33 @@ A second set of cases (D1 to D3) was found later by reading the plan, and was ha
      - A window with a carried instruction and eight complete starts needs two passes, so "one window every cycle for windows of at most eight complete instructions" and "records launched at edge 6" were not true of every window.
      - The interface counts the carried instruction among the eight, and gives pass n's records at edge 5 + n.
      - The testbench's cycle model predicts ``pd_ready`` and every ``uop_valid`` in every cycle of every run; runs ``straddle`` and ``multipass``.
+   * - F1
+     - high
+     - The tile was signed off with every input at 450 ps and every output at 350 ps after its mean clock arrival, but in the routed block the top drove ``win_bytes`` to ``u_tile_7`` 624 ps after it, the slot fields to ``u_tile_3`` 618 ps after it and the scan inputs 841 ps after it, and the record needed holding 24.9 ps past it at FF. The block closed only on the tile's own slack behind those pins, so a tile change that used it would pass the tile's sign-off and fail the block.
+     - Port budgets by group, each the worst figure over the eight tiles in the routed block plus 60 ps for setup and less 25 ps for hold (floorplan document, Tile budgets), in the tile's constraints and its sign-off configuration. The tile is closed against them, and the top's layout reads the tile's view with an arc at each budgeted pin, so that it holds every pin 10 ps inside its budget.
+     - ``make tile-budgets``: every pin of every tile in the flat routed block against the budgets, setup at SS and hold at FF, and the slack of each root gate's enable against the gate's own clock.
+   * - F2
+     - high
+     - ``scan_en`` was held at 0 in the functional mode and at 1 in shift by case analysis, so its paths to about 8,900 scan flops and to every clock gate's test enable, the tiles' root gates included, had no setup or hold check at sign-off.
+     - The shift constraints of both levels time ``scan_en`` as data against ``scan_clk``: 5 ns at the top's port, 5.7 ns at the tile's pin, which covers the top's distribution. The interface specification gives the settle window that the tester must allow.
+     - Sign-off timing in shift at both levels; the flat timing script, which fails when a test enable has no setup or hold check in shift and reports the insertion delay and the settle time.
+   * - F3
+     - high
+     - The top had no supply terminals. Its LVS counted signal ports only, the netlist had no supply ports, and the hand-off check accepted a block without supply pins, so at chip level the bumps had nothing to land on.
+     - A 16 um pad of M9 on each of the 12 bumps, a mesh of 1.6 um bars since the kit allows M9 no wider than 2 um, made the pins of ``VDD`` and ``VSS`` terminals (``USE POWER`` and ``USE GROUND``). The pins are carried into the LEF, the GDS labels and the hand-off netlist. The feed points do not move.
+     - Sign-off's lvs (2,056 ports); ``make handoff-check``, which requires the 12 pins in the LEF, the GDS and the netlist; the floorplan check.
    * - F4
      - medium
      - The README gave mutants of 100% and 100%, where the tile's report gives 85% in control logic by the design's bench alone, which is what binds at a release. It gave the block's virus power as 40.24 mW and 42.23 mW and the heaviest tile as 3.069 mW and 3.007 mW, with no run or basis, so it could not be seen at which power each level's drop was signed off.
      - Each figure names its run, window, corner, netlist and activity. The tile's sign-off and the power script take the same activity (``u_tile_4`` in the 15-byte run, 31 to 439 ns) and differ only in parasitics, and with the sign-off's extraction the script also gives 3.007 mW. The top's 42.23 mW counts every tile at 3.007 mW and bounds the virus run's 40.24 mW, against which the idle ratio is taken. Mutants are quoted per level, with and without the tile bench.
      - ``make power-report`` and ``runs/power_ir.txt``; the power record ``runs/power_basis.rst``; ``signoff run --only mutants`` of both levels.
+   * - F5
+     - high
+     - Every delivered constraint file read the sign-off command's helper and counted each port budget from a register clock pin inside the level. Neither exists at chip level, where the block is a timing model, so no budget reached chip timing.
+     - Plain constraints, one file for each level, mode and corner, written by a committed script from the sign-off constraints, with the corner's mean clock arrival at the registers folded into every port delay. They name only the level's ports and clock.
+     - ``make handoff-check``: each file read into a fresh timer session without the helper, with the model of its corner, timed in both modes at SS, TT and FF.
+   * - F6
+     - high
+     - A chip-level derate does not reach a timing model's setup and hold arcs, which hold the level's own paths and clock insertion, and the top's models covered the functional mode only, so ``scan_in``, ``scan_out`` and ``scan_en`` could not be timed at chip level.
+     - The models carry the 5% on-chip variation in their check arcs (chip timing derates their delay arcs as for any cell), and they are written from the layout's constraints with ``scan_en`` free, so that one model holds both modes. The timer setup that writes them times a gate's inputs one by one, as sign-off's timer does.
+     - ``make handoff-check``: each model against its netlist and SPEF (the top flat) at SS, TT and FF, port by port within 3 ps.
