@@ -8,18 +8,18 @@ dec_tile,bench_idle_start_ns,65
 dec_tile,bench_records_per_cycle,8
 dec_tile,bench_virus_end_ns,882
 dec_tile,bench_virus_start_ns,31
-dec_tile,cell_area_um2,671.38
+dec_tile,cell_area_um2,682.431
 dec_tile,core_area_um2,1317.38
 dec_tile,die_area_um2,1495.6
 dec_tile,excepted_endpoints,0
 dec_tile,exceptions,1
-dec_tile,hold_slack_ns,0.011678
+dec_tile,hold_slack_ns,0.00133
 dec_tile,period_ns,1.111
-dec_tile,power_mw,3.00672
-dec_tile,setup_slack_ns,0.041068
-dec_tile,synth_cells,4026
+dec_tile,power_mw,3.02159
+dec_tile,setup_slack_ns,0.016526
+dec_tile,synth_cells,4008
 dec_tile,timed_endpoints,3333
-dec_tile,wire_length_um,43003.9
+dec_tile,wire_length_um,41596.8
 dec_top,bench_cycles,843
 dec_top,bench_evex15_end_ns,439
 dec_top,bench_evex15_records_per_cycle,4.266
@@ -29,15 +29,15 @@ dec_top,bench_idle_start_ns,65
 dec_top,bench_records_per_cycle,8
 dec_top,bench_virus_end_ns,882
 dec_top,bench_virus_start_ns,31
-dec_top,cell_area_um2,3869.46
+dec_top,cell_area_um2,3818.95
 dec_top,core_area_um2,26453.1
 dec_top,die_area_um2,27257.7
 dec_top,excepted_endpoints,0
 dec_top,exceptions,1
-dec_top,hold_slack_ns,0.008996
+dec_top,hold_slack_ns,0.01116
 dec_top,period_ns,1.111
-dec_top,power_mw,42.2333
-dec_top,setup_slack_ns,0.034056
-dec_top,synth_cells,15854
+dec_top,power_mw,42.8417
+dec_top,setup_slack_ns,0.069427
+dec_top,synth_cells,15872
 dec_top,timed_endpoints,33606
-dec_top,wire_length_um,462122
+dec_top,wire_length_um,475780
