@@ -25,6 +25,9 @@ without fill. The records below the table explain the runs that decided somethin
 13  tile   budgets with 60 ps setup margin   timing PASS (t)      +16.5   0      +1.3 (FF)   0         0 (r)   5,267, 690 (f)   59.562 x 25.110
 14  top    on run 13's tile                  budget check FAIL    +21.9   0      +9.4 (f)    0         0 (r)   28,518 (f)       275.832 x 98.820
 15  top    layout held to the tile budgets   timing PASS (t)      +52.3   0      +5.1 (FF)   0         0 (r)   28,468 (f)       275.832 x 98.820
+16  tile   final budgets, whole run          sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
+17  top    supply pins and budget arcs,      sign-off PASS        +69.4   0      +11.2 (FF)  0         0       30,405, 3,819    275.832 x 98.820
+           whole run
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -33,6 +36,11 @@ cells without the tiles, taps and end caps).
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
+
+Runs 16 and 17 are the whole sign-offs, with ``--record``, of both levels as built by ``make tile top handoff`` at
+the default thread counts (8 for the tile, 6 for the top) from commit 0a99c0d, which holds every change of runs 10
+to 15 and the hand-off views. Both gave SIGNOFF PASS. Run 15 was built at 4 threads, so its top differs in detail
+from run 17's, and the budget check passes on both.
 
 The RTL was frozen at commit 536a5e4, after the tile's first whole sign-off and the top's first whole run called for
 no RTL change. Runs 3 to 8 are on that RTL, and coverage joined the landing check then.
