@@ -17,8 +17,8 @@ The tile's outline comes from a trial layout with scan flops, the clock tree and
 531.2 um2 at synthesis (4,026 cells) to 583 um2 with scan flops and taps, 669 um2 placed, 675 um2 after the clock tree
 and 679 um2 routed. For 52% utilization (cells and taps over the core, fill and decap aside) the core takes
 679 / 0.52 = 1,306 um2. At 2.5 to 1 this is 85 rows of 1,063 sites, a core of 57.402 x 22.950 um (2.501 to 1), and with
-a margin of 1.08 um a die of 59.562 x 25.110 um. The routed tile sat at 51.5%, and sits at 52.4% since the port
-budgets below added hold buffers at its record pins.
+a margin of 1.08 um a die of 59.562 x 25.110 um. The routed tile sat at 51.5% in run 7. The final tile of run 16 is
+at 52.4% (floorplan check), because the port budgets below added hold buffers at its record pins.
 
 Pins
 ~~~~
@@ -32,8 +32,8 @@ Placement
 ~~~~~~~~~
 
 No region of the tile is fenced. The aligner's inputs and the record's outputs are all on the south edge, and the
-placer draws those stages towards it. In the routed tile the registers of the record sit 5.4 um from the die's south
-edge on average, the aligner's 11.4 um, the format lookup's 12.4 um and the prefix scan's 15.7 um. Chains are
+placer draws those stages towards it. In run 16's tile the registers of the record sit 5.5 um from the die's south
+edge on average, the aligner's 11.5 um, the format lookup's 12.2 um and the prefix scan's 16.1 um. Chains are
 stitched by location after global placement: four chains of 150 flops, each ending at the west edge.
 
 Clock
@@ -41,8 +41,9 @@ Clock
 
 The root clock gate (ICGx4) stands 1.45 um from the ``clk`` pin. It drives four BUFx12 trunk buffers, each at the
 centre of a quarter of the registers, so that the first level of buffers does not cluster at the gate, where the plan
-expects an IR hot spot. The tree below them is built with a skew bound of 20 ps. Insertion delay is 109 to 134 ps at
-SS and 61 to 76 ps at FF.
+expects an IR hot spot. The tree below them is built with a skew bound of 20 ps. In run 16 the insertion delay is 109
+to 134 ps at SS and 61 to 76 ps at FF with the derates (the flow's report of the final tile), and sign-off gives a
+mean arrival of 120.4 ps at SS with 3.5 ps of skew.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -57,36 +58,44 @@ period, less the setup uncertainty and the earliest required time. At FF the sam
 less the mean for an input, and the mean plus the hold uncertainty less the latest hold requirement for an output.
 Neither may fall below the ``-min`` budget.
 
-The ``-max`` budgets are the worst figures of the first routed block at SS over all eight instances, with a margin of
+The ``-max`` budgets are the worst figures of run 8's routed block at SS over all eight instances, with a margin of
 60 ps, rounded up to 5 ps. The margin gives the top's layout room to move between builds, and the layout is held
-10 ps inside each budget (see Tile budgets under Top).
+10 ps inside each budget (see Tile budgets under Top). The last column is the worst figure on the final layouts, from
+the budget check of runs 16 and 17 (``make tile-budgets``).
 
-===========================  ============================  ========  ======  ======
-group                        worst instance and pin        measured  margin  budget
-===========================  ============================  ========  ======  ======
-``win_bytes``                u_tile_7, ``win_bytes[569]``  624.3 ps  60 ps   685 ps
-``slot_*``                   u_tile_3, ``slot_cfg[0]``     618.4 ps  60 ps   680 ps
-``ctl_advance``, ``rst_n``   u_tile_4, ``rst_n``           620.3 ps  60 ps   685 ps
-``rec_valid``, ``rec_data``  u_tile_5, ``rec_valid``       328.8 ps  60 ps   390 ps
-``scan_in``                  u_tile_7, ``scan_in[1]``      841.1 ps  60 ps   905 ps
-``scan_out``                 u_tile_3, ``scan_out[1]``     772.7 ps  60 ps   835 ps
-===========================  ============================  ========  ======  ======
+===========================  ============================  ========  ======  ======  ===========
+group                        worst instance and pin        run 8     margin  budget  runs 16, 17
+===========================  ============================  ========  ======  ======  ===========
+``win_bytes``                u_tile_7, ``win_bytes[569]``  624.3 ps  60 ps   685 ps  571.6 ps
+``slot_*``                   u_tile_3, ``slot_cfg[0]``     618.4 ps  60 ps   680 ps  471.5 ps
+``ctl_advance``, ``rst_n``   u_tile_4, ``rst_n``           620.3 ps  60 ps   685 ps  501.0 ps
+``rec_valid``, ``rec_data``  u_tile_5, ``rec_valid``       328.8 ps  60 ps   390 ps  302.2 ps
+``scan_in``                  u_tile_7, ``scan_in[1]``      841.1 ps  60 ps   905 ps  790.1 ps
+``scan_out``                 u_tile_3, ``scan_out[1]``     772.7 ps  60 ps   835 ps  717.4 ps
+===========================  ============================  ========  ======  ======  ===========
 
-The ``-min`` budgets stay at 0 wherever the fast corner's figure lies more than 25 ps above 0. Elsewhere they are the
+On the final layouts the record leaves the least, 87.8 ps at ``u_tile_4``'s ``rec_valid``.
+
+The ``-min`` budgets stay at 0 wherever run 8's figure at FF lies more than 25 ps above 0. Elsewhere they are the
 figure less 25 ps, rounded down to 5 ps. The record's is the one that binds. The output stage's registers and clock
 gates in the spine are clocked later than the tile's registers, so the record must hold for 50 ps past the tile's mean
-clock arrival. The tile meets it with about 190 hold buffers at its record pins.
+clock arrival. Run 16's tile meets it with 186 hold buffers at its record pins, of 213 in all.
 
-===========================  ============================  ========  ======  ======
-group                        worst instance and pin        measured  margin  budget
-===========================  ============================  ========  ======  ======
-``win_bytes``                u_tile_0, ``win_bytes[407]``  42.3 ps   25 ps   0
-``slot_*``                   u_tile_4, ``slot_cfg[2]``     50.8 ps   25 ps   0
-``ctl_advance``, ``rst_n``   u_tile_5, ``ctl_advance``     119.4 ps  25 ps   0
-``rec_valid``, ``rec_data``  u_tile_4, ``rec_data[133]``   -24.9 ps  25 ps   -50 ps
-``scan_in``                  u_tile_0, ``scan_in[0]``      8.7 ps    25 ps   -20 ps
-``scan_out``                 u_tile_4, ``scan_out[3]``     21.1 ps   25 ps   -5 ps
-===========================  ============================  ========  ======  ======
+===========================  ============================  ========  ======  ======  ===========
+group                        worst instance and pin        run 8     margin  budget  runs 16, 17
+===========================  ============================  ========  ======  ======  ===========
+``win_bytes``                u_tile_0, ``win_bytes[407]``  42.3 ps   25 ps   0       34.9 ps
+``slot_*``                   u_tile_4, ``slot_cfg[2]``     50.8 ps   25 ps   0       37.1 ps
+``ctl_advance``, ``rst_n``   u_tile_5, ``ctl_advance``     119.4 ps  25 ps   0       88.0 ps
+``rec_valid``, ``rec_data``  u_tile_4, ``rec_data[133]``   -24.9 ps  25 ps   -50 ps  -14.5 ps
+``scan_in``                  u_tile_0, ``scan_in[0]``      8.7 ps    25 ps   -20 ps  -2.4 ps
+``scan_out``                 u_tile_4, ``scan_out[3]``     21.1 ps   25 ps   -5 ps   32.4 ps
+===========================  ============================  ========  ======  ======  ===========
+
+On the final layouts the scan inputs leave the least, 17.6 ps at ``u_tile_4``'s ``scan_in[3]``. The tile's own
+sign-off meets the scan inputs' budget of -20 ps with 1.3 ps to spare (run 16), which is thin. Flat timing of the
+final layouts gives every tile scan input at least +22.0 ps of hold slack, because the top delivers them later than
+the budget allows (Tile layout and its sign-off, Final whole sign-off).
 
 The scan pins have budgets of their own because the chains stay wired in functional mode and each tile's chains run
 to and from the top's scan ports on the west edge, so the east tiles see the longest wires.
@@ -94,16 +103,20 @@ to and from the top's scan ports on the west edge, so the east tiles see the lon
 Power grid
 ~~~~~~~~~~
 
-Tile power at TT on the virus workload is 2.593 mW, about 3.7 mA a rail. The tile's share of the drop is 0.6% of
-0.7 V (4.2 mV). M1 and M2 rails of 0.018 um run on every row edge. M5 straps of 0.12 um and M6 straps of 0.288 um run
-at a 5.4 um pitch, and the M6 straps are the tile's supply pins, where the top feeds it. By estimate a 5.4 um rail span
-drops about 0.15 mV, the M5 straps about 0.2 mV and the via stacks about 0.3 mV. The first layout measured 1.70 mV
-(0.24%), midway between M5 straps in the south band of port buffers and aligner cells, with about 0.8 mV in the rail
-span. Each M5 strap therefore has a local twin half a pitch east over that band, from the rails to its net's second
-M6 strap. The drop is then 1.36 mV (0.19%) on VDD and 1.33 mV on VSS, at leaf clock buffers mid-tile. The heaviest
-tile instance (``u_tile_4`` in the 15-byte run) draws 3.007 mW over that run's steady window, and with it the drop is
-1.41 mV (0.201%) on VDD and 1.39 mV (0.199%) on VSS. These power and drop figures are of the tile before its port
-budgets (run 7) and have not been measured on the current layout.
+The grid was sized on the first layout's virus power at TT, 2.593 mW (run 4), about 3.7 mA a rail. The tile's
+share of the drop is 0.6% of 0.7 V (4.2 mV). M1 and M2 rails of 0.018 um run on every row edge. M5 straps of 0.12 um
+and M6 straps of 0.288 um run at a 5.4 um pitch, and the M6 straps are the tile's supply pins, where the top feeds it.
+By estimate a 5.4 um rail span drops about 0.15 mV, the M5 straps about 0.2 mV and the via stacks about 0.3 mV. The
+first layout measured 1.70 mV (0.24%), midway between M5 straps in the south band of port buffers and aligner cells,
+with about 0.8 mV in the rail span. Each M5 strap therefore has a local twin half a pitch east over that band, from
+the rails to its net's second M6 strap, which brought the drop to 1.36 mV (0.19%) on VDD and 1.33 mV on VSS.
+
+The tile is signed off at the power of its heaviest instance (``u_tile_4`` in the 15-byte run). In the final tile's
+sign-off (run 16) that is 3.022 mW over the run's steady window, and the drop is 1.74 mV (0.249%) on VDD and
+1.62 mV (0.231%) on VSS, both at the leaf clock buffer ``clkbuf_leaf_2_clock_trunk_2`` (36.8, 14.9 um). Run 7 gave
+0.201% and 0.199% at 3.007 mW on the layout before the port budgets. The drop rose by about 0.05 points at almost
+the same power, and its cause has not been analysed. ``make power-tile`` on the final tile, with the flow's
+extraction, gives 3.081 mW for the same instance and run and a drop of 0.253% and 0.235%.
 
 Top
 ---
@@ -141,10 +154,10 @@ Clock
 ~~~~~
 
 The top's tree is rooted in the spine and balances the top's registers against the tiles' registers, taking each
-tile's internal insertion delay from its timing view. Flat timing of the routed block, with each tile's own
-parasitics, gives the clock at the top's 4,103 registers at 206 to 262 ps at SS and at the tiles' 4,800 registers at
-217 to 262 ps, 6.0 ps later on average and 55.8 ps apart at most. The block's flat setup slack at SS is +42.8 ps and
-its hold slack at FF +11.0 ps.
+tile's internal insertion delay from its timing view. Flat timing of the final layouts (runs 16 and 17), with each
+tile's own parasitics, gives the clock at the top's 4,103 registers at 215.1 to 271.5 ps at SS and at the tiles' 4,800
+registers at 224.9 to 268.3 ps, 5.0 ps later on average and 53.3 ps apart at most. The block's flat setup slack at SS
+is +42.8 ps and its hold slack at FF +12.6 ps.
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -174,8 +187,10 @@ from the M8 straps below them. The points where a pad's own straps cross under i
 
 A pair of 1.6 um straps every 12 um between the bump rows and columns spreads the current: with the bump straps alone
 the drop was 1.77% on each rail, at the spine's west end and the west tiles, against the top's limit of 1.8%. With
-them, and every tile counted at 3.007 mW, the top's drop is 1.21% on VDD and 1.38% on VSS, and the levels' drops add
-to at most 1.58%. Before the pads were drawn it was 1.24% and 1.39% (see Top layout and its sign-off, Supply pins).
+them, in the final top's sign-off (run 17) with every tile counted at 3.022 mW, the top's drop is 1.234% on VDD and
+1.404% on VSS, at the west tiles. Added to run 16's tile drop, the levels give 1.483% on VDD and 1.635% on VSS at
+virus power, or 1.85% and 2.04% at 1.25 times against the 3% limit. Run 10, which drew the pads, gave 1.21% and
+1.38% with every tile at 3.007 mW (see Top layout and its sign-off, Supply pins).
 
 M7 straps of 0.544 um at a 4.8 um pitch cross the tiles and the spine and join the tiles' M6 straps. The vias between
 M6 and M7 and between M8 and M9 use a wider cut pitch than the generator's default, which breaks the kit's cut

@@ -40,31 +40,32 @@ so one model holds both modes: ``scan_in``, ``scan_out`` and ``scan_en`` have ar
 each arc is the worse of the two modes. Chip timing loads the same model in both modes. The top's model is written
 on the tile's model of the same corner.
 
-=========  ============  ===============  ================
-corner     ``pd_ready``  ``uop_valid``    ``uop_record``
-=========  ============  ===============  ================
-SS         656.1 ps      717.8 ps         527.0 ps
-TT         460.0 ps      507.5 ps         365.1 ps
-FF         349.0 ps      388.2 ps         274.2 ps
-=========  ============  ===============  ================
+=========  ============  ===============  ================  ==============
+corner     ``pd_ready``  ``uop_valid``    ``uop_record``    ``scan_out``
+=========  ============  ===============  ================  ==============
+SS         659.8 ps      727.8 ps         594.3 ps          636.9 ps
+TT         457.5 ps      518.8 ps         414.0 ps          454.7 ps
+FF         342.2 ps      399.8 ps         311.9 ps          349.2 ps
+=========  ============  ===============  ================  ==============
 
 These are the top model's clock-to-output delays from the ``clk`` port at 4 fF, with the clock tree's insertion in
-them.
+them, as ``make handoff-check`` reports them for the final layouts (runs 16 and 17).
 
 The models carry the 5% on-chip variation in their check arcs and not in their delay arcs. A derate set at chip
 level does not reach a model's setup and hold arcs, which hold the level's own data paths and its clock insertion
-(251 ps at SS in the top). Writing a model applies the constraints' ``set_timing_derate`` to the setup, hold,
-pulse-width and minimum-period arcs, and leaves the clock-to-output and clock tree arcs without it. The tile's FF
-model, written once with the derates and once without, shows this (rising edges, smallest slew and load):
+(246.6 ps at SS in the top of run 17). Writing a model applies the constraints' ``set_timing_derate`` to the setup,
+hold, pulse-width and minimum-period arcs, and leaves the clock-to-output and clock tree arcs without it. The FF model
+of run 16's tile shows this. The delivered model was written once more from the same layout without the derates,
+and the two compare as follows (rising edges, smallest slew and load):
 
 ==================================  =============  ================
 arc                                 with derates   without derates
 ==================================  =============  ================
-``slot_start[5]`` setup             213.4 ps       197.8 ps
-``rst_n`` hold                      21.5 ps        16.1 ps
-``clk`` minimum period              552.8 ps       524.1 ps
-``rec_data[0]`` clock-to-output     130.6 ps       130.6 ps
-``clk`` clock tree, late            67.4 ps        67.4 ps
+``slot_start[5]`` setup             143.7 ps       131.5 ps
+``rst_n`` hold                      24.1 ps        18.8 ps
+``clk`` minimum period              562.0 ps       532.7 ps
+``rec_data[0]`` clock-to-output     153.6 ps       153.6 ps
+``clk`` clock tree, late            66.3 ps        66.3 ps
 ==================================  =============  ================
 
 Chip timing must set its 5% on cell delays as for any other cell, which reaches the clock-to-output arcs, and no
@@ -73,8 +74,8 @@ only.
 
 The models time the inputs of a gate one by one, as sign-off's timer (OpenSTA) does. The router's timer, which
 writes them, times inputs that carry one signal as switching together unless it is told otherwise
-(``tools/README.rst``). With that default the tile model's hold slack at the window inputs came out up to 47 ps
-below that of the netlist. Every view is therefore written with the inputs timed one by one, and the tile models
+(``tools/README.rst``). With that default the hold slack of run 7's tile model at the window inputs came out up to
+47 ps below that of the netlist. Every view is therefore written with the inputs timed one by one, and the tile models
 that are delivered are the ones that the top's layout and sign-off read.
 
 ``make handoff-check`` times each model in a harness, and the level's netlist with its SPEF (the top flat, with the
@@ -86,18 +87,19 @@ alone.
 ==========  ======  =============================  ============================
 level       corner  largest setup difference       largest hold difference
 ==========  ======  =============================  ============================
-dec_tile    SS      -0.47 ps (``rec_data[108]``)   +0.14 ps (``ctl_advance``)
-dec_tile    TT      -0.36 ps (``rec_data[113]``)   -0.26 ps (``rec_data[150]``)
-dec_tile    FF      -0.32 ps (``rec_data[116]``)   -0.14 ps (``slot_start[4]``)
-dec_top     SS      -1.79 ps (``scan_out[5]``)     -0.86 ps (``scan_in[36]``)
-dec_top     TT      -1.61 ps (``scan_out[5]``)     -0.86 ps (``scan_in[21]``)
-dec_top     FF      -1.52 ps (``scan_out[12]``)    -0.97 ps (``pd_start[48]``)
+dec_tile    SS      -0.61 ps (``rec_data[101]``)   -0.17 ps (``rec_data[146]``)
+dec_tile    TT      -0.36 ps (``rec_data[103]``)   -0.29 ps (``rec_data[150]``)
+dec_tile    FF      -0.33 ps (``rec_data[155]``)   +0.13 ps (``rec_data[130]``)
+dec_top     SS      -1.85 ps (``pd_end[61]``)      +1.86 ps (``pd_end[61]``)
+dec_top     TT      -2.10 ps (``pd_end[61]``)      +2.03 ps (``pd_end[61]``)
+dec_top     FF      -1.89 ps (``pd_end[61]``)      +2.04 ps (``pd_end[61]``)
 ==========  ======  =============================  ============================
 
-A negative difference is a model slack below the netlist's. The functional constraints, run once in place of the
-layout's, gave the same figures. The shift constraints cannot be compared on the netlist: while ``scan_en`` is held
-at 1, OpenSTA passes no clock edge through the kit's clock gate, so most registers go untimed. The layout's
-constraints, with ``scan_en`` free, compare the shift paths instead.
+These figures are from ``make handoff-check`` on the final layouts. A negative difference is a model slack below the
+netlist's. On the layouts of runs 7 and 8 the functional constraints, run once in place of the layout's, gave the same
+figures as the layout's. That comparison was not repeated on the final layouts. The shift constraints cannot be
+compared on the netlist: while ``scan_en`` is held at 1, OpenSTA passes no clock edge through the kit's clock gate, so
+most registers go untimed. The layout's constraints, with ``scan_en`` free, compare the shift paths instead.
 
 Constraints
 -----------
@@ -112,25 +114,27 @@ each input delay and takes it from each output delay. The file of a corner goes 
 ==========  ========  ========  ========
 level       SS        TT        FF
 ==========  ========  ========  ========
-dec_tile    121.4 ps  87.7 ps   68.4 ps
-dec_top     251.3 ps  183.5 ps  145.1 ps
+dec_tile    121.6 ps  87.8 ps   68.5 ps
+dec_top     246.6 ps  182.5 ps  145.7 ps
 ==========  ========  ========  ========
 
-These are the mean clock arrivals folded in, from ``make handoff`` on the layouts of runs 7 and 8. In the
-functional file of the top at SS, for example, ``pd_valid`` has an input delay of 751.3 ps and ``pd_ready`` an
-output delay of 138.7 ps. Each file names only the level's ports and its clock, beside the kit's
+These are the mean clock arrivals folded in, from ``make handoff`` on the final layouts of runs 16 and 17. In the
+functional file of the top at SS, for example, ``pd_valid`` has an input delay of 746.6 ps and ``pd_ready`` an
+output delay of 143.4 ps. Each file names only the level's ports and its clock, beside the kit's
 ``BUFx2_ASAP7_75t_L`` as the outside driver. It also holds the 4 fF load, the case analysis of ``scan_en`` and the
 5% derates. No virtual clock is used, so the budgets of a corner are read from its own file.
 
 Sign-off times each budget from the reference register's late clock arrival for setup and from its early arrival
 for hold. The plain files count from the mean, so against the sign-off constraints on the same netlist and SPEF they
-give every input more slack and every output less, by the amounts below (setup, hold).
+give every input more slack and every output less, by the amounts below (setup, hold). They were measured in
+OpenSTA on the netlists and SPEF of runs 16 and 17, the top with the tile's model, at every port, and the
+difference is the same at every port of a level and corner.
 
 ==========  ================  ================
 level       SS                FF
 ==========  ================  ================
-dec_tile    10.7 ps, 10.8 ps  5.7 ps, 5.7 ps
-dec_top     17.0 ps, 17.5 ps  9.6 ps, 9.9 ps
+dec_tile    11.0 ps, 10.4 ps  5.6 ps, 5.7 ps
+dec_top     14.2 ps, 22.5 ps  6.2 ps, 13.9 ps
 ==========  ================  ================
 
 ``make handoff-check`` reads each file into a fresh OpenSTA session with the model of its corner and the kit's
@@ -141,18 +145,20 @@ timed nor held by case analysis, and on negative slack.
 ==========  =====  ======  ==================================  ==============================
 level       mode   corner  worst setup slack                   worst hold slack
 ==========  =====  ======  ==================================  ==============================
-dec_tile    func   SS      44.2 ps (``slot_start``)            54.2 ps (``slot_cfg``)
-dec_tile    func   FF      337.9 ps (``slot_start``)           17.5 ps (``scan_in``)
-dec_tile    shift  SS      4,383.2 ps (``slot_start``)         54.2 ps (``slot_cfg``)
-dec_tile    shift  FF      4,676.9 ps (``slot_start``)         17.5 ps (``scan_in``)
-dec_top     func   SS      77.4 ps (``uop_ready``)             61.0 ps (``pd_start``)
-dec_top     func   FF      267.4 ps (``uop_ready``)            21.4 ps (``pd_start``)
-dec_top     shift  SS      4,429.0 ps (``scan_out``)           61.0 ps (``pd_start``)
-dec_top     shift  FF      4,687.8 ps (``scan_out``)           21.4 ps (``pd_start``)
+dec_tile    func   SS      23.7 ps (``slot_start``)            41.3 ps (``slot_start``)
+dec_tile    func   FF      103.4 ps (``scan_in``)              7.1 ps (``scan_in``)
+dec_tile    shift  SS      3,810.6 ps (``scan_en``)            41.3 ps (``slot_start``)
+dec_tile    shift  FF      4,034.3 ps (``scan_en``)            19.0 ps (``slot_len``)
+dec_top     func   SS      86.6 ps (``uop_ready``)             83.6 ps (``uop_ready``)
+dec_top     func   FF      255.4 ps (``uop_ready``)            31.6 ps (``pd_bytes``)
+dec_top     shift  SS      4,038.1 ps (``scan_en``)            83.6 ps (``uop_ready``)
+dec_top     shift  FF      4,455.6 ps (``scan_en``)            31.6 ps (``pd_bytes``)
 ==========  =====  ======  ==================================  ==============================
 
-The TT files pass as well. ``runs/handoff_timing.rst`` records these runs and the bad inputs on which both checks
-were seen to fail.
+These are the figures of ``make handoff-check`` on the final layouts, and the TT files pass as well. The tile's 7.1 ps
+at FF is the scan input path that run 16 signs off with 1.3 ps of hold slack. The plain file counts its budget from
+the mean clock arrival, which gives it the 5.7 ps of the table above. ``runs/handoff_timing.rst`` records these runs
+and the bad inputs on which both checks were seen to fail.
 
 Pins and supplies
 -----------------
@@ -202,25 +208,27 @@ Scan enable
 root gate in every tile. In shift mode each level's sign-off times its own test enables against ``scan_clk``, the
 top's sign-off also each tile's ``scan_en`` pin through the tile's timing model, and the flat timing all 8,930. The
 insertion delays below count from the port to the test enable, the latest arrival at SS and the earliest at FF. They
-come from the flat timing of the routed layouts of runs 7 and 8 in the table of runs (``make flat-timing``).
+come from the flat timing of the final layouts of runs 16 and 17 in the table of runs (``make flat-timing``).
 
 ==================  ======  =========================  =========================
 test enables        count   SS, nearest to farthest    FF, nearest to farthest
 ==================  ======  =========================  =========================
-top scan flops      4,103   150.4 to 758.2 ps          59.7 to 307.4 ps
-top clock gates     19      255.7 to 667.8 ps          107.8 to 286.0 ps
-tile scan flops     4,800   280.8 to 856.0 ps          115.0 to 373.3 ps
-tile root gates     8       357.9 to 746.0 ps          155.6 to 328.3 ps
+top scan flops      4,103   173.3 to 820.1 ps          79.4 to 342.6 ps
+top clock gates     19      130.3 to 661.3 ps          60.9 to 300.5 ps
+tile scan flops     4,800   327.5 to 764.2 ps          149.1 to 343.9 ps
+tile root gates     8       500.1 to 726.0 ps          223.5 to 331.3 ps
 ==================  ======  =========================  =========================
 
-The farthest test enables are in ``u_tile_6`` and the nearest in the output stage of slot 4. The window in which a
-tester may change ``scan_en`` follows from these paths and is given in the interface specification, section Scan.
+The latest arrival at SS is at a scan flop of the top's broadcast stage (``u_broadcast``), and the nearest test
+enables are those of the output stage of slot 4. The root gate of ``u_tile_2`` leaves the least time to settle,
+because a root gate is clocked more than 100 ps before the registers behind it. The window in which a tester may
+change ``scan_en`` follows from these paths and is given in the interface specification, section Scan.
 
 The tile's shift constraints give its ``scan_en`` 5.7 ns, counted from the tile's own clock arrival. That covers what
 the top delivers at each tile's pin: the top's 5 ns at its port, the top's distribution to the tile, and the offset
-between the two levels' clock arrivals. ``u_tile_6`` receives it latest, 550.6 ps after the port and 5,567.5 ps after
-its own clock arrival at SS, which leaves a margin of 132.5 ps. The earliest arrival, at ``u_tile_4`` at FF, is
-68.0 ps after that tile's clock, so the tile's earliest budget of 0 holds as well.
+between the two levels' clock arrivals. ``u_tile_2`` receives it latest, 448.4 ps after the port and 5,446.1 ps after
+its own clock arrival at SS, which leaves a margin of 253.9 ps. The earliest arrival, at ``u_tile_1`` at FF, is
+101.5 ps after that tile's clock, so the tile's earliest budget of 0 holds as well.
 
 Power
 -----
@@ -230,8 +238,27 @@ closes once its pipeline drains.
 
 ``make power-report`` collects the hand-off's power and drop figures into ``build/handoff/power/``, each with the run,
 commit, corner, activity and window that it comes from, together with maps of the static drop on VDD and VSS of each
-level at sign-off power. ``runs/power_ir.txt`` and ``runs/ir_*.png`` hold them for the current layouts. For the
-package's power budget the measured runs of ``make power-top`` apply: the virus run for full load and the idle run
-for idle. The top's sign-off power is higher than the virus run, because it counts every tile at the heaviest tile's
-power, and is the load at which the drop is signed off. That drop is taken with ideal supplies at the feed points
-under the bumps that ``signoff/dec_top_sources.toml`` lists, so the package's own drop comes on top of it.
+level at sign-off power. ``make power-report-runs`` copies the report and the maps to ``runs/power_ir.txt`` and
+``runs/ir_*.png``, and the report's head names the commit and the runs. For the package's power budget the measured
+runs of ``make power-top`` apply: the virus run for full load and the idle run for idle. The top's sign-off power is
+higher than the virus run, because it counts every tile at the heaviest tile's power, and is the load at which the
+drop is signed off. That drop is taken with ideal supplies at the feed points under the bumps that
+``signoff/dec_top_sources.toml`` lists, so the package's own drop comes on top of it.
+
+On the final layouts ``make power-report`` gives the figures below. Sign-off power and drop are from runs 16 and 17,
+the virus and idle figures from ``make power-tile`` and ``make power-top`` on the same layouts.
+
+=========================================  ====================  ====================
+figure                                     tile                  block
+=========================================  ====================  ====================
+power at sign-off, TT                      3.022 mW              42.84 mW
+power in the virus run, TT                 2.834 mW (u_tile_3)   40.80 mW
+power in the idle run, TT                  0.005 mW              0.377 mW
+idle ratio (limit 15%)                     0.15%                 0.92%
+drop at sign-off power, VDD / VSS          0.249% / 0.231%       1.234% / 1.404%
+both levels at 1.25 times, VDD / VSS                             1.854% / 2.044%
+=========================================  ====================  ====================
+
+The tile's idle ratio is taken against its heaviest load, ``u_tile_4`` in the 15-byte run at 3.081 mW, and the
+block's against the virus run. The top's drop is that of the top's grid alone, with each tile drawing its sign-off
+power. The last row adds the tile's drop and scales the sum to 1.25 times the load, against a limit of 3%.
