@@ -52,8 +52,8 @@ tile SS model against netlist, setup        -7.40 ps (``win_bytes[6]``)     -0.4
 top SS model against flat netlist           ``scan_en`` untimed, -2.85 ps   -1.79 ps setup, -0.86 ps hold
 ==========================================  ==============================  ==============================
 
-The figures of every corner are in the integration notes (``doc/integration.rst``, sections Timing models and
-Constraints). The mean arrival from the router's timer (tile: 121.38 ps at SS, 68.43 ps at FF) was held against the
+The figures of every corner at that commit were given in the integration notes, which now give those of the final
+layouts (below). The mean arrival from the router's timer (tile: 121.38 ps at SS, 68.43 ps at FF) was held against the
 sign-off helper in OpenROAD on the same netlist and SPEF (121.42 ps and 68.40 ps).
 
 Bad inputs
@@ -86,3 +86,39 @@ the functional constraints, compared once, gave the same figures as the layout's
 not tried. The top's layout and its sign-off still read the tile views of the layout rules, whose hold arcs on the
 window inputs are up to 47 ps pessimistic against OpenSTA. The generator was run on the constraints of this commit
 only.
+
+On the final layouts
+--------------------
+
+``make handoff`` and ``make handoff-check`` were run again on the layouts of runs 16 and 17, built from commit
+0a99c0d. Since commit 9b8c8e0 the tile's views are written with the timer set as sign-off's, and the same files
+serve the top's layout, its sign-off and the hand-off, so the 47 ps pessimism named above is gone. Both checks
+passed::
+
+    dec_tile_SS.lib against the netlist: 1626 port checks, largest difference setup -0.61 ps (rec_data[101]),
+        hold -0.17 ps (rec_data[146]), tolerance 3 ps
+    dec_top_TT.lib against the netlist: 4106 port checks, largest difference setup -2.10 ps (pd_end[61]),
+        hold +2.03 ps (pd_end[61]), tolerance 3 ps
+    dec_tile_FF.func.sdc on dec_tile_FF.lib: worst setup 103.4 ps (scan_in), hold 7.1 ps (scan_in)
+    HANDOFF TIMING PASS
+    HANDOFF PASS
+
+==========================================  ==============================  ==============================
+item                                        runs 7 and 8                    runs 16 and 17
+==========================================  ==============================  ==============================
+tile SS model against netlist, setup        -0.47 ps (``rec_data[108]``)    -0.61 ps (``rec_data[101]``)
+tile SS model against netlist, hold         +0.14 ps (``ctl_advance``)      -0.17 ps (``rec_data[146]``)
+top SS model against flat netlist           -1.79 ps setup, -0.86 ps hold   -1.85 ps setup, +1.86 ps hold
+largest difference at any corner            1.79 ps                         2.10 ps (top TT, setup)
+mean arrival folded in, tile SS / FF        121.4 / 68.4 ps                 121.6 / 68.5 ps
+mean arrival folded in, top SS / FF         251.3 / 145.1 ps                246.6 / 145.7 ps
+least hold slack of the plain files         17.5 ps (tile ``scan_in``, FF)  7.1 ps (tile ``scan_in``, FF)
+==========================================  ==============================  ==============================
+
+The least hold slack fell with the tile's scan input budget of -20 ps (run 13). It is the path that run 16 signs off
+with 1.3 ps, which the plain file gives 5.7 ps more because it counts from the mean arrival. The derate experiment
+was repeated on run 16's tile FF model, in a separate session on a copy of the layout, with the same outcome: the
+check arcs moved (``slot_start[5]`` setup 131.5 to 143.7 ps, ``rst_n`` hold 18.8 to 24.1 ps, minimum period 532.7
+to 562.0 ps) and the clock-to-output and clock tree arcs did not. The copy with the derates was byte for byte the
+delivered model. Not repeated on the final layouts: the bad inputs, and the functional constraints in place of the
+layout's in the correlation.

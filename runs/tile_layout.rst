@@ -128,3 +128,58 @@ and the flow. The slot fields' budget in run 11 was 645 ps and the control
 pins' 650 ps. On run 13 the stitched netlist was proved equal to the RTL
 (``make equiv-tile``) and the placed tile passed the floorplan check at 50.6%.
 Power, IR drop, DRC, LVS and the benches were not run again on its layout.
+
+Final whole sign-off
+--------------------
+
+Run 16 is the whole sign-off, with ``--record``, of the tile as ``make tile top
+handoff`` built it from commit 0a99c0d at 8 threads. The tile is closed to the
+port budgets of run 13 and gave SIGNOFF PASS::
+
+    setup/func/SS: 0.016526 ns (at least 0), slot_start[6] to u_align.insn_bytes[44]$_DFF_P_/D
+    hold/func/FF: 0.00133 ns (at least 0), scan_in[2] to u_prefix_scan.opc_bytes[21]$_DFF_P_/SI
+    port_skew/func/SS/clk: 0.0018547 ns (at most 0.05555), ... mean 0.1204; 0 of 305 port registers over
+    total: 3.022 mW on the run test=evex15, mode func, corner TT
+    drop/VDD: 0.24886 % (at most 0.6), 1.74 mV at clkbuf_leaf_2_clock_trunk_2 (36.774, 14.85)
+    drop/VSS: 0.23129 % (at most 0.6), 1.62 mV at clkbuf_leaf_2_clock_trunk_2 (36.774, 15.12)
+    SIGNOFF PASS dec_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The hold slack at FF, +1.3 ps, is thin. Its path runs from ``scan_in[2]``
+through the port buffer and three hold buffers into the first flop of chain 2,
+and only the scan inputs' hold budget bounds it. Sign-off lets the input change
+20 ps before the tile's mean clock arrival, and the repair stopped just above
+that. The top does not drive the pin that early. Flat timing of the final
+layouts, in an OpenSTA session on the inputs of ``make flat-timing``, gives the
+same path +22.9 ps in ``u_tile_4`` and up to +140.3 ps in ``u_tile_3``, and no
+tile scan input has less than +22.0 ps (``u_tile_4``, ``scan_in[3]``). The
+budget check puts the top's earliest scan input 2.4 ps before the tile's mean
+clock arrival, 17.6 ps inside the budget. The margin thus rests on the top's
+layout and not on the tile's own, since a top that drove ``scan_in`` as early
+as the budget allows would leave 1.3 ps.
+
+The drop rose from 0.201% to 0.249% on VDD at almost the same power, and the
+worst point moved from ``clkbuf_leaf_3_clock_trunk_1`` to
+``clkbuf_leaf_2_clock_trunk_2``. The cause was not analysed. It stays well below
+the tile's 0.6%.
+
+=============================  ================  ================
+figure                         run 7             run 16
+=============================  ================  ================
+setup slack, SS                +41.1 ps          +16.5 ps
+hold slack, FF                 +11.7 ps          +1.3 ps
+power, ``u_tile_4`` evex15 TT  3.007 mW          3.022 mW
+IR drop VDD / VSS              0.201% / 0.199%   0.249% / 0.231%
+placed cells                   5,122             5,267
+cell area                      671.4 um2         682.4 um2
+utilization                    51.5%             52.4%
+SLVT share                     0.10%             2.51%
+clock latency, mean at SS      121.2 ps          120.4 ps
+port register skew, SS         4.3 ps            1.9 ps
+=============================  ================  ================
+
+Both columns come from whole sign-offs, except utilization (run 7 from the flow,
+run 16 from the floorplan check) and the SLVT share (``make slvt-share``). On
+run 16's layout the floorplan check (17 of 17 items), the scan shift simulation
+(4 of 4 chains), the four-state simulation, ``make power-tile`` and the hand-off
+check passed as well. No rebuild from a clean clone (``make signoff``) has been
+run on commit 0a99c0d.

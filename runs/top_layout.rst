@@ -409,3 +409,55 @@ layout met the budget arcs mostly with SLVT buffers on the broadcast nets, which
 raised the top's SLVT share against a limit of 35%. Not run on run 15: a whole
 sign-off of either level, power and IR drop, which still stand at runs 7 and 8,
 the scan shift and four-state scripts, and the hand-off check.
+
+Final whole sign-off
+--------------------
+
+Run 17 is the whole sign-off, with ``--record``, of the top as ``make tile top
+handoff`` built it from commit 0a99c0d at 6 threads, on run 16's tile. It holds
+every change of runs 10 to 15 (supply pins, budget arcs) and gave SIGNOFF PASS::
+
+    setup/func/SS: 0.069427 ns (at least 0), u_window_in.s0_end_q[63]$_DFF_P_/QN to u_broadcast.valid_q[1]$_DFFE_PP_/D
+    hold/func/FF: 0.01116 ns (at least 0), u_out_4.skid_data_q[131]$_DFF_P_/QN to u_broadcast.end_q[5]$_DFF_P_/SI
+    setup/shift/SS: 4.028 ns (at least 0), scan_en to u_tile_2/scan_en
+    total: 42.84 mW on the run test=virus, mode func, corner TT
+    drop/VDD: 1.2341 % (at most 1.8), 8.64 mV at u_tile_0 (34.821, 84.105)
+    drop/VSS: 1.4041 % (at most 1.8), 9.83 mV at u_tile_4 (34.821, 14.895)
+    SIGNOFF PASS dec_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Each tile counts there at the 3.022 mW of run 16. Flat timing and the budget
+check ran on the same layouts::
+
+    PASS func slow setup: wns 42.8 ps, tns 0.0 ps
+    PASS func fast hold: wns 12.6 ps, tns 0.0 ps
+    WORST slow record    u_tile_4  rec_valid           302.2    390.0     87.8
+    WORST fast scan_in   u_tile_4  scan_in[3]           -2.4    -20.0     17.6
+    BUDGETS PASS fast
+
+=============================  ==================  ==================
+figure                         run 8               run 17
+=============================  ==================  ==================
+setup slack, SS                +34.1 ps            +69.4 ps
+hold slack, FF                 +9.0 ps             +11.2 ps
+flat setup, SS / hold, FF      +33.7 / +9.3 ps     +42.8 / +12.6 ps
+tile port budgets              fail                pass
+sign-off power, TT             42.23 mW            42.84 mW
+IR drop VDD / VSS              1.244% / 1.395%     1.234% / 1.404%
+both levels at 1.25 times      1.807% / 1.992%     1.854% / 2.044%
+placed cells                   29,884              30,405
+cell area                      3,869 um2           3,819 um2
+utilization, tiles included    not kept            60.0%
+SLVT share, top / block        1.08% / 0.51%       6.64% / 4.24%
+clock latency, mean at SS      250 ps              247.4 ps
+clock skew, SS                 21.6 ps             24.9 ps
+=============================  ==================  ==================
+
+Both columns come from whole sign-offs, except the flat figures and the budget
+check (``make flat-timing`` and ``make tile-budgets``), the SLVT share (``make
+slvt-share``) and the drop of both levels, which adds each top's drop to the
+drop of its own tile run (7 or 16). Run 8's utilization was not copied from its
+report before the next run overwrote it. On run 17's layout the floorplan check
+(23 of 23 items), the scan shift simulation (56 of 56 chains), the four-state
+simulation, ``make power-top`` (block idle 0.92% of virus power) and the
+hand-off check passed as well. No rebuild from a clean clone (``make signoff``)
+has been run on commit 0a99c0d.
