@@ -5,6 +5,15 @@ Crediton-DEC is delivered as one hard block, ``dec_top``, with the eight ``dec_t
 integration sees the top's pins, its supply bumps and its views. The tile's views are delivered too, for flat timing
 and for the block's own sign-off.
 
+The block decodes eight instructions a cycle at 900 MHz from one supply (VDD and VSS, 0.7 V at TT) on one clock
+(``clk``), with ``scan_clk`` for shift on the same port. It is not a full decoder: it takes windows from the length
+predecoder and hands 160-bit records to the micro-op decoders, and it holds no SRAM, no asynchronous logic and no
+second clock domain. It is 72,541 placed cells (eight tiles of 5,267 and 30,405 of the top's own, runs 16 and 17),
+where the plan estimated 189,000. The tile is smaller than planned because its aligner is a logarithmic shifter and
+the record packs displacement and immediate into one 64-bit tail, with the fast-path depth already at the top of its
+range. The top's 15,872 synthesized cells grow to 30,405 in layout, mostly by buffers and tap cells. The die is
+therefore 275.832 x 98.820 um with 12 bumps, not the plan's 430 x 128 um.
+
 Views
 -----
 
@@ -193,6 +202,12 @@ within 390 ps. The outside driver is taken as BUFx2_ASAP7_75t_L and the load as 
 5 ns, ``scan_en`` included, which is timed there as data. In functional operation ``scan_en`` is static, and
 chip-level timing must hold it at 0.
 
+The clock's insertion delay from the ``clk`` port to the block's registers, mean over the registers, is 246.6 ps at
+SS, 182.5 ps at TT and 145.7 ps at FF for the top's own registers, and 121.6 ps, 87.8 ps and 68.5 ps inside a tile
+(``make handoff`` on the layouts of runs 16 and 17). The tile's registers sit about 5 ps later on average than the
+top's in the flat block at SS (flat timing of the same layouts). The timing models hold the insertion in their arcs,
+so chip-level clock balancing needs no figure beyond them.
+
 Reset and scan
 --------------
 
@@ -262,3 +277,19 @@ both levels at 1.25 times, VDD / VSS                             1.854% / 2.044%
 The tile's idle ratio is taken against its heaviest load, ``u_tile_4`` in the 15-byte run at 3.081 mW, and the
 block's against the virus run. The top's drop is that of the top's grid alone, with each tile drawing its sign-off
 power. The last row adds the tile's drop and scales the sum to 1.25 times the load, against a limit of 3%.
+
+Open items
+----------
+
+These are known and not closed in release 1.0. None fails a limit.
+
+* The tile's hold slack at FF is +1.3 ps on ``scan_in[2]``, bound only by the scan inputs' budget of -20 ps. In the
+  routed block the same pins have at least 22 ps. A top that drove the tile's scan inputs as early as the budget
+  allows would leave only the 1.3 ps.
+* The top's LEF covers every layer up to M9 with obstructions over the whole die, the supply pads included, as the
+  abstract writer draws them. A chip router must reach the pads from above M9.
+* The tile's hand-off netlist has no supply ports, and the cells in both netlists keep their supplies implicit.
+* No mode times a capture at the functional clock right after shift.
+* The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device, and the top's DRC
+  deck runs on a sample of 56 of its 280 windows.
+* The spine's M4 and M6 tracks are 71 to 90% used over the first two tile columns, above the plan's half.
