@@ -55,15 +55,16 @@ Records
 
 * ``first_synthesis.rst``: first synthesis, the fast-path depth and the tile's size against the plan.
 * ``mutants.rst``: mutant survivors in the prefix scan and the tile's root gate, and the tests that caught them.
-* ``tile_layout.rst``: runs 1, 3, 4, 7, 11 and 13, the tile's outline, clock tree, IR fix, sign-off and port budgets.
-* ``top_layout.rst``: runs 2, 5, 6, 8, 10, 12, 14 and 15, the top's floorplan, congestion, grid, sign-off, supply
-  pins and the tile's port budgets, and ``scan_en`` timed in shift at both levels.
+* ``tile_layout.rst``: runs 1, 3, 4, 7, 11, 13 and 16, the tile's outline, clock tree, IR fix, sign-off, port budgets
+  and final whole sign-off.
+* ``top_layout.rst``: runs 2, 5, 6, 8, 10, 12, 14, 15 and 17, the top's floorplan, congestion, grid, sign-off, supply
+  pins, the tile's port budgets and final whole sign-off, and ``scan_en`` timed in shift at both levels.
 * ``handoff_timing.rst``: the hand-off models and plain constraints, their derate, correlation and checks.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
-* ``power_basis.rst``: where each power and mutant figure comes from, and why the tile is signed off at 3.007 mW.
+* ``power_basis.rst``: where each power and mutant figure comes from, and why the tile's sign-off power is below the
+  power script's (runs 7 and 8; the same holds for runs 16 and 17 at 3.022 and 3.081 mW).
 * ``power_ir.txt``, ``ir_tile_VDD.png``, ``ir_tile_VSS.png``, ``ir_top_VDD.png``, ``ir_top_VSS.png``: the power
-  report (``make power-report``) and its drop maps at sign-off power, from the whole runs of both levels at commit
-  ba936da.
-* ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the sign-off reports.
-* ``signoff.csv``: the figures that ``record`` holds later runs to, from the last whole runs and, for timing, from
-  the timing runs of ``scan_en`` in shift.
+  report (``make power-report``) and its drop maps at sign-off power, from runs 16 and 17 and the power scripts on
+  the same layouts.
+* ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the reports of runs 16 and 17.
+* ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 16 and 17.
