@@ -28,6 +28,10 @@ without fill. The records below the table explain the runs that decided somethin
 16  tile   final budgets, whole run          sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
 17  top    supply pins and budget arcs,      sign-off PASS        +69.4   0      +11.2 (FF)  0         0       30,405, 3,819    275.832 x 98.820
            whole run
+18  tile   make signoff, clean clone         sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
+18  top    make signoff, clean clone         sign-off PASS        +69.4   0      +11.2 (FF)  0         0       30,405, 3,819    275.832 x 98.820
+19  tile   release bars                      sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
+20  top    release bars                      sign-off PASS        +69.4   0      +11.2 (FF)  0         0       30,405, 3,819    275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -41,6 +45,12 @@ Runs 16 and 17 are the whole sign-offs, with ``--record``, of both levels as bui
 the default thread counts (8 for the tile, 6 for the top) from commit 0a99c0d, which holds every change of runs 10
 to 15 and the hand-off views. Both gave SIGNOFF PASS. Run 15 was built at 4 threads, so its top differs in detail
 from run 17's, and the budget check passes on both.
+
+Run 18 rebuilt both levels from a clean clone of commit 95c5bd9 with ``make signoff`` in 53.5 minutes on 8 threads.
+The final DEFs of both levels and the top's GDS came out byte for byte equal to those of runs 16 and 17, both levels
+gave SIGNOFF PASS with the record check holding them to runs 16 and 17, every own script passed, and no committed
+file changed. Runs 19 and 20 are ``signoff run --release`` of each level on run 18's layouts. These are the runs of
+release 1.0 (``doc/release.rst``).
 
 The RTL was frozen at commit 536a5e4, after the tile's first whole sign-off and the top's first whole run called for
 no RTL change. Runs 3 to 8 are on that RTL, and coverage joined the landing check then.
