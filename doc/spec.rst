@@ -86,7 +86,7 @@ port               dir    width   function
 ``scan_en``        in     1       scan shift enable
 ``scan_in``        in     4       four scan chains
 ``scan_out``       out    4
-``win_bytes``      in     624     view byte j at bits 8j+7 to 8j, j from 0 to 77
+``win_bytes``      in     624     view byte j at bits 8j+7 to 8j, j from 0 to 77, or 0 while isolated
 ``slot_valid``     in     1       the slot holds an instruction in S1
 ``slot_start``     in     7       view index of the instruction's first byte
 ``slot_len``       in     4       length in bytes, 1 to 15, or 0 for longer than 15 bytes
@@ -99,7 +99,8 @@ port               dir    width   function
 =================  =====  ======  =======================================================================
 
 All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` are driven straight from registers in the top (S1, the
-advance register and the reset register). ``rec_valid`` and ``rec_data`` come straight from S5 registers.
+advance register and the reset register), except that the ``win_bytes`` pins of tiles 4 to 7 pass through one
+isolation gate each (View isolation). ``rec_valid`` and ``rec_data`` come straight from S5 registers.
 
 Clocks, modes and reset
 -----------------------
@@ -122,8 +123,9 @@ a window or packet transferred at edge t included. From edge t until reset ends,
 are 0. Reset ends at the first edge r that samples ``rst_n`` high again, and ``pd_ready`` is 1 in the cycle after r,
 so the first cycle after reset accepts an item. A record accepted at edge t itself has left the block.
 
-Only control state is reset: valid bits, pass state, the carried instruction, the configuration, the group parity
-and the skid entries. Data registers are not reset. Reset opens every clock gate. There are no asynchronous resets,
+Only control state is reset: valid bits, pass state, the carried instruction, the configuration, the group parity,
+the isolation bits (``iso``, set to 1) and the skid entries. Data registers are not reset, and the slot fields hold
+through reset (Slot fields). Reset opens every clock gate. There are no asynchronous resets,
 because the kit's scan flops have none. The block has a single clock domain, so a reset of one domain alone does not
 arise.
 
@@ -172,6 +174,45 @@ S1's slot valid bits are ungated control registers. At every edge at which ``adv
 bits of the next pass, or 0 when no pass occurs, so a group never enters S2 twice.
 
 ``slot_start`` is the view index, and ``slot_len`` is the length when it is 15 or less and 0 when it is longer.
+
+Slot fields
+~~~~~~~~~~~
+
+Each slot has its own ``slot_start``, ``slot_len``, ``slot_cfg``, ``slot_group`` and ``slot_last`` registers in S1.
+Slot k's fields load at an edge only when S1's valid bit of slot k loads 1 there, that is when ``rst_n_q`` is 1,
+``advance`` is 1 and the pass places an instruction in slot k. At every other edge they hold their values, in reset
+too, so the field pins of an empty slot keep the values of its last instruction. They are undefined after power-up
+until the slot's first instruction. ``slot_cfg`` is the configuration that the slot's instruction was fetched under,
+``slot_group`` the parity of its group and ``slot_last`` its last-in-group flag.
+
+View isolation
+~~~~~~~~~~~~~~
+
+Slots 4 to 7 are isolated slots. Each has an ungated control register in S1, ``iso[k]``, and while ``iso[k]`` is 1
+every ``win_bytes`` pin of tile k is 0. While it is 0, tile k sees the view. Slots 0 to 3 always see the view. The
+gates sit in the top, in tile k's own branch of the broadcast beside the tile's pins.
+
+At each rising edge of ``clk``, ``iso[k]`` takes the first value that applies:
+
+============================================================  ======
+condition at the edge                                         iso[k]
+============================================================  ======
+``rst_n_q`` is 0                                              1
+``advance`` is 0                                              holds
+the pass places an instruction in slot k                      0
+a new window enters S1 (the view loads)                       1
+otherwise                                                     holds
+============================================================  ======
+
+Reset sets it, so a tile with no instruction after reset sees a constant view. A new window that leaves slot k
+empty sets it, and it holds through every later pass and idle cycle until the slot takes an instruction, which
+clears it at the edge where the view and the slot's fields load. An empty slot in a further pass of the same window
+is not isolated, because the view does not change then. A slot that holds an instruction in S1 never sees ``iso``
+set, because a further pass follows only a first pass that filled all eight slots. Isolation changes no record and
+nothing at the block's ports.
+
+In every sequence of passes a tile's view pins change no more often than the view does: once when ``iso[k]`` sets
+at a new window, once when it clears at the next window that gives the slot an instruction, and not at all between.
 
 Carried instructions and stream restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,11 +517,19 @@ formed in the tile from its registered inputs. Because every tile register loads
 holds the tile's pipeline when ``advance`` is false and stops it when it is empty. The gate sits at the root, so its
 enable is checked earlier than the tile's registers by the insertion delay below it.
 
-The top's data registers are gated by group: S0 on a transfer, the S1 view on a window entering S1, the S1 slot
-fields on a pass, and each S6 and skid entry when it loads a valid record. Control registers are not gated.
+The top's data registers are gated by group: S0 on a transfer, the S1 view and the slots' configuration on a window
+entering S1, the S1 slot fields on a pass, and each S6 and skid entry when it loads a valid record. Within a pass a
+slot's fields load only with a valid instruction (Slot fields). Control registers, ``iso`` among them, are not
+gated.
 
 In idle the clock runs and ``pd_valid`` is low. S0 and S1's data stop loading, S1's slot valid bits load 0, each
-tile's root gate closes once its pipeline drains, and only the top's control registers and the clock trunk to the eight root gates toggle.
+tile's root gate closes once its pipeline drains, and only the top's control registers and the clock trunk to the
+eight root gates toggle.
+
+A tile whose slot is empty while windows flow has its root gate closed too, but the view still enters its pins.
+Isolation stops that for slots 4 to 7, which are the slots that windows of long instructions leave empty. The gates
+cost power while their slot is busy, so slots 0 to 3, which are busy in every window of the workloads, are not
+isolated.
 
 FAST_DEPTH
 ----------
