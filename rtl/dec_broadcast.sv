@@ -23,11 +23,13 @@ module dec_broadcast
 
     // S1 to the tiles
     output logic [8*VIEW_BYTES-1:0]       view,
+    output logic [SLOTS-1:0]              iso,
+    output logic [SLOTS-1:0][8*VIEW_BYTES-1:0] slot_view,
     output logic [SLOTS-1:0]              slot_valid,
     output logic [SLOTS-1:0][6:0]         slot_start,
     output logic [SLOTS-1:0][3:0]         slot_length,
-    output logic [2:0]                    slot_config,
-    output logic                          slot_group,
+    output logic [SLOTS-1:0][2:0]         slot_config,
+    output logic [SLOTS-1:0]              slot_group,
     output logic [SLOTS-1:0]              slot_last,
 
     // S1 to slot assignment
@@ -36,13 +38,15 @@ module dec_broadcast
     output logic [WINDOW_BYTES-1:0]       s1_end
 );
 
+    // slots 4 to 7 are isolated
+    localparam int FIRST_ISOLATED = 4;
+
     // window view
     // The view keeps the last 14 bytes of the window it replaces, which are bytes 64 to 77 of the old view.
     logic view_clk;
     logic view_clk_enable;
     logic [8*VIEW_BYTES-1:0] view_q;
     logic [WINDOW_BYTES-1:0] end_q;
-    logic [2:0]              config_q;
 
     assign view_clk_enable = s0_take | ~rst_n_q;
 
@@ -56,22 +60,25 @@ module dec_broadcast
     always_ff @(posedge view_clk) begin
         view_q <= {s0_bytes, view_q[8*VIEW_BYTES-1:8*WINDOW_BYTES]};
         end_q <= s0_end;
-        config_q <= config_current;
     end
 
     // slot fields
-    // The fields load only on an advance that makes a pass, so that they stay still in idle. An empty group
-    // needs only its valids.
+    // A slot's fields load only with a valid instruction, so that an empty slot's pins stay still. Every slot
+    // valid in a further pass was also valid in the window's first pass, so the configuration loads only
+    // with a new window.
     logic field_clk;
     logic field_clk_enable;
+    logic [SLOTS-1:0]        field_load;
     logic [SLOTS-1:0][6:0]   start_q;
     logic [SLOTS-1:0][3:0]   length_q;
+    logic [SLOTS-1:0][2:0]   config_q;
     logic [SLOTS-1:0]        last_q;
-    logic                    group_q;
+    logic [SLOTS-1:0]        group_q;
     logic [WINDOW_BYTES-1:0] remain_q;
     logic                    parity_q;
 
     assign field_clk_enable = (advance & pass_active) | ~rst_n_q;
+    assign field_load = group_valid & {SLOTS{rst_n_q}};
 
     dec_clock_gate u_field_gate (
         .clk         (clk),
@@ -81,11 +88,23 @@ module dec_broadcast
     );
 
     always_ff @(posedge field_clk) begin
-        start_q <= group_start;
-        length_q <= group_length;
-        last_q <= group_last;
-        group_q <= parity_q;
         remain_q <= remain_next;
+        for (int k = 0; k < SLOTS; k++) begin
+            if (field_load[k]) begin
+                start_q[k] <= group_start[k];
+                length_q[k] <= group_length[k];
+                last_q[k] <= group_last[k];
+                group_q[k] <= parity_q;
+            end
+        end
+    end
+
+    always_ff @(posedge view_clk) begin
+        for (int k = 0; k < SLOTS; k++) begin
+            if (field_load[k]) begin
+                config_q[k] <= config_current;
+            end
+        end
     end
 
     // group valids and pass state
@@ -101,6 +120,27 @@ module dec_broadcast
             valid_q <= group_valid;
             more_q <= more_next;
             parity_q <= parity_q ^ group_valid[0];
+        end
+    end
+
+    // view isolation
+    // An isolated slot's view is held at zero from a new window that leaves the slot empty until the slot takes
+    // an instruction. An empty slot in a further pass keeps the view, which does not change then.
+    logic [SLOTS-1:FIRST_ISOLATED] iso_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n_q) begin
+            iso_q <= '1;
+        end else if (advance) begin
+            iso_q <= ~group_valid[SLOTS-1:FIRST_ISOLATED] & (iso_q | {SLOTS-FIRST_ISOLATED{s0_take}});
+        end
+    end
+
+    assign iso = {iso_q, {FIRST_ISOLATED{1'b0}}};
+
+    always_comb begin
+        for (int k = 0; k < SLOTS; k++) begin
+            slot_view[k] = view_q & {8*VIEW_BYTES{~iso[k]}};
         end
     end
 
