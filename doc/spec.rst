@@ -183,7 +183,9 @@ Slot k's fields load at an edge only when S1's valid bit of slot k loads 1 there
 ``advance`` is 1 and the pass places an instruction in slot k. At every other edge they hold their values, in reset
 too, so the field pins of an empty slot keep the values of its last instruction. They are undefined after power-up
 until the slot's first instruction. ``slot_cfg`` is the configuration that the slot's instruction was fetched under,
-``slot_group`` the parity of its group and ``slot_last`` its last-in-group flag.
+``slot_group`` the parity of its group and ``slot_last`` its last-in-group flag. ``slot_cfg`` loads with the
+configuration in force when the window enters S1, and a further pass of that window leaves it as it is, because
+every slot that is valid in a further pass was also valid in the window's first pass.
 
 View isolation
 ~~~~~~~~~~~~~~
@@ -211,8 +213,10 @@ is not isolated, because the view does not change then. A slot that holds an ins
 set, because a further pass follows only a first pass that filled all eight slots. Isolation changes no record and
 nothing at the block's ports.
 
-In every sequence of passes a tile's view pins change no more often than the view does: once when ``iso[k]`` sets
-at a new window, once when it clears at the next window that gives the slot an instruction, and not at all between.
+A tile's view pins change only at edges where the view register loads (a new window or reset): once when
+``iso[k]`` sets, once when it clears, and not at all between. They can still switch where the view's bits do not,
+because a window that repeats the bytes of the one before it leaves the view unchanged while ``iso[k]`` sets or
+clears. Back-to-back fetches of one line come mostly from short loops, which the op cache serves.
 
 Carried instructions and stream restart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
