@@ -90,7 +90,8 @@ $(TOP)/pins.odb: $(TOP)/pins.sum
 # placement of the top's own cells, scan and placed timing at SS
 place-top: $(TOP)/placed.odb
 
-$(TOP)/placed.sum: $(TOP)/pins.odb $(TOP_LOAD) flow/top/place.tcl flow/tile/scan_swap.tcl flow/tile/scan_stitch.tcl FORCE
+$(TOP)/placed.sum: $(TOP)/pins.odb $(TOP_LOAD) flow/top/place.tcl flow/top/isolation.tcl flow/tile/scan_swap.tcl \
+    flow/tile/scan_stitch.tcl FORCE
 	$(call stamp,$(PNR) $(TOP_TILE_HASH))
 
 $(TOP)/placed.odb: $(TOP)/placed.sum

@@ -9,8 +9,12 @@ set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_* ICG*_ASAP7_75t_* *x1p*_ASAP7_
 set scan_skip_blocks 1
 source flow/tile/scan_swap.tcl
 
+# isolation gates held beside their tiles while the rest is placed
+source flow/top/isolation.tcl
+
 # global placement around the fixed tiles
 global_placement -timing_driven -density 0.60
+foreach gate $isolation_gates { $gate setPlacementStatus PLACED }
 
 # the top's own 24 chains, on scan ports 32 to 55
 set scan_chain_count 24
@@ -68,6 +72,24 @@ while {[llength $nets]} {
 }
 puts $summary "scan_en: $scan_buffers buffers to $scan_loads pins"
 puts $summary "scan: $count flops in $chains chains of the top"
+
+# isolation gates: how far each sits from the tile pin that it drives
+dict for {tile gates} $isolated_tiles {
+    set farthest 0.0
+    set beside 0
+    foreach gate $gates {
+        set output [$gate findITerm Y]
+        lassign [$output getAvgXY] found gate_x gate_y
+        foreach iterm [[$output getNet] getITerms] {
+            if {[[$iterm getInst] getName] ne $tile} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set farthest [expr {max($farthest, (abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu))}]
+            incr beside
+        }
+    }
+    puts $summary [format "isolation: %s, %d of %d gates drive their pin directly, farthest %.1f um from it" \
+        $tile $beside [llength $gates] $farthest]
+}
 
 # the worst path into each tile's view and slot pins, from its launching register in S1 to the pin: the
 # distance between the two and the arrival at the pin.
