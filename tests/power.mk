@@ -13,6 +13,12 @@ POWER_TILE_DIR ?= build/tile
 POWER_TOP_STAGE ?= final
 POWER_TOP_DIR ?= build/top
 
+# the tile's sign-off power workload, a bench instance and a run, which the
+# reports hold to the heaviest of the table
+POWER_TILE_DESIGN ?= designs/dec_tile.json
+POWER_TILE_CONFIG ?= signoff/dec_tile.toml
+POWER_WORKLOAD = --tile-design $(POWER_TILE_DESIGN) --tile-config $(POWER_TILE_CONFIG)
+
 # each run's power window, as the bench prints it
 POWER_WINDOW_virus := virus_start_ns,virus_end_ns
 POWER_WINDOW_evex15 := evex15_start_ns,evex15_end_ns
@@ -57,7 +63,8 @@ $(POWER)/tile/power.tsv: $(foreach run,$(POWER_RUNS),$(POWER)/tile/$(run)/done) 
 
 power-tile: $(POWER)/tile/power.tsv
 	$(POWER_PYTHON) tests/power/power_report.py tile --power $(POWER)/tile/power.tsv \
-	    --load-runs $(POWER_LOAD_RUNS) --idle-runs $(POWER_IDLE_RUNS) --out $(POWER)/tile/power_workloads.txt
+	    --load-runs $(POWER_LOAD_RUNS) --idle-runs $(POWER_IDLE_RUNS) $(POWER_WORKLOAD) \
+	    --out $(POWER)/tile/power_workloads.txt
 	$(POWER_PYTHON) tests/power/ir_map.py --level tile --cases $(POWER)/tile/ir_cases.tsv --dir $(POWER)/tile \
 	    --def $(POWER)/tile/inputs/dec_tile.def --limit 0.6 --images runs
 
@@ -188,7 +195,7 @@ POWER_TOP_IMAGES = $(if $(filter final,$(POWER_TOP_STAGE)),runs,$(POWER_BLOCK))
 
 power-top: $(POWER)/tile/power.tsv $(POWER_BLOCK)/power.tsv $(POWER_BLOCK)/ir_cases.tsv
 	$(POWER_PYTHON) tests/power/power_report.py block --power $(POWER)/tile/power.tsv --block $(POWER_BLOCK)/power.tsv \
-	    --stage $(POWER_TOP_STAGE) --load-runs $(POWER_LOAD_RUNS) --idle-runs $(POWER_IDLE_RUNS) \
+	    --stage $(POWER_TOP_STAGE) --load-runs $(POWER_LOAD_RUNS) --idle-runs $(POWER_IDLE_RUNS) $(POWER_WORKLOAD) \
 	    --out $(if $(filter final,$(POWER_TOP_STAGE)),runs/power_workloads.txt,$(POWER_BLOCK)/power_workloads.txt)
 	$(POWER_PYTHON) tests/power/ir_map.py --level top --cases $(POWER_BLOCK)/ir_cases.tsv --dir $(POWER_BLOCK) \
 	    --def $(POWER_TOP_DEF) --limit 1.8 --images $(POWER_TOP_IMAGES)
@@ -203,7 +210,7 @@ POWER_REPORT := build/handoff/power
 
 power-report:
 	$(POWER_PYTHON) tests/power/power_handoff.py --tile-signoff $(POWER_REPORT_TILE) --top-signoff $(POWER_REPORT_TOP) \
-	    --tile-power $(POWER)/tile --block-power $(POWER)/final --out $(POWER_REPORT)
+	    --tile-power $(POWER)/tile --block-power $(POWER)/final $(POWER_WORKLOAD) --out $(POWER_REPORT)
 
 # the report and the drop maps kept in runs/
 power-report-runs: power-report

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 import ir_map
+import power_report
 import slvt_share
 
 NETS = ("VDD", "VSS")
@@ -172,7 +173,7 @@ def script_runs(tile_folder, block_folder, tile_def, top_def):
     if Path(block_folder, "power.tsv").stat().st_mtime < Path(top_def).stat().st_mtime:
         raise InputError(f"{block_folder}/power.tsv is older than {top_def}: run make power again")
 
-    result = {"tile": {}, "block": {}}
+    result = {"tile": {}, "block": {}, "tile_mw": {key: values["total_w"] * 1e3 for key, values in tiles.items()}}
     for run in RUNS:
         heaviest = max(INSTANCES, key=lambda instance: tiles[(run, instance)]["total_w"])
         result["tile"][run] = {"instance": heaviest, "mw": tiles[(run, heaviest)]["total_w"] * 1e3,
@@ -221,6 +222,8 @@ def main():
     parser.add_argument("--top-signoff", required=True, help="output folder of the top's sign-off run")
     parser.add_argument("--tile-power", required=True, help="folder of the tile power runs (make power-tile)")
     parser.add_argument("--block-power", required=True, help="folder of the block power runs (make power-top)")
+    parser.add_argument("--tile-design", required=True, help="design file whose bench instance is the tile's")
+    parser.add_argument("--tile-config", required=True, help="tile's sign-off configuration with the [power] run")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -228,6 +231,8 @@ def main():
         head, changed = commit()
         short = head[:12]
         tile = signoff_run(arguments.tile_signoff, "dec_tile")
+        tile["run"] = power_report.workload_run(tile["workload"], f"{arguments.tile_signoff}/report.json")
+        configured = power_report.configured_workload(arguments.tile_design, arguments.tile_config)
         top = signoff_run(arguments.top_signoff, "dec_top")
         if abs(top["blocks"].get("dec_tile", -1.0) - tile["power_mw"]) > TILE_MATCH_MW:
             raise InputError(f"the top's run counts each dec_tile at {top['blocks'].get('dec_tile')} mW, the tile's "
@@ -242,8 +247,8 @@ def main():
         Path(arguments.out).mkdir(parents=True, exist_ok=True)
         signoff_maps(tile, "tile", "dec_tile", arguments.out, short)
         signoff_maps(top, "top", "dec_top", arguments.out, short)
-    except (InputError, slvt_share.InputError, ir_map.InputError, OSError, KeyError, ValueError,
-            subprocess.CalledProcessError) as error:
+    except (InputError, power_report.InputError, slvt_share.InputError, ir_map.InputError, OSError, KeyError,
+            ValueError, subprocess.CalledProcessError) as error:
         print(f"FAIL power report: {error}")
         return 1
 
@@ -289,7 +294,15 @@ def main():
         figure("info", f"tile power in {run}: heaviest instance {values['instance']}, {values['mw']:.3f} mW",
                tile_basis(run))
     heavy = max(LOAD_RUNS, key=lambda run: script["tile"][run]["mw"])
-    lines.append(f"heaviest tile instance: {script['tile'][heavy]['instance']} in {heavy}")
+
+    # configured power workload
+    figure(*power_report.workload_check(script["tile_mw"], LOAD_RUNS, configured,
+                                        f"{arguments.tile_design} and {arguments.tile_config}"),
+           f"make power-tile, commit {short}, corner TT, every tile instance in {' and '.join(LOAD_RUNS)}")
+    signed = tile["instance"] == f"dut.{configured[0]}" and tile["run"] == configured[1]
+    figure("PASS" if signed else "FAIL", f"tile sign-off workload: {tile['instance']} in {tile['run']}, configured "
+                                         f"dut.{configured[0]} in {configured[1]}", signoff_basis(tile))
+
     for net in NETS:
         drop = tile["drops"][net]
         figure(judge(drop["pct"], drop["limit"]),

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
+import re
 import sys
+import tomllib
 from pathlib import Path
 
 INSTANCES = [f"u_tile_{k}" for k in range(8)]
@@ -61,6 +64,49 @@ def tile_lines(table, load_runs, idle_runs):
     return lines, heavy
 
 
+def configured_workload(design, config):
+    try:
+        bench_instance = json.loads(Path(design).read_text())["bench"]["instance"]
+    except (OSError, json.JSONDecodeError, KeyError, TypeError) as error:
+        raise InputError(f"{design}: no bench instance ({error})")
+    tile = re.fullmatch(r"dut\.(u_tile_\d+)", bench_instance) if isinstance(bench_instance, str) else None
+    if not tile or tile.group(1) not in INSTANCES:
+        raise InputError(f"{design}: bench instance {bench_instance!r} is none of dut.u_tile_0 to dut.u_tile_7")
+
+    try:
+        with open(config, "rb") as stream:
+            power = tomllib.load(stream)["power"]
+        workload = power["workload"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
+        raise InputError(f"{config}: no [power] workload ({error})")
+    run = workload_run(workload, config)
+
+    # a window given by figure names must be the run's own
+    for key, edge in (("from_ns", "start"), ("to_ns", "end")):
+        if isinstance(power.get(key), str) and power[key] != f"{run}_{edge}_ns":
+            raise InputError(f"{config}: [power] {key} = {power[key]!r} is not the window of run {run}")
+    return tile.group(1), run
+
+
+def workload_run(workload, where):
+    tokens = workload.split() if isinstance(workload, str) else []
+    runs = [token.split("=", 1)[1] for token in tokens if token.lstrip("+").startswith("test=")]
+    if len(runs) != 1 or not re.fullmatch(r"\w+", runs[0]):
+        raise InputError(f"{where}: workload {workload!r} names no single run as test=RUN")
+    return runs[0]
+
+
+def workload_check(power_mw, load_runs, configured, sources):
+    instance, run = configured
+    heavy = max(((load, tile) for load in load_runs for tile in INSTANCES), key=lambda key: power_mw[key])
+    heaviest = f"heaviest of the load runs {heavy[1]} in {heavy[0]} at {power_mw[heavy]:.3f} mW"
+    if (run, instance) not in power_mw:
+        return "FAIL", f"tile power workload: {instance} in {run} ({sources}) is not in the table, {heaviest}"
+    configured_mw = power_mw[(run, instance)]
+    verdict = "PASS" if run in load_runs and configured_mw >= power_mw[heavy] else "FAIL"
+    return verdict, f"tile power workload: {instance} in {run} ({sources}) at {configured_mw:.3f} mW, {heaviest}"
+
+
 def idle_check(label, load_power, idle_power, where):
     ratio = idle_power / load_power
     verdict = "PASS" if ratio <= IDLE_LIMIT else "FAIL"
@@ -78,6 +124,8 @@ def main():
     parser.add_argument("--stage", default="final", help="top layout stage of the block runs")
     parser.add_argument("--load-runs", nargs="+", required=True)
     parser.add_argument("--idle-runs", nargs="+", required=True)
+    parser.add_argument("--tile-design", required=True, help="design file whose bench instance is the tile's")
+    parser.add_argument("--tile-config", required=True, help="tile's sign-off configuration with the [power] run")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -85,6 +133,12 @@ def main():
     try:
         table = tile_rows(arguments.power, arguments.load_runs + arguments.idle_runs)
         lines, heavy = tile_lines(table, arguments.load_runs, arguments.idle_runs)
+        configured = configured_workload(arguments.tile_design, arguments.tile_config)
+        verdict, text = workload_check({key: values["total_w"] * 1e3 for key, values in table.items()},
+                                       arguments.load_runs, configured,
+                                       f"{arguments.tile_design} and {arguments.tile_config}")
+        passed &= verdict == "PASS"
+        lines += ["", f"{verdict} {text}"]
         idle_heavy = max(((run, instance) for run in arguments.idle_runs for instance in INSTANCES),
                          key=lambda key: table[key]["total_w"])
         ok, line = idle_check("tile", table[heavy]["total_w"], table[idle_heavy]["total_w"],
