@@ -32,13 +32,15 @@ constraints           ``dec_top_{SS,TT,FF}.{func,shift}.sdc``        ``dec_tile_
 
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. ``make handoff-check`` holds the set to the
 RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and directions, the top's supply pins (below)
-in the LEF, the GDS labels and the netlist, and the FF view's clock-to-output below the SS view's, and times the
-models and constraints as the next two sections describe.
+in the LEF, the GDS labels and the netlist, the supply ports of both netlists and of the top's tile instances, and
+the FF view's clock-to-output below the SS view's, and times the models and constraints as the next two sections describe.
 
-The top's netlist is the routed netlist with ``VDD`` and ``VSS`` added as ``inout`` ports of ``dec_top``, taken from
-the supply pins of the routed DEF by ``flow/top/supply_ports.py``. The cells and tiles inside it keep their supply
-pins implicit, as ``dec_tile.v`` and the kit's cell models do, so the netlist still simulates and times with them.
-The supply wiring inside the block is in the GDS, where sign-off's lvs check traces it to every cell.
+Each level's netlist is its routed netlist with ``VDD`` and ``VSS`` added as ``inout`` ports of the module, taken
+from the supply pins of that level's routed DEF by ``flow/supply_ports.py``. Its supply ports are therefore the
+LEF's supply pins, and the tile instances in ``dec_top.v`` have their ``VDD`` and ``VSS`` joined to the top's. The
+cells inside both netlists keep their supply pins implicit, as the kit's cell models do. Both netlists still
+simulate and time with the kit's models. The supply wiring inside the block is in the GDS, where sign-off's lvs check traces it to
+every cell. The tile's own sign-off and the power runs read the routed netlist without the ports.
 
 Timing models
 -------------
@@ -288,7 +290,7 @@ These are known and not closed in release 1.0. None fails a limit.
   allows would leave only the 1.3 ps.
 * The top's LEF covers every layer up to M9 with obstructions over the whole die, the supply pads included, as the
   abstract writer draws them. A chip router must reach the pads from above M9.
-* The tile's hand-off netlist has no supply ports, and the cells in both netlists keep their supplies implicit.
+* The cells in both hand-off netlists keep their supplies implicit.
 * No mode times a capture at the functional clock right after shift.
 * The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device, and the top's DRC
   deck runs on a sample of 56 of its 280 windows.

@@ -103,21 +103,25 @@ make target              script                             what it holds
 ``xprop``                ``tests/xprop/``                   four-state runs of the RTL and the netlists: no control output is
                                                             unknown after reset
 ``power``                ``tests/power/``                   power of all eight tiles in both workload runs, the heaviest
-                                                            instance, idle against virus power, IR maps of both rails
+                                                            instance and run against the tile's configured power workload,
+                                                            idle against virus power, IR maps of both rails
 ``slvt-share``           ``tests/power/slvt_share.py``      SLVT share of the tile, the top and the block
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
                                                             clock arrival at the top's and the tiles' registers; in shift,
                                                             a setup and a hold check at every scan flop's and clock gate's
                                                             test enable, with ``scan_en``'s insertion delay and settle time
 ``power-report``         ``tests/power/power_handoff.py``   power and drop of both levels from the whole sign-off runs and
-                                                            the power scripts, each figure with its run and basis, the sum of
-                                                            the levels' drops at 1.25 times, idle ratios, SLVT shares and the
-                                                            drop maps
+                                                            the power scripts, each figure with its run and basis, the tile's
+                                                            configured power workload against the heaviest and against its
+                                                            sign-off run, the sum of the levels' drops at 1.25 times, idle
+                                                            ratios, SLVT shares and the drop maps
 ``tile-budgets``         ``tests/timing/tile_budgets.tcl``  every pin of all eight tiles in the flat block against the tile's
                                                             port budgets, setup at SS and hold at FF, and the root gates'
                                                             enables
-``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports, and
-                                                            the top's supply pins on the bumps in the LEF, GDS and netlist
+``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports, the
+                                                            top's supply pins on the bumps in the LEF, GDS and netlist, and
+                                                            ``VDD`` and ``VSS`` ports on both netlists and on the top's
+                                                            tile instances
 \                        ``tests/handoff_timing.py``        each model against the plain constraints of its corner in both
                                                             modes, and against its netlist and SPEF within 3 ps
 =======================  =================================  ==================================================================

@@ -66,10 +66,15 @@ $(TOP_VIEWS)/dec_top_%.sdc: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MO
 	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
 	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
 
-# hand-off netlist: the routed netlist with the layout's supply pins as ports of the top
-$(TOP_VIEWS)/dec_top.v: $(TOP)/final.odb flow/top/supply_ports.py
+# hand-off netlists: each level's routed netlist with the layout's supply pins as ports, and the top's tile
+# instances joined to them. The routed netlists themselves keep none, because sign-off and the power runs read them.
+$(TOP_VIEWS)/dec_top.v: $(TOP)/final.odb flow/supply_ports.py
 	@mkdir -p $(@D)
-	python3 flow/top/supply_ports.py $(TOP)/final.v $(TOP)/final.def $@ dec_top
+	python3 flow/supply_ports.py $(TOP)/final.v $(TOP)/final.def $@ dec_top dec_tile
+
+$(TILE_VIEWS)/dec_tile.v: $(TILE)/final.odb flow/supply_ports.py
+	@mkdir -p $(@D)
+	python3 flow/supply_ports.py $(TILE)/final.v $(TILE)/final.def $@ dec_tile
 
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
@@ -84,7 +89,7 @@ HANDOFF_SOURCES := \
     dec_tile.gds:$(TILE)/final.gds \
     dec_tile.lef:$(TILE)/dec_tile.lef:$(TILE)/final.odb \
     $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(TILE)/dec_tile_$(corner).lib) \
-    dec_tile.v:$(TILE)/final.v:$(TILE)/final.odb \
+    dec_tile.v:$(TILE_VIEWS)/dec_tile.v \
     dec_tile.spef:$(TILE)/dec_tile.spef:$(TILE)/final.odb \
     $(foreach sdc,$(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc))
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_SOURCES),$(HANDOFF)/$(word 1,$(subst :, ,$(entry))))

@@ -100,10 +100,12 @@ def netlist_ports(path, module):
     return ports
 
 
-# supply pins of the top
+# supply pins of both levels
+SUPPLY_PINS = {"VDD": "power", "VSS": "ground"}
+
+# supply pads of the top
 # every bump has a pad on the top supply layer, VDD where the bump's column and row indices add to an even
 # number. The labels are on that layer's label purpose in the kit's layer map.
-SUPPLY_PINS = {"VDD": "power", "VSS": "ground"}
 SUPPLY_LAYER = "M9"
 SUPPLY_LABEL = (90, 2)
 BUMP_FIRST_UM = 24.0
@@ -260,12 +262,24 @@ def check_supply_pins(level, handoff, failures):
     except (CheckError, OSError, UnicodeDecodeError) as error:
         failures.append(f"{level}.gds: {error}")
 
+
+def check_supply_ports(level, handoff, failures):
     try:
         ports = netlist_supply_ports(handoff / f"{level}.v", level)
         if ports == sorted(SUPPLY_PINS):
             print(f"{level}.v: supply ports {', '.join(ports)}")
         else:
             failures.append(f"{level}.v: supply ports {ports or 'none'}, expected {sorted(SUPPLY_PINS)}")
+        if level == "dec_top":
+            text = (handoff / f"{level}.v").read_text()
+            instances = re.findall(r"^\s*dec_tile\s+(\S+)\s*\((.*?)\);", text, re.S | re.M)
+            joined = [name for name, pins in instances
+                      if all(re.search(rf"\.{supply}\(\s*{supply}\s*\)", pins) for supply in SUPPLY_PINS)]
+            if instances and len(joined) == len(instances):
+                print(f"{level}.v: {len(joined)} tile instances on {', '.join(sorted(SUPPLY_PINS))}")
+            else:
+                failures.append(f"{level}.v: {len(joined)} of {len(instances)} tile instances on "
+                                f"{', '.join(sorted(SUPPLY_PINS))}")
     except (CheckError, OSError) as error:
         failures.append(f"{level}.v: {error}")
 
@@ -461,6 +475,7 @@ def check_level(level, handoff, rtl_dir, work, timeout, failures):
 
     if level == "dec_top":
         check_supply_pins(level, handoff, failures)
+    check_supply_ports(level, handoff, failures)
 
     delays = {}
     for corner in CORNERS:

@@ -2,6 +2,7 @@ import re
 import sys
 
 netlist_file, def_file, out_file, module = sys.argv[1:5]
+blocks = sys.argv[5:]
 
 # supply pins of the layout
 supplies = []
@@ -19,8 +20,8 @@ with open(def_file) as layout:
 if not supplies:
     sys.exit(f"supply ports: no supply pin in the PINS of {def_file}")
 
-# the module's port list and declarations get the supplies; cells and tiles keep their supply pins implicit,
-# as the kit's cell models and the tile's netlist have none
+# the module's port list and declarations get the supplies, and so do the instances of the hardened blocks
+# named after the module; its cells keep their supply pins implicit, as the kit's cell models have none
 text = open(netlist_file).read()
 header = re.search(rf"^module\s+{module}\s*\(", text, re.M)
 if header is None:
@@ -32,6 +33,13 @@ if taken:
     sys.exit(f"supply ports: {', '.join(taken)} already ports of {module}")
 text = (text[:header.end()] + "".join(f"{name},\n    " for name in supplies) + text[header.end():end + 2]
         + "".join(f"\n inout {name};" for name in supplies) + text[end + 2:])
+for block in blocks:
+    instances = re.findall(rf"^\s*{block}\s+\S+\s*\(", text, re.M)
+    if not instances:
+        sys.exit(f"supply ports: no instance of {block} in {netlist_file}")
+    connections = "".join(f".{name}({name}), " for name in supplies)
+    text = re.sub(rf"^(\s*{block}\s+\S+\s*\()", lambda found: found.group(1) + connections, text, flags=re.M)
+    print(f"supply ports: {len(instances)} instances of {block} on {', '.join(supplies)}")
 with open(out_file, "w") as netlist:
     netlist.write(text)
 print(f"supply ports: {module} in {out_file} with {', '.join(supplies)}")
