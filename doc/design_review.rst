@@ -5,7 +5,10 @@ The plan was reviewed before design work against the requirements, by working co
 gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it.
 A second set of cases (D1 to D3) was found later by reading the plan, and was handled the same way. A third set
 (E1 to E4) came from a review of the plan after the real tile's size had moved the floorplan, the die and the bumps.
-A fourth set (F1 to F6) came from a read of the signed-off design and its hand-off views before release.
+A fourth set (F1 to F6) came from a read of the signed-off design and its hand-off views before release. Release 1.1
+added view isolation at tiles with no instruction: P1 to P4 are the cases that its plan answered, V1 to V4 came from
+a read of the changed specification and RTL against that plan, and G1 to G3 from a read of release 1.0 as
+delivered.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +114,58 @@ A fourth set (F1 to F6) came from a read of the signed-off design and its hand-o
      - A chip-level derate does not reach a timing model's setup and hold arcs, which hold the level's own paths and clock insertion, and the top's models covered the functional mode only, so ``scan_in``, ``scan_out`` and ``scan_en`` could not be timed at chip level.
      - The models carry the 5% on-chip variation in their check arcs (chip timing derates their delay arcs as for any cell), and they are written from the layout's constraints with ``scan_en`` free, so that one model holds both modes. The timer setup that writes them times a gate's inputs one by one, as sign-off's timer does.
      - ``make handoff-check``: each model against its netlist and SPEF (the top flat) at SS, TT and FF, port by port within 3 ps.
+   * - P1
+     - medium
+     - A window of nine instructions makes a full pass and then a pass of one. Forcing slots 1 to 7 to zeros in the second pass, whose view has not changed, and back to the next window's view, switches their view pins twice per window where release 1.0 switched them once.
+     - ``iso[k]`` is set only when a new window enters S1 and leaves slot k empty, and holds until the slot takes an instruction. An empty slot's fields load only with a valid instruction (specification, sections Slot fields and View isolation).
+     - The isolation checker in the design's bench (``tb/dec_iso_check.sv``) in every run, ``multipass`` included, which holds each tile's view pins and fields to these rules cycle by cycle.
+   * - P2
+     - medium
+     - In the virus every slot is busy every cycle, and with all eight slots isolated 4,992 gates switch with the view, about 1.1 mW or 2.7% of the block, over the 2% allowed.
+     - Only slots 4 to 7 are isolated, since slots 0 to 3 hold an instruction in every window of both workloads. Each gate is placed beside the tile pin that it drives, where it replaces the last repeater of the view's branch.
+     - The power script on the rebuilt layouts: the block in the virus, against release 1.0 (``runs/power_recovery.rst``).
+   * - P3
+     - medium
+     - The tile was signed off on ``u_tile_4`` in the 15-byte run. Isolated in the windows where it holds no instruction, it falls below the busy tiles, so the tile would be signed off under its heaviest instance and the top would count the tiles below their virus power.
+     - The per-instance table of both workload runs is measured again, and the tile's power workload moves to the heaviest, ``u_tile_3`` in the virus. The power report fails when the configured instance and run are not the heaviest.
+     - ``make power-tile`` and ``make power-report``: seen to fail with ``u_tile_0`` and with the virus run configured on the release 1.0 build, and to pass on the new configuration.
+   * - P4
+     - low
+     - A mutant that never sets ``iso[k]``, or that reloads an empty slot's fields, changes nothing at the block's pins, so the released bench passes and the mutant survives.
+     - A checker in a new file of the design's bench holds each tile's view pins to zero exactly while the specification's ``iso[k]`` is set and to the view otherwise, and each slot's fields to their last values. The specification gives ``iso``'s reset value.
+     - The checker, bound into the top by the design's bench, and three planted faults in the top's sign-off configuration (``tests/faults/``), each of which fails the bench.
+   * - V1
+     - medium
+     - One 64-byte line fetched back to back with alternating marks (five instructions, then four): release 1.0 reloads the same bytes and tile 4's view pins never change, while ``iso[4]`` sets and clears at every window and switches 320 pins each time. Reset has the same effect on tiles 4 to 7 when the first window repeats the view.
+     - The specification's claim is corrected: the pins change only at edges where the view register loads, and can switch where the view's bits do not. The design is kept, because back-to-back fetches of one line come mostly from short loops, which the op cache serves, and a delay of one window before isolating would give up part of the 15-byte run's saving. Listed as a known weakness.
+     - Specification, section View isolation; the README's open items.
+   * - V2
+     - medium
+     - The change first left the tile's power sign-off on ``u_tile_4`` in the 15-byte run, whose view pins now switch about half as often, and the report could not fail on it.
+     - As P3.
+     - As P3.
+   * - V3
+     - low
+     - The checker of P4 was not yet in the bench. Mutants that never set ``iso`` or load the fields without the valid bit passed the released bench.
+     - As P4.
+     - As P4.
+   * - V4
+     - low
+     - Section Slot fields read as if ``slot_cfg`` loaded from the current configuration at every pass. A packet between a window's passes would then change the configuration of its later passes.
+     - The section states that ``slot_cfg`` loads with the configuration in force when the window enters S1 and holds through the window's further passes.
+     - Testbench run ``config`` (packets between a multi-pass window's passes) and the isolation checker's field rule.
+   * - G1
+     - low
+     - The tile's hand-off netlist had no supply ports while its LEF has ``VDD`` and ``VSS`` pins, so the views disagreed for chip LVS. The top's netlist also left its tile instances' supplies unconnected.
+     - Each level's hand-off netlist carries ``VDD`` and ``VSS`` as ports, taken from the supply pins of its routed DEF, and the top's tile instances have them joined to the top's.
+     - ``make handoff-check``, which requires the ports on both netlists and on all eight tile instances; it fails on release 1.0's set.
+   * - G2
+     - medium
+     - The release notes and the README named release 1.0 by a tag that the repository as landed does not hold, since only the branch lands.
+     - The release notes keep a table of releases by commit, with the runs behind each, and the README names its release by commit.
+     - The release notes, section Releases.
+   * - G3
+     - medium
+     - The top's DRC deck ran on 56 of the die's 280 windows, so most of the die was never checked.
+     - Four further seeded draws of sign-off's drc check on the release 1.1 layout, each in a folder of its own, with the windows covered in all recorded and any marker fixed at its cause. The sign-off's own draw stays what signs off.
+     - ``runs/top_drc_draws.rst``.
