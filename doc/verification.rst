@@ -102,6 +102,10 @@ make target              script                             what it holds
                                                             after the chain's length, with its inversions
 ``xprop``                ``tests/xprop/``                   four-state runs of the RTL and the netlists: no control output is
                                                             unknown after reset
+``iso-check``            ``tb/dec_iso_check.sv``            every bench run again in the simulator, with a checker bound into
+                                                            the top: the view pins of tiles 4 to 7 follow ``iso[k]`` as the
+                                                            specification's table gives it, and a slot's field pins change
+                                                            only at an edge where the slot takes an instruction
 ``power``                ``tests/power/``                   power of all eight tiles in both workload runs, the heaviest
                                                             instance, idle against virus power, IR maps of both rails
 ``slvt-share``           ``tests/power/slvt_share.py``      SLVT share of the tile, the top and the block
@@ -121,3 +125,10 @@ make target              script                             what it holds
 \                        ``tests/handoff_timing.py``        each model against the plain constraints of its corner in both
                                                             modes, and against its netlist and SPEF within 3 ps
 =======================  =================================  ==================================================================
+
+The isolation checker reads nets inside the top (``view``, ``slot_view``, ``s0_take`` and the S1 slot registers),
+which the sign-off's bench may not do. It therefore runs only as ``make iso-check``, on the RTL, and counts for
+neither coverage nor mutants. It keeps its own copy of ``iso[k]`` from reset, ``advance``, ``s0_take`` and the slot
+valid bits, and never reads the RTL's ``iso``. A scan shift stops it until the next reset. The top's sign-off
+configuration plants four faults from ``tests/faults/`` in isolation and the field loads, and each must make this
+check fail. Three of them leave every record correct, so the bench alone passes with them.

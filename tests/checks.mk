@@ -1,5 +1,5 @@
 .PHONY: checks checks-tile checks-top floorplan-check-tile floorplan-check-top scan-shift-tile scan-shift-top \
-    xprop xprop-rtl xprop-tile xprop-top
+    xprop xprop-rtl xprop-tile xprop-top iso-check
 
 CHECKS := build/checks
 CHECKS_PYTHON ?= python3
@@ -81,6 +81,30 @@ xprop-top-%: $(CELL_MODELS)
 
 xprop: xprop-rtl xprop-tile xprop-top
 
+# every run of the testbench again, with the checker of view isolation and slot fields bound into the top; the
+# sign-off's bench may not reach inside the design, so the checker runs here, on the RTL alone
+ISO_CHECK := $(CHECKS)/iso_check
+ISO_CHECK_SOURCES = $(shell $(CHECKS_PYTHON) -c 'import json; d = json.load(open("design.json")); \
+    print(" ".join(d["files"] + d["bench"]["files"]))') tb/dec_iso_check.sv
+
+iso-check: $(CELL_MODELS)
+	@rm -rf $(ISO_CHECK)
+	@mkdir -p $(ISO_CHECK)
+	@$(CHECKS_PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	    [print(run, "+period_ns=%g" % d["clocks"][0]["period_ns"]) for run in d["bench"]["plusargs"]]' > $(ISO_CHECK)/runs.txt
+	@[ -s $(ISO_CHECK)/runs.txt ] || { echo "no bench runs in design.json"; exit 1; }
+	@failed=0; \
+	while read -r arguments; do \
+	    log=$(ISO_CHECK)/$$(echo "$${arguments% +period_ns=*}" | sed 's/^+//; s/ +/,/g').log; \
+	    status=0; timeout $(CHECKS_TIMEOUT) $(SIM) $(ISO_CHECK_SOURCES) $(CELL_MODELS) $$arguments > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "pass  $$arguments"; \
+	    else \
+	        echo "FAIL  $$arguments (exit code $$status, log in $$log)"; grep -m 5 'isolation check' $$log; failed=1; \
+	    fi; \
+	done < $(ISO_CHECK)/runs.txt; \
+	[ $$failed -eq 0 ] && echo "ISO CHECK PASS"
+
 checks-tile: floorplan-check-tile scan-shift-tile xprop-tile
 checks-top: floorplan-check-top scan-shift-top xprop-top
-checks: xprop-rtl checks-tile checks-top
+checks: xprop-rtl iso-check checks-tile checks-top
