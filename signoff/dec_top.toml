@@ -32,3 +32,24 @@ mode = "func"
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# isolation and slot field faults, caught by the checker bound into the top
+[[fault]]
+patch = "tests/faults/iso_never_set.patch"
+command = "make iso-check"
+says = "isolation check:"
+
+[[fault]]
+patch = "tests/faults/iso_ignores_window.patch"
+command = "make iso-check"
+says = "isolation check:"
+
+[[fault]]
+patch = "tests/faults/iso_clears_late.patch"
+command = "make iso-check"
+says = "isolation check:"
+
+[[fault]]
+patch = "tests/faults/empty_slot_fields_reload.patch"
+command = "make iso-check"
+says = "isolation check:"

@@ -47,6 +47,7 @@ step "generated cases current" cases_current
 step "sign-off lock, design, bench, coverage, mutants (top)" \
     signoff_only build/ci/signoff_top.log signoff/dec_top.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_top -j "$jobs"
+step "isolation and slot field checker (top RTL)" make iso-check
 step "sign-off lock and design (tile)" \
     signoff_only build/ci/signoff_tile.log signoff/dec_tile.toml --only lock,design \
     --out build/signoff/ci_tile -j "$jobs"
