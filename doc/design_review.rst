@@ -118,7 +118,7 @@ delivered.
      - medium
      - A window of nine instructions makes a full pass and then a pass of one. Forcing slots 1 to 7 to zeros in the second pass, whose view has not changed, and back to the next window's view, switches their view pins twice per window where release 1.0 switched them once.
      - ``iso[k]`` is set only when a new window enters S1 and leaves slot k empty, and holds until the slot takes an instruction. An empty slot's fields load only with a valid instruction (specification, sections Slot fields and View isolation).
-     - The isolation checker in the design's bench (``tb/dec_iso_check.sv``) in every run, ``multipass`` included, which holds each tile's view pins and fields to these rules cycle by cycle.
+     - ``make iso-check``: the isolation checker (``tb/dec_iso_check.sv``) in every bench run, ``multipass`` included, which holds each tile's view pins and fields to these rules cycle by cycle.
    * - P2
      - medium
      - In the virus every slot is busy every cycle, and with all eight slots isolated 4,992 gates switch with the view, about 1.1 mW or 2.7% of the block, over the 2% allowed.
@@ -132,8 +132,8 @@ delivered.
    * - P4
      - low
      - A mutant that never sets ``iso[k]``, or that reloads an empty slot's fields, changes nothing at the block's pins, so the released bench passes and the mutant survives.
-     - A checker in a new file of the design's bench holds each tile's view pins to zero exactly while the specification's ``iso[k]`` is set and to the view otherwise, and each slot's fields to their last values. The specification gives ``iso``'s reset value.
-     - The checker, bound into the top by the design's bench, and three planted faults in the top's sign-off configuration (``tests/faults/``), each of which fails the bench.
+     - A checker in a new file (``tb/dec_iso_check.sv``) holds each tile's view pins to zero exactly while the specification's ``iso[k]`` is set and to the view otherwise, and each slot's fields to their last values. The specification gives ``iso``'s reset value. The checker is bound into the top, which the sign-off's design check refuses in the bench (``bench/inside``), so it runs every bench run again as the own check ``make iso-check``, in CI and in ``make signoff``, and the sign-off's mutant draw does not see it.
+     - ``make iso-check``; four faults planted by the top's sign-off configuration (``tests/faults/``), each of which fails it, three of them with every record correct; the isolation mutants of the sign-off's draw, listed in ``runs/mutants.rst``.
    * - V1
      - medium
      - One 64-byte line fetched back to back with alternating marks (five instructions, then four): release 1.0 reloads the same bytes and tile 4's view pins never change, while ``iso[4]`` sets and clears at every window and switches 320 pins each time. Reset has the same effect on tiles 4 to 7 when the first window repeats the view.
