@@ -19,8 +19,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
 # repair behind the tree, setup at SS and hold at SS and FF
+# Setup repair changes only the cells of failing paths. Sizing every cell at once upsized the broadcast's
+# trunk buffers on paths that met, for 1.2 mW more in the virus.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -few_cells
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
