@@ -43,7 +43,7 @@ S1 further pass      none             1 holds a window in S0 while its predecess
 configuration        101 (binary)     64-bit mode, REX2 disabled, EVEX enabled; ``mode64`` in each record
 carried instruction  none             an open carried instruction becomes slot 0 of the next window
 group parity         0                ``group`` bit of the next non-empty group
-``iso[k]``, k 4-7    1                not seen at the ports; tile k's view pins are 0 while it is 1
+``iso[k]``, k 5-7    1                not seen at the ports; tile k's view pins are 0 while it is 1
 ``advance``          1                0 freezes S1 to S5 for one cycle or more
 S6 entry (slot k)    empty            drives ``uop_valid[k]`` and the record
 skid entry (slot k)  empty            a full entry clears ``advance`` from the next cycle
@@ -98,7 +98,7 @@ Isolation and the slot fields
 -----------------------------
 
 Neither is seen at the block's ports, and no record depends on them. They decide what the tiles' pins show, which
-the design's bench checks. Tiles 4 to 7 see a view of all zeros while their ``iso[k]`` is 1. ``iso[k]`` is set by
+the design's bench checks. Tiles 5 to 7 see a view of all zeros while their ``iso[k]`` is 1. ``iso[k]`` is set by
 reset and by a new window entering S1 that leaves slot k empty, and it is cleared at the edge where slot k takes an
 instruction, which takes priority over a new window at the same edge. It holds at every other edge, an empty slot
 in a further pass included. A slot's ``slot_start``, ``slot_len``, ``slot_cfg``, ``slot_group`` and ``slot_last``

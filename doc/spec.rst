@@ -99,7 +99,7 @@ port               dir    width   function
 =================  =====  ======  =======================================================================
 
 All tile inputs except ``clk``, ``scan_en`` and ``scan_in`` are driven straight from registers in the top (S1, the
-advance register and the reset register), except that the ``win_bytes`` pins of tiles 4 to 7 pass through one
+advance register and the reset register), except that the ``win_bytes`` pins of tiles 5 to 7 pass through one
 isolation gate each (View isolation). ``rec_valid`` and ``rec_data`` come straight from S5 registers.
 
 Clocks, modes and reset
@@ -190,8 +190,8 @@ every slot that is valid in a further pass was also valid in the window's first 
 View isolation
 ~~~~~~~~~~~~~~
 
-Slots 4 to 7 are isolated slots. Each has an ungated control register in S1, ``iso[k]``, and while ``iso[k]`` is 1
-every ``win_bytes`` pin of tile k is 0. While it is 0, tile k sees the view. Slots 0 to 3 always see the view. The
+Slots 5 to 7 are isolated slots. Each has an ungated control register in S1, ``iso[k]``, and while ``iso[k]`` is 1
+every ``win_bytes`` pin of tile k is 0. While it is 0, tile k sees the view. Slots 0 to 4 always see the view. The
 gates sit in the top, in tile k's own branch of the broadcast beside the tile's pins.
 
 At each rising edge of ``clk``, ``iso[k]`` takes the first value that applies:
@@ -531,9 +531,11 @@ tile's root gate closes once its pipeline drains, and only the top's control reg
 eight root gates toggle.
 
 A tile whose slot is empty while windows flow has its root gate closed too, but the view still enters its pins.
-Isolation stops that for slots 4 to 7, which are the slots that windows of long instructions leave empty. The gates
-cost power while their slot is busy, so slots 0 to 3, which are busy in every window of the workloads, are not
-isolated.
+Isolation stops that for slots 5 to 7, which windows of long instructions leave empty. The gates cost power while
+their slot is busy, so a slot is isolated only where the power it saves in windows that leave it empty outweighs
+that cost in the virus, where every slot is busy. Slots 0 to 3 are busy in every window of the workloads. Slot 4 holds
+an instruction in about a quarter of the 15-byte run's windows, and with it isolated too the virus drew 2.2 to 4.1%
+more than in release 1.0 (runs 21 to 24 in the table of runs), so it is not isolated.
 
 FAST_DEPTH
 ----------

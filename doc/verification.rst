@@ -103,7 +103,7 @@ make target              script                             what it holds
 ``xprop``                ``tests/xprop/``                   four-state runs of the RTL and the netlists: no control output is
                                                             unknown after reset
 ``iso-check``            ``tb/dec_iso_check.sv``            every bench run again in the simulator, with a checker bound into
-                                                            the top: the view pins of tiles 4 to 7 follow ``iso[k]`` as the
+                                                            the top: the view pins of tiles 5 to 7 follow ``iso[k]`` as the
                                                             specification's table gives it, and a slot's field pins change
                                                             only at an edge where the slot takes an instruction
 ``power``                ``tests/power/``                   power of all eight tiles in both workload runs, the heaviest

@@ -38,8 +38,8 @@ module dec_broadcast
     output logic [WINDOW_BYTES-1:0]       s1_end
 );
 
-    // slots 4 to 7 are isolated
-    localparam int FIRST_ISOLATED = 4;
+    // slots 5 to 7 are isolated
+    localparam int FIRST_ISOLATED = 5;
 
     // window view
     // The view keeps the last 14 bytes of the window it replaces, which are bytes 64 to 77 of the old view.
