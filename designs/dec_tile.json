@@ -15,7 +15,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "dec_tb",
-    "instance": "dut.u_tile_3",
+    "instance": "dut.u_tile_4",
     "files": [
       "rtl/dec_pipe_ctrl.sv",
       "rtl/dec_window_in.sv",

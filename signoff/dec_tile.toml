@@ -77,12 +77,12 @@ stage = "layout"
 reason = "scan chains are stitched after global placement"
 
 # the heaviest tile instance and run, from the power script's table of all eight
-# tiles in both workload runs (runs/power_workloads.txt): u_tile_3 in virus
+# tiles in both workload runs (runs/power_workloads.txt): u_tile_4 in evex15
 [power]
 mode = "func"
-workload = "test=virus"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
+workload = "test=evex15"
+from_ns = "evex15_start_ns"
+to_ns = "evex15_end_ns"
 
 # the tile alone: its valid pipeline, and its outputs held in a stall and in idle,
 # which the top's ports cannot show because the top loads a record only when valid
