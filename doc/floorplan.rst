@@ -170,6 +170,24 @@ checks both arcs at a pin, and hold still sees only the view's own arcs. Without
 own paths, and the top's arrivals at the tile pins move freely within the tile's slack from one build to the next.
 Sign-off, flat timing and the hand-off views use the tile's own views.
 
+View isolation
+~~~~~~~~~~~~~~
+
+Tiles 5 to 7 take their view through 624 isolation gates each (specification, View isolation). The gates stand in
+the spine beside the tile's pin edge, each level with the pin that it drives, so that the view's buffering ends at
+the gate and the gate drives only a short stub into the tile. ``flow/top/isolation.tcl`` finds them by query: a gate
+belongs to tile k when it drives one of the tile's ``win_bytes`` pins and one of its inputs comes, through inverters
+or buffers, from the register ``iso_q[k]``. Before global placement each gate is set 1.3 um beyond the tile's 1.08 um
+keep-out at its pin's x and held there, and detailed placement then legalises it. A tile with some of its view pins
+gated and others not stops the flow. In run 25 every gate drives its pin directly after placement, at most 3.2 um
+from it.
+Each ``iso[k]`` tree is built by repair from its register in S1 to its 624 gates. The tile budgets
+hold these pins like the others, and ``make tile-budgets`` times the gated view and ``iso[k]`` at every pin.
+
+Setup repair after the tree and after global routing changes only the cells of failing paths. In the first layout
+with isolation, repair sized every cell at once after the tree and upsized the broadcast's trunk buffers on paths
+that met, which alone cost about 1.2 mW in the virus (run 21 in the table of runs).
+
 Power grid
 ~~~~~~~~~~
 
