@@ -16,6 +16,10 @@ PNR_STRICT = laypnr --no-guess $(addprefix --allow ,$(PNR_ALLOW)) -exit
 # XNOR2x2 A to Y, which are then timed by the groups that both have
 PNR_ALLOW = STA-1122:XOR2x2_ASAP7_75t_R STA-1122:XNOR2x1_ASAP7_75t_R STA-1122:XNOR2x2_ASAP7_75t_R
 PNR_VERSION = laypnr -version
+# setup repair after the top's clock tree and global route: laypnr otherwise
+# sizes every cell together before detailed routing, paths that met included,
+# and -few_cells limits it to the cells of failing paths
+PNR_REPAIR_SETUP = -few_cells
 
 # simulation: poppy, four states
 SIM = poppy sim
