@@ -26,7 +26,8 @@ TOP_BUDGET_LIB := $(TOP)/budget/dec_tile_SS.lib
 TOP_ENV = env TOP_THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
     TOP_LEFS="$(LEFS)" TOP_LIBS="$(SLOW_LIBS)" TOP_FAST_LIBS="$(FAST_LIBS)" \
     TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SLOW=$(TOP_BUDGET_LIB) TILE_LIB_FAST=$(TOP_TILE_FAST_LIB) \
-    TOP_SDC=$(TOP_FLOW_SDC) TOP_NETLIST=$(TOP)/synth/dec_top.v TOP_SOURCES=$(TOP_SOURCES)
+    TOP_SDC=$(TOP_FLOW_SDC) TOP_NETLIST=$(TOP)/synth/dec_top.v TOP_SOURCES=$(TOP_SOURCES) \
+    TOP_REPAIR_SETUP="$(PNR_REPAIR_SETUP)"
 # make builds the tile's views and stream for the top through the tile's rules; TOP_TILE_DEPS= takes them as
 # they stand, and their content is in every stamp either way
 TOP_TILE_DEPS ?= $(TOP_TILE_VIEWS) $(TOP_TILE_GDS)
@@ -102,7 +103,7 @@ $(TOP)/placed.odb: $(TOP)/placed.sum
 cts-top: $(TOP)/cts.odb
 
 $(TOP)/cts.sum: $(TOP)/placed.odb $(TOP_LOAD) flow/top/cts.tcl FORCE
-	$(call stamp,$(PNR) $(TOP_TILE_HASH))
+	$(call stamp,$(PNR) $(PNR_REPAIR_SETUP) $(TOP_TILE_HASH))
 
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	$(call run_logged,$(TOP)/cts.log,$(TOP_ENV) $(PNR) flow/top/cts.tcl)
@@ -112,7 +113,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 route-top: $(TOP)/final.odb
 
 $(TOP)/route.sum: $(TOP)/cts.odb $(TOP_LOAD) flow/top/route.tcl FORCE
-	$(call stamp,$(PNR) $(TOP_TILE_HASH))
+	$(call stamp,$(PNR) $(PNR_REPAIR_SETUP) $(TOP_TILE_HASH))
 
 $(TOP)/final.odb: $(TOP)/route.sum
 	$(call run_logged,$(TOP)/route.log,$(TOP_ENV) $(PNR) flow/top/route.tcl)

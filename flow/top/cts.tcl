@@ -22,7 +22,7 @@ read_sdc $::env(TOP_SDC)
 # Setup repair changes only the cells of failing paths. Sizing every cell at once upsized the broadcast's
 # trunk buffers on paths that met, for 1.2 mW more in the virus.
 estimate_parasitics -placement
-repair_timing -setup -few_cells
+repair_timing -setup {*}$::env(TOP_REPAIR_SETUP)
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

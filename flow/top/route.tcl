@@ -11,7 +11,7 @@ set report $::env(TOP_BUILD)/route
 # global route and repair on its wires
 global_route -congestion_report_file $report.congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -few_cells
+repair_timing -setup {*}$::env(TOP_REPAIR_SETUP)
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
