@@ -101,9 +101,10 @@ $(HANDOFF)/$(word 1,$(1)): $(wordlist 2,3,$(1))
 endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
-# files of an earlier set that this one no longer holds are taken out
+# files of an earlier set that this one no longer holds are taken out; the power report's folder stays
 handoff: tile top views-tile views-top plain-sdc $(HANDOFF_FILES)
-	@for file in $(HANDOFF)/*; do case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; done
+	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
+	    case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; done
 	@ls -l $(HANDOFF_FILES)
 
 # the hand-off set as it stands: files, cells and pins against the LEF and the RTL, and clock-to-output
