@@ -122,13 +122,13 @@ delivered.
    * - P2
      - medium
      - In the virus every slot is busy every cycle, and with all eight slots isolated 4,992 gates switch with the view, about 1.1 mW or 2.7% of the block, over the 2% allowed.
-     - Only slots 4 to 7 are isolated, since slots 0 to 3 hold an instruction in every window of both workloads. Each gate is placed beside the tile pin that it drives, where it replaces the last repeater of the view's branch.
-     - The power script on the rebuilt layouts: the block in the virus, against release 1.0 (``runs/power_recovery.rst``).
+     - Only slots 5 to 7 are isolated. Slots 0 to 3 hold an instruction in every window of both workloads, and with slot 4 isolated too the block drew 2.2% or more over release 1.0 in the virus (runs 21 to 26). Each gate is placed beside the tile pin that it drives, and setup repair changes only the cells of failing paths, so that the broadcast's trunk is not upsized on paths that met.
+     - The power script on the rebuilt layouts: 40.871 mW in the virus against 40.802 mW in release 1.0 (run 27, ``runs/power_recovery.rst``).
    * - P3
      - medium
      - The tile was signed off on ``u_tile_4`` in the 15-byte run. Isolated in the windows where it holds no instruction, it falls below the busy tiles, so the tile would be signed off under its heaviest instance and the top would count the tiles below their virus power.
-     - The per-instance table of both workload runs is measured again, and the tile's power workload moves to the heaviest, ``u_tile_3`` in the virus. The power report fails when the configured instance and run are not the heaviest.
-     - ``make power-tile`` and ``make power-report``: seen to fail with ``u_tile_0`` and with the virus run configured on the release 1.0 build, and to pass on the new configuration.
+     - The per-instance table of both workload runs is measured again, and the tile's power workload is the heaviest instance and run of it. The power report fails when the configured instance and run are not the heaviest. With slots 5 to 7 isolated and an empty slot's fields held, the heaviest is still ``u_tile_4`` in the 15-byte run, at 2.886 mW against 3.081 mW in release 1.0.
+     - ``make power-tile`` and ``make power-report``: seen to fail with ``u_tile_0`` and with the virus run configured on the release 1.0 build, and with ``u_tile_3`` in the virus configured on run 27's layout; they pass on the final configuration.
    * - P4
      - low
      - A mutant that never sets ``iso[k]``, or that reloads an empty slot's fields, changes nothing at the block's pins, so the released bench passes and the mutant survives.
@@ -136,7 +136,7 @@ delivered.
      - ``make iso-check``; four faults planted by the top's sign-off configuration (``tests/faults/``), each of which fails it, three of them with every record correct; the isolation mutants of the sign-off's draw, listed in ``runs/mutants.rst``.
    * - V1
      - medium
-     - One 64-byte line fetched back to back with alternating marks (five instructions, then four): release 1.0 reloads the same bytes and tile 4's view pins never change, while ``iso[4]`` sets and clears at every window and switches 320 pins each time. Reset has the same effect on tiles 4 to 7 when the first window repeats the view.
+     - One 64-byte line fetched back to back with alternating marks (five instructions, then four): release 1.0 reloads the same bytes and tile 4's view pins never change, while ``iso[4]`` sets and clears at every window and switches 320 pins each time. Reset has the same effect on the isolated tiles when the first window repeats the view. The read was made while slot 4 was isolated, and windows of six and five instructions give the same case at tile 5.
      - The specification's claim is corrected: the pins change only at edges where the view register loads, and can switch where the view's bits do not. The design is kept, because back-to-back fetches of one line come mostly from short loops, which the op cache serves, and a delay of one window before isolating would give up part of the 15-byte run's saving. Listed as a known weakness.
      - Specification, section View isolation; the README's open items.
    * - V2

@@ -116,7 +116,9 @@ sign-off (run 16) that is 3.022 mW over the run's steady window, and the drop is
 1.62 mV (0.231%) on VSS, both at the leaf clock buffer ``clkbuf_leaf_2_clock_trunk_2`` (36.8, 14.9 um). Run 7 gave
 0.201% and 0.199% at 3.007 mW on the layout before the port budgets. The drop rose by about 0.05 points at almost
 the same power, and its cause has not been analysed. ``make power-tile`` on the final tile, with the flow's
-extraction, gives 3.081 mW for the same instance and run and a drop of 0.253% and 0.235%.
+extraction, gives 3.081 mW for the same instance and run and a drop of 0.253% and 0.235%. In release 1.1 an empty
+slot's fields hold, so the same instance draws less: 2.830 mW at the tile's sign-off (run 28), with a drop of 0.251%
+on VDD and 0.233% on VSS at the same buffer, and 2.886 mW in ``make power-tile``.
 
 Top
 ---
@@ -154,10 +156,12 @@ Clock
 ~~~~~
 
 The top's tree is rooted in the spine and balances the top's registers against the tiles' registers, taking each
-tile's internal insertion delay from its timing view. Flat timing of the final layouts (runs 16 and 17), with each
-tile's own parasitics, gives the clock at the top's 4,103 registers at 215.1 to 271.5 ps at SS and at the tiles' 4,800
-registers at 224.9 to 268.3 ps, 5.0 ps later on average and 53.3 ps apart at most. The block's flat setup slack at SS
-is +42.8 ps and its hold slack at FF +12.6 ps.
+tile's internal insertion delay from its timing view. Flat timing of the final layouts (run 27, with the tile of
+release 1.0), with each tile's own parasitics, gives the clock at the top's 4,134 registers at 222.8 to 273.1 ps at
+SS and at the tiles' 4,800 registers at 213.7 to 258.5 ps, 13.1 ps earlier on average and 59.4 ps apart at most. The
+block's flat setup slack at SS is +42.8 ps and its hold slack at FF +10.5 ps. In release 1.0 the tiles' registers
+were 5.0 ps later than the top's. Run 25 moved them back with a buffer at each tile's clock pin, which did not change
+the block's power, and the step was not kept (``runs/power_recovery.rst``).
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -179,7 +183,7 @@ the gate and the gate drives only a short stub into the tile. ``flow/top/isolati
 belongs to tile k when it drives one of the tile's ``win_bytes`` pins and one of its inputs comes, through inverters
 or buffers, from the register ``iso_q[k]``. Before global placement each gate is set 1.3 um beyond the tile's 1.08 um
 keep-out at its pin's x and held there, and detailed placement then legalises it. A tile with some of its view pins
-gated and others not stops the flow. In run 25 every gate drives its pin directly after placement, at most 3.2 um
+gated and others not stops the flow. In run 27 every gate drives its pin directly after placement, at most 3.2 um
 from it.
 Each ``iso[k]`` tree is built by repair from its register in S1 to its 624 gates. The tile budgets
 hold these pins like the others, and ``make tile-budgets`` times the gated view and ``iso[k]`` at every pin.
@@ -205,9 +209,10 @@ from the M8 straps below them. The points where a pad's own straps cross under i
 
 A pair of 1.6 um straps every 12 um between the bump rows and columns spreads the current: with the bump straps alone
 the drop was 1.77% on each rail, at the spine's west end and the west tiles, against the top's limit of 1.8%. With
-them, in the final top's sign-off (run 17) with every tile counted at 3.022 mW, the top's drop is 1.234% on VDD and
-1.404% on VSS, at the west tiles. Added to run 16's tile drop, the levels give 1.483% on VDD and 1.635% on VSS at
-virus power, or 1.85% and 2.04% at 1.25 times against the 3% limit. Run 10, which drew the pads, gave 1.21% and
+them, in the top's sign-off of release 1.1 (run 29) with every tile counted at 2.830 mW, the top's drop is 1.121% on
+VDD and 1.300% on VSS, at the west tiles. Added to run 28's tile drop, the levels give 1.372% on VDD and 1.533% on
+VSS at virus power, or 1.715% and 1.917% at 1.25 times against the 3% limit. Release 1.0 gave 1.85% and 2.04%
+(runs 16 and 17). Run 10, which drew the pads, gave 1.21% and
 1.38% with every tile at 3.007 mW (see Top layout and its sign-off, Supply pins).
 
 M7 straps of 0.544 um at a 4.8 um pitch cross the tiles and the spine and join the tiles' M6 straps. The vias between

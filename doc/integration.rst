@@ -8,10 +8,11 @@ and for the block's own sign-off.
 The block decodes eight instructions a cycle at 900 MHz from one supply (VDD and VSS, 0.7 V at TT) on one clock
 (``clk``), with ``scan_clk`` for shift on the same port. It is not a full decoder: it takes windows from the length
 predecoder and hands 160-bit records to the micro-op decoders, and it holds no SRAM, no asynchronous logic and no
-second clock domain. It is 72,541 placed cells (eight tiles of 5,267 and 30,405 of the top's own, runs 16 and 17),
+second clock domain. It is 75,350 placed cells (eight tiles of 5,267 and 33,214 of the top's own, runs 28 and 29),
 where the plan estimated 189,000. The tile is smaller than planned because its aligner is a logarithmic shifter and
 the record packs displacement and immediate into one 64-bit tail, with the fast-path depth already at the top of its
-range. The top's 15,872 synthesized cells grow to 30,405 in layout, mostly by buffers and tap cells. The die is
+range. The top's 18,038 synthesized cells grow to 33,214 in layout, mostly by buffers and tap cells. Release 1.1
+added 1,872 isolation gates in front of the view pins of tiles 5 to 7. The die is
 therefore 275.832 x 98.820 um with 12 bumps, not the plan's 430 x 128 um.
 
 Views
@@ -54,17 +55,17 @@ on the tile's model of the same corner.
 =========  ============  ===============  ================  ==============
 corner     ``pd_ready``  ``uop_valid``    ``uop_record``    ``scan_out``
 =========  ============  ===============  ================  ==============
-SS         659.8 ps      727.8 ps         594.3 ps          636.9 ps
-TT         457.5 ps      518.8 ps         414.0 ps          454.7 ps
-FF         342.2 ps      399.8 ps         311.9 ps          349.2 ps
+SS         780.2 ps      737.5 ps         573.6 ps          627.6 ps
+TT         555.9 ps      525.1 ps         395.4 ps          449.7 ps
+FF         427.8 ps      404.2 ps         293.7 ps          347.2 ps
 =========  ============  ===============  ================  ==============
 
 These are the top model's clock-to-output delays from the ``clk`` port at 4 fF, with the clock tree's insertion in
-them, as ``make handoff-check`` reports them for the final layouts (runs 16 and 17).
+them, as ``make handoff-check`` reports them for the final layouts (runs 28 and 29).
 
 The models carry the 5% on-chip variation in their check arcs and not in their delay arcs. A derate set at chip
 level does not reach a model's setup and hold arcs, which hold the level's own data paths and its clock insertion
-(246.6 ps at SS in the top of run 17). Writing a model applies the constraints' ``set_timing_derate`` to the setup,
+(255.1 ps at SS in the top of run 29). Writing a model applies the constraints' ``set_timing_derate`` to the setup,
 hold, pulse-width and minimum-period arcs, and leaves the clock-to-output and clock tree arcs without it. The FF model
 of run 16's tile shows this. The delivered model was written once more from the same layout without the derates,
 and the two compare as follows (rising edges, smallest slew and load):
@@ -101,9 +102,9 @@ level       corner  largest setup difference       largest hold difference
 dec_tile    SS      -0.61 ps (``rec_data[101]``)   -0.17 ps (``rec_data[146]``)
 dec_tile    TT      -0.36 ps (``rec_data[103]``)   -0.29 ps (``rec_data[150]``)
 dec_tile    FF      -0.33 ps (``rec_data[155]``)   +0.13 ps (``rec_data[130]``)
-dec_top     SS      -1.85 ps (``pd_end[61]``)      +1.86 ps (``pd_end[61]``)
-dec_top     TT      -2.10 ps (``pd_end[61]``)      +2.03 ps (``pd_end[61]``)
-dec_top     FF      -1.89 ps (``pd_end[61]``)      +2.04 ps (``pd_end[61]``)
+dec_top     SS      -1.90 ps (``uop_record[9]``)   +1.50 ps (``pd_bytes[408]``)
+dec_top     TT      -1.98 ps (``pd_bytes[408]``)   +1.72 ps (``pd_bytes[408]``)
+dec_top     FF      -1.63 ps (``scan_out[12]``)    +1.59 ps (``pd_bytes[408]``)
 ==========  ======  =============================  ============================
 
 These figures are from ``make handoff-check`` on the final layouts. A negative difference is a model slack below the
@@ -126,20 +127,21 @@ each input delay and takes it from each output delay. The file of a corner goes 
 level       SS        TT        FF
 ==========  ========  ========  ========
 dec_tile    121.6 ps  87.8 ps   68.5 ps
-dec_top     246.6 ps  182.5 ps  145.7 ps
+dec_top     255.1 ps  186.5 ps  147.5 ps
 ==========  ========  ========  ========
 
-These are the mean clock arrivals folded in, from ``make handoff`` on the final layouts of runs 16 and 17. In the
-functional file of the top at SS, for example, ``pd_valid`` has an input delay of 746.6 ps and ``pd_ready`` an
-output delay of 143.4 ps. Each file names only the level's ports and its clock, beside the kit's
+These are the mean clock arrivals folded in, from ``make handoff`` on the final layouts of runs 28 and 29. In the
+functional file of the top at SS, for example, ``pd_valid`` has an input delay of 755.1 ps and ``pd_ready`` an
+output delay of 134.9 ps. Each file names only the level's ports and its clock, beside the kit's
 ``BUFx2_ASAP7_75t_L`` as the outside driver. It also holds the 4 fF load, the case analysis of ``scan_en`` and the
 5% derates. No virtual clock is used, so the budgets of a corner are read from its own file.
 
 Sign-off times each budget from the reference register's late clock arrival for setup and from its early arrival
 for hold. The plain files count from the mean, so against the sign-off constraints on the same netlist and SPEF they
 give every input more slack and every output less, by the amounts below (setup, hold). They were measured in
-OpenSTA on the netlists and SPEF of runs 16 and 17, the top with the tile's model, at every port, and the
-difference is the same at every port of a level and corner.
+OpenSTA on the netlists and SPEF of release 1.0 (runs 16 and 17), the top with the tile's model, at every port, and
+the difference is the same at every port of a level and corner. The measurement was not repeated on release 1.1's
+top.
 
 ==========  ================  ================
 level       SS                FF
@@ -160,10 +162,10 @@ dec_tile    func   SS      23.7 ps (``slot_start``)            41.3 ps (``slot_s
 dec_tile    func   FF      103.4 ps (``scan_in``)              7.1 ps (``scan_in``)
 dec_tile    shift  SS      3,810.6 ps (``scan_en``)            41.3 ps (``slot_start``)
 dec_tile    shift  FF      4,034.3 ps (``scan_en``)            19.0 ps (``slot_len``)
-dec_top     func   SS      86.6 ps (``uop_ready``)             83.6 ps (``uop_ready``)
-dec_top     func   FF      255.4 ps (``uop_ready``)            31.6 ps (``pd_bytes``)
-dec_top     shift  SS      4,038.1 ps (``scan_en``)            83.6 ps (``uop_ready``)
-dec_top     shift  FF      4,455.6 ps (``scan_en``)            31.6 ps (``pd_bytes``)
+dec_top     func   SS      74.3 ps (``uop_ready``)             51.3 ps (``scan_in``)
+dec_top     func   FF      264.3 ps (``uop_ready``)            16.4 ps (``pd_end``)
+dec_top     shift  SS      3,988.0 ps (``scan_en``)            47.1 ps (``scan_en``)
+dec_top     shift  FF      4,434.4 ps (``scan_en``)            16.4 ps (``pd_end``)
 ==========  =====  ======  ==================================  ==============================
 
 These are the figures of ``make handoff-check`` on the final layouts, and the TT files pass as well. The tile's 7.1 ps
@@ -204,9 +206,9 @@ within 390 ps. The outside driver is taken as BUFx2_ASAP7_75t_L and the load as 
 5 ns, ``scan_en`` included, which is timed there as data. In functional operation ``scan_en`` is static, and
 chip-level timing must hold it at 0.
 
-The clock's insertion delay from the ``clk`` port to the block's registers, mean over the registers, is 246.6 ps at
-SS, 182.5 ps at TT and 145.7 ps at FF for the top's own registers, and 121.6 ps, 87.8 ps and 68.5 ps inside a tile
-(``make handoff`` on the layouts of runs 16 and 17). The tile's registers sit about 5 ps later on average than the
+The clock's insertion delay from the ``clk`` port to the block's registers, mean over the registers, is 255.1 ps at
+SS, 186.5 ps at TT and 147.5 ps at FF for the top's own registers, and 121.6 ps, 87.8 ps and 68.5 ps inside a tile
+(``make handoff`` on the layouts of runs 28 and 29). The tile's registers sit about 13 ps earlier on average than the
 top's in the flat block at SS (flat timing of the same layouts). The timing models hold the insertion in their arcs,
 so chip-level clock balancing needs no figure beyond them.
 
@@ -221,31 +223,32 @@ Scan enable
 -----------
 
 ``scan_en`` enters on the west edge and drives, through a buffer tree that the layout builds, the test enables of
-4,103 scan flops and 19 clock gates in the top and, through each tile's ``scan_en`` pin, of 600 scan flops and the
+4,134 scan flops and 19 clock gates in the top and, through each tile's ``scan_en`` pin, of 600 scan flops and the
 root gate in every tile. In shift mode each level's sign-off times its own test enables against ``scan_clk``, the
-top's sign-off also each tile's ``scan_en`` pin through the tile's timing model, and the flat timing all 8,930. The
+top's sign-off also each tile's ``scan_en`` pin through the tile's timing model, and the flat timing all 8,961. The
 insertion delays below count from the port to the test enable, the latest arrival at SS and the earliest at FF. They
-come from the flat timing of the final layouts of runs 16 and 17 in the table of runs (``make flat-timing``).
+come from the flat timing of the final layouts (run 27 in the table of runs, with the tile of release 1.0;
+``make flat-timing``).
 
 ==================  ======  =========================  =========================
 test enables        count   SS, nearest to farthest    FF, nearest to farthest
 ==================  ======  =========================  =========================
-top scan flops      4,103   173.3 to 820.1 ps          79.4 to 342.6 ps
-top clock gates     19      130.3 to 661.3 ps          60.9 to 300.5 ps
-tile scan flops     4,800   327.5 to 764.2 ps          149.1 to 343.9 ps
-tile root gates     8       500.1 to 726.0 ps          223.5 to 331.3 ps
+top scan flops      4,134   101.5 to 784.8 ps          46.1 to 321.3 ps
+top clock gates     19      299.5 to 646.1 ps          130.3 to 281.0 ps
+tile scan flops     4,800   180.9 to 797.4 ps          78.6 to 355.7 ps
+tile root gates     8       362.0 to 759.1 ps          152.8 to 343.2 ps
 ==================  ======  =========================  =========================
 
-The latest arrival at SS is at a scan flop of the top's broadcast stage (``u_broadcast``), and the nearest test
-enables are those of the output stage of slot 4. The root gate of ``u_tile_2`` leaves the least time to settle,
-because a root gate is clocked more than 100 ps before the registers behind it. The window in which a tester may
-change ``scan_en`` follows from these paths and is given in the interface specification, section Scan.
+The latest arrival at SS is at a scan flop of the tiles' prefix scan in ``u_tile_6``, and the nearest test enables
+are those of the top's view register. The root gate of ``u_tile_6`` leaves the least time to settle, because a root
+gate is clocked more than 100 ps before the registers behind it. The window in which a tester may change ``scan_en``
+follows from these paths and is given in the interface specification, section Scan.
 
 The tile's shift constraints give its ``scan_en`` 5.7 ns, counted from the tile's own clock arrival. That covers what
 the top delivers at each tile's pin: the top's 5 ns at its port, the top's distribution to the tile, and the offset
-between the two levels' clock arrivals. ``u_tile_2`` receives it latest, 448.4 ps after the port and 5,446.1 ps after
-its own clock arrival at SS, which leaves a margin of 253.9 ps. The earliest arrival, at ``u_tile_1`` at FF, is
-101.5 ps after that tile's clock, so the tile's earliest budget of 0 holds as well.
+between the two levels' clock arrivals. ``u_tile_6`` receives it latest, 474.5 ps after the port and 5,492.7 ps after
+its own clock arrival at SS, which leaves a margin of 207.3 ps. The earliest arrival, at ``u_tile_0`` at FF, is
+43.0 ps after that tile's clock, so the tile's earliest budget of 0 holds as well.
 
 Power
 -----
@@ -262,36 +265,39 @@ higher than the virus run, because it counts every tile at the heaviest tile's p
 drop is signed off. That drop is taken with ideal supplies at the feed points under the bumps that
 ``signoff/dec_top_sources.toml`` lists, so the package's own drop comes on top of it.
 
-On the final layouts ``make power-report`` gives the figures below. Sign-off power and drop are from runs 16 and 17,
-the virus and idle figures from ``make power-tile`` and ``make power-top`` on the same layouts.
+On the final layouts ``make power-report`` gives the figures below. Sign-off power and drop are from runs 28 and 29,
+the virus, 15-byte and idle figures from ``make power-tile`` and ``make power-top`` on the same layouts.
 
 =========================================  ====================  ====================
 figure                                     tile                  block
 =========================================  ====================  ====================
-power at sign-off, TT                      3.022 mW              42.84 mW
-power in the virus run, TT                 2.834 mW (u_tile_3)   40.80 mW
-power in the idle run, TT                  0.005 mW              0.377 mW
-idle ratio (limit 15%)                     0.15%                 0.92%
-drop at sign-off power, VDD / VSS          0.249% / 0.231%       1.234% / 1.404%
-both levels at 1.25 times, VDD / VSS                             1.854% / 2.044%
+power at sign-off, TT                      2.830 mW              41.35 mW
+power in the virus run, TT                 2.834 mW (u_tile_3)   40.87 mW
+power in the 15-byte run, TT               2.886 mW (u_tile_4)   30.53 mW
+power in the idle run, TT                  0.005 mW              0.361 mW
+idle ratio (limit 15%)                     0.16%                 0.88%
+drop at sign-off power, VDD / VSS          0.251% / 0.233%       1.121% / 1.300%
+both levels at 1.25 times, VDD / VSS                             1.715% / 1.917%
 =========================================  ====================  ====================
 
-The tile's idle ratio is taken against its heaviest load, ``u_tile_4`` in the 15-byte run at 3.081 mW, and the
+The tile's idle ratio is taken against its heaviest load, ``u_tile_4`` in the 15-byte run at 2.886 mW, and the
 block's against the virus run. The top's drop is that of the top's grid alone, with each tile drawing its sign-off
 power. The last row adds the tile's drop and scales the sum to 1.25 times the load, against a limit of 3%.
 
 Open items
 ----------
 
-These are known and not closed in release 1.0. None fails a limit.
+These are known and not closed in release 1.1. None fails a limit.
 
 * The tile's hold slack at FF is +1.3 ps on ``scan_in[2]``, bound only by the scan inputs' budget of -20 ps. In the
-  routed block the same pins have at least 22 ps. A top that drove the tile's scan inputs as early as the budget
+  routed block the same pins have at least 32 ps. A top that drove the tile's scan inputs as early as the budget
   allows would leave only the 1.3 ps.
 * The top's LEF covers every layer up to M9 with obstructions over the whole die, the supply pads included, as the
   abstract writer draws them. A chip router must reach the pads from above M9.
 * The cells in both hand-off netlists keep their supplies implicit.
 * No mode times a capture at the functional clock right after shift.
 * The kit has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device, and the top's DRC
-  deck runs on a sample of 56 of its 280 windows.
-* The spine's M4 and M6 tracks are 71 to 90% used over the first two tile columns, above the plan's half.
+  deck runs on a sample of 56 of its 280 windows at sign-off (further draws: ``runs/top_drc_draws.rst``).
+* The spine's M4 and M6 tracks are 69 to 93% used over the first two tile columns, above the plan's half.
+* Tiles 0 to 4 see every window at their view pins, also while their slot is empty. Only tiles 5 to 7 are isolated
+  (specification, View isolation).

@@ -124,20 +124,20 @@ within a chain follows the placement and is given by the layout's scan report, n
 ``scan_en`` between shift and capture must settle before the next rising edge of ``clk`` and must not follow an edge
 too closely. The window below is measured at the ports, from the rising edge at ``clk`` to the change at
 ``scan_en``. It comes from the block's flat timing in shift mode, with 5% derates and the clock uncertainty, on the
-final layouts of runs 16 and 17 in the table of runs (``make flat-timing``, reports
+final layouts (run 27 in the table of runs, with the tile of release 1.0; ``make flat-timing``, reports
 ``build/flat/final_shift_slow.rpt`` and ``final_shift_fast.rpt``).
 
 =======================  ======  =========================  ===========================
 change of ``scan_en``    corner  settles before next edge   waits after previous edge
 =======================  ======  =========================  ===========================
-0 to 1, into shift       SS      696.8 ps                   119.5 ps
-1 to 0, into capture     SS      674.0 ps                   136.3 ps
-0 to 1, into shift       FF      379.7 ps                   80.8 ps
-1 to 0, into capture     FF      382.9 ps                   90.8 ps
+0 to 1, into shift       SS      742.9 ps                   185.9 ps
+1 to 0, into capture     SS      710.3 ps                   202.7 ps
+0 to 1, into shift       FF      406.3 ps                   108.3 ps
+1 to 0, into capture     FF      408.4 ps                   120.8 ps
 =======================  ======  =========================  ===========================
 
-A tester must therefore change ``scan_en`` at least 0.70 ns before the rising edge that is to see the new value,
-and no sooner than 0.14 ns after the edge before it. The shift budget of the ports (``scan_en`` changes 0 to 5 ns
+A tester must therefore change ``scan_en`` at least 0.75 ns before the rising edge that is to see the new value,
+and no sooner than 0.21 ns after the edge before it. The shift budget of the ports (``scan_en`` changes 0 to 5 ns
 after the clock's mean arrival at the registers) lies inside this window. The settling time is set by the root
-clock gate of ``u_tile_2`` and the waiting time by the top's output stage of slot 4. Their insertion delays are in
+clock gate of ``u_tile_6`` and the waiting time by the top's view register. Their insertion delays are in
 the integration notes, section Scan enable.

@@ -533,9 +533,10 @@ eight root gates toggle.
 A tile whose slot is empty while windows flow has its root gate closed too, but the view still enters its pins.
 Isolation stops that for slots 5 to 7, which windows of long instructions leave empty. The gates cost power while
 their slot is busy, so a slot is isolated only where the power it saves in windows that leave it empty outweighs
-that cost in the virus, where every slot is busy. Slots 0 to 3 are busy in every window of the workloads. Slot 4 holds
-an instruction in about a quarter of the 15-byte run's windows, and with it isolated too the virus drew 2.2 to 4.1%
-more than in release 1.0 (runs 21 to 24 in the table of runs), so it is not isolated.
+that cost in the virus, where every slot is busy. A group fills slots from slot 0 upwards, so a slot is empty only
+where every higher slot is empty too. Slots 0 to 3 are busy in every window of the workloads. With slot 4 isolated
+as well, the virus drew 2.2 to 4.9% more than in release 1.0 (runs 21 to 26 in the table of runs), over the 2%
+allowed, so slot 4, which pays back least of the four, is not isolated.
 
 FAST_DEPTH
 ----------
