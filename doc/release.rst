@@ -1,13 +1,99 @@
-Release 1.0
-===========
+Releases
+========
 
-Crediton-DEC 1.0 is the prefix-merge and operand-field extraction stage of an 8-wide x86 decoder, delivered to chip
-integration as the hard block ``dec_top`` with its eight ``dec_tile`` instances, in ASAP7 at 900 MHz. The release
-runs were made on commit 95c5bd9. The tagged commit, ``v1.0``, adds to it only this document, the README's status,
-the record of the release runs in ``runs/README.rst``, and the power report and drop maps of run 18 in ``runs/``.
+Crediton-DEC is the prefix-merge and operand-field extraction stage of an 8-wide x86 decoder, delivered to chip
+integration as the hard block ``dec_top`` with its eight ``dec_tile`` instances, in ASAP7 at 900 MHz. A release is
+named by the commit that its release runs were made on, from a clean clone. The commit that follows it adds only
+documents and the report files of those runs.
+
+=======  ============  ==================  ========================================================================
+release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
+=======  ============  ==================  ========================================================================
+1.1      see below     the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
+1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
+=======  ============  ==================  ========================================================================
+
+Release 1.1
+-----------
+
+Release 1.1 recovers the power that release 1.0 spent in tiles with no instruction. A tile whose slot was empty
+kept its root clock gate closed, but the view still switched its 624 pins and its aligner whenever a window entered
+S1. In the 15-byte run tiles 5 to 7 never held an instruction and drew 0.838 mW each. In release 1.1 tiles 5 to 7
+see a view of all zeros from a new window that leaves their slot empty until the slot takes an instruction, and every
+slot's fields load only with a valid instruction (specification, sections Slot fields and View isolation). The gates
+stand in the top beside each tile's pins, placed by a step of the top's flow (floorplan document, View isolation).
+Nothing changes at the block's pins, and the tile's RTL, netlist and layout are release 1.0's: its final DEF and GDS
+are byte for byte those of release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL of the top's broadcast unit: the ``iso`` registers and gates for slots 5 to 7, and per-slot field registers
+  that load only with a valid instruction. The RTL freeze was lifted for this change alone.
+* The top's flow: the isolation gates are placed beside their pins, and setup repair after the tree and after global
+  routing changes only the cells of failing paths.
+* The design's checks: ``make iso-check`` holds every tile's view pins and every slot's fields to the specification
+  in all bench runs, and the top's sign-off plants four faults of the isolation that it must catch. The power report
+  fails when the tile's configured power workload is not the heaviest instance and run.
+* Findings on release 1.0 (design review, G1 to G3): supply ports on the tile's hand-off netlist and on the top's
+  tile instances, required by the hand-off check; releases named by commit; four further draws of the top's DRC
+  windows.
+
+The plan isolated slots 4 to 7. With slot 4 isolated too, the virus drew 2.2 to 4.9% more than in release 1.0 over
+six layouts, against the 2% allowed, so slot 4 is not isolated (``runs/power_recovery.rst``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================================  ===============  ===============  ========================  ======
+figure (power script at TT)                    release 1.0      release 1.1      limit of the change       run
+=============================================  ===============  ===============  ========================  ======
+each isolated empty tile in the 15-byte run    0.838 mW         0.004 mW         0.15 mW or less           27
+block in the 15-byte run                       33.914 mW        30.533 mW        1.5 mW or more below 1.0  27
+block in the virus                             40.802 mW        40.871 mW        2% or less above 1.0      27
+heaviest tile instance in either workload run  3.081 mW         2.886 mW         2% or less above 1.0      27
+block idle against the virus                   0.92%            0.88%            15% or less               27
+setup at SS, top and flat                      +69.4, +42.8 ps  +48.2, +42.8 ps  0 ps or more              29, 27
+hold at FF, top and flat                       +11.2, +12.6 ps  +5.5, +10.5 ps   0 ps or more              29, 27
+drop of both levels at 1.25 times, VDD, VSS    1.854, 2.044%    1.715, 1.917%    3% or less                28, 29
+SLVT share of the block                        4.24%            3.11%            35% or less               27
+placed cells of the block                      72,541           75,350                                     28, 29
+=============================================  ===============  ===============  ========================  ======
+
+The tile's own figures are release 1.0's, but for its power at sign-off, 2.830 mW against 3.022 mW, because an empty
+slot's fields now hold (run 28). Setup and hold of the top are sign-off's. The release 1.0 figures are those of its
+runs 16 to 18.
+
+Release runs
+~~~~~~~~~~~~
+
+The release runs (31 to 33 in the table of runs) are made from a clean clone of the release's commit, and the commit
+that follows it records them here.
+
+Open
+~~~~
+
+No check fails and the pending list of the sign-off is empty. The open items of release 1.0 stand, but for the
+tile's netlist without supply ports and the top's DRC sample (see the README, Status). Release 1.1 adds these:
+
+* The isolation checker reads nets inside the top, which the sign-off's bench may not do, so it runs as the own check
+  ``make iso-check`` and the sign-off's mutants do not see it. One mutant of the top's draw survives the released
+  bench and is caught by that check (``runs/mutants.rst``).
+* A tile's view pins can switch where the view's bits do not, when a window repeats the bytes of the one before it
+  while ``iso[k]`` sets or clears (design review, V1).
+* Slot 4 is not isolated, so ``u_tile_4`` still sees every window in the 15-byte run.
+* The top's hold slack at FF is +5.5 ps at sign-off, against +11.2 ps in release 1.0, on ``pd_end[36]`` into S0.
+
+Release 1.0
+-----------
+
+Release 1.0 signed off both levels from the frozen outline. Its release runs were made on commit 95c5bd9, and
+commit c93058a added this document, the README's status, the record of the release runs in ``runs/README.rst``,
+and the power report and drop maps of run 18 in ``runs/``. An earlier edition of these notes named it by a tag,
+``v1.0``, which the repository as landed does not hold.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes the set into ``build/handoff/`` from a clean checkout, and ``make handoff-check`` checks it.
 The integration notes describe each view.
@@ -26,7 +112,7 @@ power and drop      ``power/power_ir.txt`` and the drop maps of VDD and VSS of b
 ==================  ==================================================================================
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 These ran from a clean clone of commit 95c5bd9 on 8 threads. Runs 19 and 20 followed one another once run 18's
 two sign-offs had ended, while its own scripts ran, and the landing check ran in a second clone at the same time.
@@ -55,7 +141,7 @@ The hand-off set of run 18 is the release's. Its power report (``runs/power_ir.t
 gives the same figures as on the layouts of runs 16 and 17.
 
 Closed
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +196,7 @@ Closed
 The findings of the last read of the design (F1 to F6 in the design review) are closed by the runs named there.
 
 Open
-----
+~~~~
 
 No check fails and the pending list of the sign-off is empty. These items are known and stay open, each with its
 reason.
