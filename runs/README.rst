@@ -32,11 +32,24 @@ without fill. The records below the table explain the runs that decided somethin
 18  top    make signoff, clean clone         sign-off PASS        +69.4   0      +11.2 (FF)  0         0       30,405, 3,819    275.832 x 98.820
 19  tile   release bars                      sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
 20  top    release bars                      sign-off PASS        +69.4   0      +11.2 (FF)  0         0       30,405, 3,819    275.832 x 98.820
+21  top    view isolation, slots 4 to 7      routed, power        +35.6   0      +9.1 (f)    0         0 (r)   31,964 (f)       275.832 x 98.820
+22  top    21, power recovery in the         routed               +17.6   0      +11.2 (f)   0         0 (r)   31,964 (f)       275.832 x 98.820
+           repair after the tree
+23  top    21, repair of failing paths       routed, power        +50.7   0      +10.9 (f)   0         0 (r)   31,964 (f)       275.832 x 98.820
+           after the tree
+24  top    23, and after global routing      routed, power        +38.6   0      +11.5 (f)   0         0 (r)   31,964 (f)       275.832 x 98.820
+25  top    21, tiles' clocks balanced        routed, power        +31.8   0      +10.3 (f)   0         0 (r)   31,964 (f)       275.832 x 98.820
+26  top    24, tiles' clocks balanced        routed, power        +43.4   0      +11.4 (f)   0         0 (r)   31,964 (f)       275.832 x 98.820
+27  top    slots 5 to 7, repair of failing   routed, power        +32.9   0      +9.5 (f)    0         0 (r)   31,291 (f)       275.832 x 98.820
+           paths
+28  tile   whole run on the new top RTL      sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
+29  top    whole run on run 27's layout      sign-off PASS        +48.2   0      +5.5 (FF)   0         0       33,214, 4,003    275.832 x 98.820
+30  top    drc, seeds 2 to 5, run 27         drc PASS (p)                                                  0                        275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
-next run before its figures were copied, (t) sign-off with ``--only timing``, (f) the flow's own figure (for the top,
-cells without the tiles, taps and end caps).
+next run before its figures were copied, (t) sign-off with ``--only timing``, (p) sign-off with ``--only drc``,
+(f) the flow's own figure (for the top, cells without the tiles, taps and end caps).
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
@@ -60,6 +73,13 @@ The tile's and the top's final DEFs came out byte for byte equal to those of run
 PASS with their figures within the recorded ones, every own script passed, and no committed file changed: the
 pictures and the power table were written again identically.
 
+Runs 21 to 27 rebuilt the top for release 1.1, which holds the view still at tiles with no instruction. Each was
+routed and measured with the power script against the plan's table, and run 27 met it (``power_recovery.rst``). The
+tile's layout is release 1.0's in every run: its final DEF and GDS are byte for byte those of runs 16 to 18. Run 28
+is the tile's whole sign-off on the new top RTL with its power on ``u_tile_4`` in the 15-byte run, and run 29 the
+top's on run 27's layout, both with ``--record``. Run 30 is four further draws of the top's DRC windows on the same
+layout (``top_drc_draws.rst``).
+
 Records
 -------
 
@@ -70,6 +90,9 @@ Records
 * ``top_layout.rst``: runs 2, 5, 6, 8, 10, 12, 14, 15 and 17, the top's floorplan, congestion, grid, sign-off, supply
   pins, the tile's port budgets and final whole sign-off, and ``scan_en`` timed in shift at both levels.
 * ``handoff_timing.rst``: the hand-off models and plain constraints, their derate, correlation and checks.
+* ``power_recovery.rst``: runs 21 to 27, view isolation against the release 1.1 table, the cause of each miss and
+  the fix that followed.
+* ``top_drc_draws.rst``: run 30, four further draws of the top's DRC windows.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``power_basis.rst``: where each power and mutant figure comes from, and why the tile's sign-off power is below the
   power script's (runs 7 and 8; the same holds for runs 16 and 17 at 3.022 and 3.081 mW).

@@ -53,3 +53,32 @@ configuration) now drives the tile alone: its valid pipeline, its outputs in a
 stall and in idle while the view and slot inputs keep changing, and reset in
 mid-traffic. With it the tile's draw catches 20 of 20 in control logic. At a
 release only the design's own bench binds, and that alone still gives 17 of 20.
+
+Release 1.1: isolation and the slot fields
+------------------------------------------
+
+Isolation changes nothing at the block's ports, so the released bench cannot see a mutant of it. The checker of
+``tb/dec_iso_check.sv`` can, but it reads nets inside the top, and the sign-off's design check refuses a bench that
+does (``bench/inside``). It therefore runs as the own check ``make iso-check``, and the sign-off's mutant draw is
+judged by the released bench alone.
+
+The top's draw in run 29 caught 29 of 30 mutants and 20 of 20 in control logic. The one survivor is in the new logic::
+
+    survivor 5 (all): rtl/dec_broadcast.sv:93: u_broadcast.field_load[5] stuck at 1 as the condition of
+      'if (field_load[k]) begin', in the logic of u_broadcast.group_q
+
+It loads slot 5's group field while the slot is empty, which no record shows. The same change, made by hand in a
+copy of the RTL at the release's commit, fails ``make iso-check``::
+
+    isolation check: slot 5, edge 7: fields changed without an instruction (start x to x, length x to x,
+      config xxx to xxx, group 0 to 1, last x to x)
+
+Three more of the draw lie in the isolation and field logic (``iso_q``'s update held by a stuck ``advance``, a
+field load inverted, the field clock's enable inverted) and change records too, so the released bench caught them.
+
+Further draws with ``--seed 2`` and ``--seed 3`` were made on the RTL that still isolated slot 4. They left three
+more survivors of the same kind (``field_load`` stuck at 1 for ``start_q`` and ``group_q``, and ``iso_q``'s update
+with ``advance`` stuck at 1), each caught by ``make iso-check`` when made by hand, the last in the four runs that
+stall the pipeline. Survivors outside the new logic in those draws (``dec_tile_ctrl.sv:21``,
+``dec_slot_assign.sv:48`` and ``:211``) have no better test yet, and stay listed here. The top's sign-off also plants four faults of ``tests/faults/`` in the
+isolation and the field loads, and each makes ``make iso-check`` fail (run 29, check ``faults``).

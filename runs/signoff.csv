@@ -15,7 +15,7 @@ dec_tile,excepted_endpoints,0
 dec_tile,exceptions,1
 dec_tile,hold_slack_ns,0.00133
 dec_tile,period_ns,1.111
-dec_tile,power_mw,3.02159
+dec_tile,power_mw,2.83024
 dec_tile,setup_slack_ns,0.016526
 dec_tile,synth_cells,4008
 dec_tile,timed_endpoints,3333
@@ -29,15 +29,15 @@ dec_top,bench_idle_start_ns,65
 dec_top,bench_records_per_cycle,8
 dec_top,bench_virus_end_ns,882
 dec_top,bench_virus_start_ns,31
-dec_top,cell_area_um2,3818.95
+dec_top,cell_area_um2,4002.79
 dec_top,core_area_um2,26453.1
 dec_top,die_area_um2,27257.7
 dec_top,excepted_endpoints,0
 dec_top,exceptions,1
-dec_top,hold_slack_ns,0.01116
+dec_top,hold_slack_ns,0.005485
 dec_top,period_ns,1.111
-dec_top,power_mw,42.8417
-dec_top,setup_slack_ns,0.069427
-dec_top,synth_cells,15872
-dec_top,timed_endpoints,33606
-dec_top,wire_length_um,475780
+dec_top,power_mw,41.3545
+dec_top,setup_slack_ns,0.048152
+dec_top,synth_cells,18038
+dec_top,timed_endpoints,33761
+dec_top,wire_length_um,488577
