@@ -9,7 +9,7 @@ documents and the report files of those runs.
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
-1.1      see below     the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
+1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
 
@@ -67,8 +67,32 @@ runs 16 to 18.
 Release runs
 ~~~~~~~~~~~~
 
-The release runs (31 to 33 in the table of runs) are made from a clean clone of the release's commit, and the commit
-that follows it records them here.
+These ran from a clean clone of commit 7aa33ad on 8 threads, with an empty build folder. Runs 32 and 33 followed one
+another once run 31's two sign-offs had ended, while its own scripts ran, each in a folder of its own, and the landing
+check ran in a second clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 31
+     - ``make signoff``: both levels from the sources, the whole sign-off of each in turn, ``make handoff``, then the project's own scripts
+     - 59.2 minutes. The tile's final DEF and GDS equal release 1.0's byte for byte, and the top's final DEF and GDS equal those of runs 27 and 29. SIGNOFF PASS dec_tile: 28 passed, and then SIGNOFF PASS dec_top: 31 passed, with the record check holding both to runs 28 and 29. Every own script passed: floorplan and scan checks, the scan shift of all 56 chains, four-state runs, the isolation checker, power of both levels, SLVT share, flat timing, tile budgets, the hand-off check of the set that ``make handoff`` wrote and the power report. No committed file changed.
+   * - 32
+     - ``signoff run signoff/dec_tile.toml --release`` on run 31's layout
+     - SIGNOFF PASS dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - 33
+     - ``signoff run signoff/dec_top.toml --release`` on run 31's layout
+     - SIGNOFF PASS dec_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   * - CI
+     - ``.ci/run`` in a second clean clone, with an empty home directory
+     - 10 passed, 0 failed, in 210 s
+
+The hand-off set of run 31 is the release's. Its power report (``runs/power_ir.txt``) names commit 7aa33ad and gives
+the figures of the README.
 
 Open
 ~~~~

@@ -45,6 +45,10 @@ without fill. The records below the table explain the runs that decided somethin
 28  tile   whole run on the new top RTL      sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
 29  top    whole run on run 27's layout      sign-off PASS        +48.2   0      +5.5 (FF)   0         0       33,214, 4,003    275.832 x 98.820
 30  top    drc, seeds 2 to 5, run 27         drc PASS (p)                                                  0                        275.832 x 98.820
+31  tile   make signoff, clean clone         sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
+31  top    make signoff, clean clone         sign-off PASS        +48.2   0      +5.5 (FF)   0         0       33,214, 4,003    275.832 x 98.820
+32  tile   release bars                      sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
+33  top    release bars                      sign-off PASS        +48.2   0      +5.5 (FF)   0         0       33,214, 4,003    275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -79,6 +83,12 @@ tile's layout is release 1.0's in every run: its final DEF and GDS are byte for 
 is the tile's whole sign-off on the new top RTL with its power on ``u_tile_4`` in the 15-byte run, and run 29 the
 top's on run 27's layout, both with ``--record``. Run 30 is four further draws of the top's DRC windows on the same
 layout (``top_drc_draws.rst``).
+
+Run 31 rebuilt both levels from a clean clone of commit 7aa33ad with ``make signoff`` in 59.2 minutes on 8 threads.
+The tile's final DEF and GDS came out byte for byte equal to release 1.0's, and the top's to those of runs 27 and 29.
+Both levels gave SIGNOFF PASS with the record check holding them to runs 28 and 29, every own script passed, and no
+committed file changed. Runs 32 and 33 are ``signoff run --release`` of each level on run 31's layouts. These are
+the runs of release 1.1 (``doc/release.rst``).
 
 Records
 -------
