@@ -1,7 +1,7 @@
 include tools/tools.mk
 -include flow/top.mk
 
-.PHONY: all tile synth-tile floorplan-tile gpl-tile place-tile cts-tile route-tile final-tile gds-tile views-tile \
+.PHONY: all tile synth-tile floorplan-tile gpl-tile place-tile cts-tile route-tile spares-tile final-tile gds-tile views-tile \
     check-tile equiv-tile ci-flow early-tile picture-tile picture-routed-tile FORCE
 .DELETE_ON_ERROR:
 
@@ -107,16 +107,38 @@ $(TILE)/5_route.odb: $(TILE)/5_route.sum
 	    TILE_OUT=$(TILE)/5_route $(PNR) flow/tile/route.tcl)
 	@cat $(TILE)/5_route.wns.rpt
 
+# spare groups on the routed tile, moving no cell
+spares-tile: $(TILE)/6_spares.odb
+
+$(TILE)/6_spares.sum: $(TILE)/5_route.odb $(TILE_LOAD) flow/tile/spares.tcl flow/spares.tcl flow/hold_route.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(TILE)/6_spares.odb: $(TILE)/6_spares.sum
+	$(call run_logged,$(TILE)/6_spares.log,$(TILE_ENV) TILE_DB=$(TILE)/5_route.odb \
+	    TILE_OUT=$(TILE)/6_spares $(PNR) flow/tile/spares.tcl)
+	@head -1 $(TILE)/6_spares.spares.rpt
+
 # final database, netlist, abstract and parasitics
 final-tile: $(TILE)/final.odb
 
-$(TILE)/6_final.sum: $(TILE)/5_route.odb $(TILE_LOAD) flow/tile/final.tcl FORCE
+$(TILE)/6_final.sum: $(TILE)/6_spares.odb $(TILE_LOAD) flow/tile/final.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/final.odb: $(TILE)/6_final.sum
-	$(call run_logged,$(TILE)/6_final.log,$(TILE_ENV) TILE_DB=$(TILE)/5_route.odb TILE_DIR=$(TILE) \
+	$(call run_logged,$(TILE)/6_final.log,$(TILE_ENV) TILE_DB=$(TILE)/6_spares.odb TILE_DIR=$(TILE) \
 	    $(PNR) flow/tile/final.tcl)
 	@cat $(TILE)/final.wns.rpt
+
+# the routed tile before its spares, whose abstract and timing views the top's
+# layout reads, so that the spares move nothing at the top either
+TILE_BASE := $(TILE)/base
+
+$(TILE_BASE)/final.sum: $(TILE)/5_route.odb $(TILE_LOAD) flow/tile/final.tcl FORCE
+	$(call stamp,$(PNR))
+
+$(TILE_BASE)/final.odb: $(TILE_BASE)/final.sum
+	$(call run_logged,$(TILE_BASE)/final.log,$(TILE_ENV) TILE_DB=$(TILE)/5_route.odb TILE_DIR=$(TILE_BASE) \
+	    $(PNR) flow/tile/final.tcl)
 
 # layout stream: the routed DEF with the library cells' own layout
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -148,6 +170,10 @@ $(TILE)/dec_tile_%.lib: $(TILE)/final.odb $(VIEW_SDC) flow/tile/views.tcl $(VIEW
 	$(call run_logged,$(TILE)/views_$*.log,$(TILE_ENV) TILE_DIR=$(TILE) VIEW_CORNER=$* \
 	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) $(PNR) flow/tile/views.tcl)
 	@ls -l $@
+
+$(TILE_BASE)/dec_tile_%.lib: $(TILE_BASE)/final.odb $(VIEW_SDC) flow/tile/views.tcl $(VIEW_SETUP)
+	$(call run_logged,$(TILE_BASE)/views_$*.log,$(TILE_ENV) TILE_DIR=$(TILE_BASE) VIEW_CORNER=$* \
+	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) $(PNR) flow/tile/views.tcl)
 
 # the tile to layout stream and views
 tile: gds-tile views-tile

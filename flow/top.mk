@@ -1,13 +1,15 @@
-.PHONY: top synth-top floorplan-top place-top cts-top route-top final-top gds-top early-top picture-top \
+.PHONY: top synth-top floorplan-top place-top cts-top route-top spares-top final-top gds-top early-top picture-top \
     pictures-top
 
 TOP_THREADS ?= 6
 TOP := build/top
 
-# tile abstract, timing views and layout from the tile flow
+# tile abstract, timing views and layout from the tile flow; the layout reads
+# the views of the routed tile before its spares, which the spares leave as
+# they were, and the stream takes the final tile
 TOP_TILE_LEF ?= build/tile/dec_tile.lef
-TOP_TILE_LIB ?= build/tile/dec_tile_SS.lib
-TOP_TILE_FAST_LIB ?= build/tile/dec_tile_FF.lib
+TOP_TILE_LIB ?= build/tile/base/dec_tile_SS.lib
+TOP_TILE_FAST_LIB ?= build/tile/base/dec_tile_FF.lib
 TOP_TILE_GDS ?= build/tile/final.gds
 TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
@@ -110,14 +112,25 @@ $(TOP)/cts.odb: $(TOP)/cts.sum
 	@cat $(TOP)/cts.summary.rpt
 
 # global route with its congestion map, fill and detailed route
-route-top: $(TOP)/final.odb
+route-top: $(TOP)/routed.odb
 
 $(TOP)/route.sum: $(TOP)/cts.odb $(TOP_LOAD) flow/top/route.tcl FORCE
 	$(call stamp,$(PNR) $(PNR_REPAIR_SETUP) $(TOP_TILE_HASH))
 
-$(TOP)/final.odb: $(TOP)/route.sum
+$(TOP)/routed.odb: $(TOP)/route.sum
 	$(call run_logged,$(TOP)/route.log,$(TOP_ENV) $(PNR) flow/top/route.tcl)
 	@cat $(TOP)/route.summary.rpt
+
+# spare groups on the routed top, moving no cell
+spares-top: $(TOP)/final.odb
+
+$(TOP)/spares.sum: $(TOP)/routed.odb $(TOP_LOAD) flow/top/spares.tcl flow/spares.tcl flow/hold_route.tcl FORCE
+	$(call stamp,$(PNR) $(TOP_TILE_HASH))
+
+$(TOP)/final.odb: $(TOP)/spares.sum
+	$(call run_logged,$(TOP)/spares.log,$(TOP_ENV) $(PNR) flow/top/spares.tcl)
+	@head -1 $(TOP)/spares.rpt
+	@cat $(TOP)/spares.summary.rpt
 
 # GDS: the top's DEF streamed with the kit's cells and the tile's own layout
 gds-top: $(TOP)/final.gds

@@ -86,9 +86,9 @@ check_placement
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64
 
 # results, written ahead of extraction
-write_db $::env(TOP_BUILD)/final.odb
-write_def $::env(TOP_BUILD)/final.def
-write_verilog $::env(TOP_BUILD)/final.v
+write_db $::env(TOP_BUILD)/routed.odb
+write_def $::env(TOP_BUILD)/routed.def
+write_verilog $::env(TOP_BUILD)/routed.v
 
 # timing on the extracted routes
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
