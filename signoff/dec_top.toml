@@ -1,4 +1,4 @@
-include = ["signoff/dec_top.limits.toml", "signoff/dec_top_sources.toml"]
+include = ["signoff/dec_top.limits.toml", "signoff/dec_top_sources.toml", "signoff/dec_top_setup.toml"]
 design = "design.json"
 patience = 4
 
@@ -7,31 +7,11 @@ synth = "build/top/synth/dec_top.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/dec_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dec_top.shift.sdc"]
-
 [[macro]]
 name = "dec_tile"
 lef = "build/tile/dec_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/dec_tile_SS.lib", typical = "build/tile/dec_tile_TT.lib", fast = "build/tile/dec_tile_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains of the top are stitched after global placement; tile chains pass through"
-
-[power]
-mode = "func"
-workload = "test=virus"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
 
 # isolation and slot field faults, caught by the checker bound into the top
 [[fault]]
