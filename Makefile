@@ -226,6 +226,7 @@ FORCE:
 -include tests/checks.mk
 -include tests/power.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # the landing check that CI runs
 .PHONY: ci
@@ -239,7 +240,7 @@ ci:
 signoff: tile top handoff
 	signoff run signoff/dec_tile.toml -j $(THREADS)
 	signoff run signoff/dec_top.toml -j $(THREADS)
-	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check \
+	$(MAKE) checks spare-compare power slvt-share flat-timing tile-budgets handoff-check \
 	    CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def \
 	    SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
 	    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v

@@ -108,3 +108,11 @@ iso-check: $(CELL_MODELS)
 checks-tile: floorplan-check-tile scan-shift-tile xprop-tile
 checks-top: floorplan-check-top scan-shift-top xprop-top
 checks: xprop-rtl iso-check checks-tile checks-top
+
+# each level's final placement against the same level routed before its spares
+.PHONY: spare-compare
+spare-compare:
+	$(call check_logged,$(CHECKS)/spare_compare_tile.log,$(CHECKS_PYTHON) tests/spare_compare.py \
+	    build/tile/5_route.def build/tile/final.def)
+	$(call check_logged,$(CHECKS)/spare_compare_top.log,$(CHECKS_PYTHON) tests/spare_compare.py \
+	    build/top/routed.def build/top/final.def)
