@@ -1,14 +1,17 @@
-.PHONY: handoff views-top models-tile plain-sdc handoff-check handoff-timing-check
+.PHONY: handoff handoff-set views-top models-tile plain-sdc handoff-check handoff-timing-check
 
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
-TOP_VIEWS := $(TOP)/views
-TILE_VIEWS := $(TILE)/views
+# the levels' final layouts; a change sets its own
+HANDOFF_TILE ?= $(TILE)
+HANDOFF_TOP ?= $(TOP)
+TOP_VIEWS := $(HANDOFF_TOP)/views
+TILE_VIEWS := $(HANDOFF_TILE)/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 # The tile's models for chip integration are the views that the top's layout and sign-off read (views-tile),
 # written one corner a session from the layout's constraints with scan_en free, so that one model holds both modes.
-TILE_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/dec_tile_$(corner).lib)
+TILE_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/dec_tile_$(corner).lib)
 models-tile: $(TILE_MODELS)
 
 # the top's views: abstract and parasitics in one session, then each corner's
@@ -16,7 +19,7 @@ models-tile: $(TILE_MODELS)
 # from the layout's constraints, so that it too holds both modes
 TOP_VIEW_SDC := $(TOP_VIEWS)/$(notdir $(TOP_FLOW_SDC))
 TOP_VIEW_ENV = env VIEW_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEFS="$(LEFS)" \
-    TILE_LEF=$(TOP_TILE_LEF) TOP_BUILD=$(TOP) VIEW_DIR=$(TOP_VIEWS)
+    TILE_LEF=$(TOP_TILE_LEF) TOP_BUILD=$(HANDOFF_TOP) VIEW_DIR=$(TOP_VIEWS)
 views-top: $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dec_top_$(corner).lib)
 
@@ -25,22 +28,22 @@ $(TOP_VIEW_SDC): $(TOP_FLOW_SDC) $(TOP_SDC)
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(@D)/$(notdir $(TOP_SDC))
 	sed '/set_driving_cell/d' $(TOP_FLOW_SDC) > $@
 
-$(TOP_VIEWS)/layout.sum: $(TOP)/final.odb $(TOP_TILE_LEF) flow/top/views.tcl FORCE
+$(TOP_VIEWS)/layout.sum: $(HANDOFF_TOP)/final.odb $(TOP_TILE_LEF) flow/top/views.tcl FORCE
 	$(call stamp,$(PNR) $(LEFS))
 
 $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef &: $(TOP_VIEWS)/layout.sum
 	$(call run_logged,$(TOP_VIEWS)/layout.log,$(TOP_VIEW_ENV) VIEW_CORNER=layout $(PNR) flow/top/views.tcl)
 	@ls -l $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef
 
-$(TOP_VIEWS)/dec_top_%.sum: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TOP_VIEW_SDC) $(TOP_TILE_LEF) \
-    $(TILE)/dec_tile_%.lib flow/top/views.tcl $(VIEW_SETUP) FORCE
+$(TOP_VIEWS)/dec_top_%.sum: $(HANDOFF_TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TOP_VIEW_SDC) $(TOP_TILE_LEF) \
+    $(HANDOFF_TILE)/dec_tile_%.lib flow/top/views.tcl $(VIEW_SETUP) FORCE
 	$(call stamp,$(PNR) $(LEFS) $(VIEW_LIBS_$*))
 
 # the stamps are kept, or make would take them for intermediate files
 .PRECIOUS: $(TOP_VIEWS)/dec_top_%.sum
 $(TOP_VIEWS)/dec_top_%.lib: $(TOP_VIEWS)/dec_top_%.sum
 	$(call run_logged,$(TOP_VIEWS)/views_$*.log,$(TOP_VIEW_ENV) VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
-	    VIEW_TILE_LIB=$(TILE)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) \
+	    VIEW_TILE_LIB=$(HANDOFF_TILE)/dec_tile_$*.lib VIEW_SDC=$(TOP_VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) \
 	    $(PNR) flow/top/views.tcl)
 	@ls -l $@
 
@@ -53,44 +56,44 @@ PLAIN_ENV = env VIEW_THREADS=$(HANDOFF_THREADS) VIEW_SETUP=$(VIEW_SETUP) PLAIN_C
 plain-sdc: $(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES) flow) \
     $(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES) flow)
 
-$(TILE_VIEWS)/dec_tile_%.sdc: $(TILE)/final.odb $(TILE)/dec_tile.spef $(wildcard constraints/dec_tile.*.sdc) \
+$(TILE_VIEWS)/dec_tile_%.sdc: $(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/dec_tile.spef $(wildcard constraints/dec_tile.*.sdc) \
     flow/handoff_sdc.tcl $(VIEW_SETUP)
 	@mkdir -p $(@D)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_tile) \
-	    PLAIN_LEFS="$(LEFS)" PLAIN_LIBS="$(VIEW_LIBS_$(basename $*))" PLAIN_DB=$(TILE)/final.odb \
-	    PLAIN_SPEF=$(TILE)/dec_tile.spef $(PNR) flow/handoff_sdc.tcl)
+	    PLAIN_LEFS="$(LEFS)" PLAIN_LIBS="$(VIEW_LIBS_$(basename $*))" PLAIN_DB=$(HANDOFF_TILE)/final.odb \
+	    PLAIN_SPEF=$(HANDOFF_TILE)/dec_tile.spef $(PNR) flow/handoff_sdc.tcl)
 
-$(TOP_VIEWS)/dec_top_%.sdc: $(TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MODELS) \
+$(TOP_VIEWS)/dec_top_%.sdc: $(HANDOFF_TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MODELS) \
     $(wildcard constraints/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_top) \
-	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
-	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
+	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(HANDOFF_TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
+	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(HANDOFF_TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
 
 # hand-off netlists: each level's routed netlist with the layout's supply pins as ports, and the top's tile
 # instances joined to them. The routed netlists themselves keep none, because sign-off and the power runs read them.
-$(TOP_VIEWS)/dec_top.v: $(TOP)/final.odb flow/supply_ports.py
+$(TOP_VIEWS)/dec_top.v: $(HANDOFF_TOP)/final.odb flow/supply_ports.py
 	@mkdir -p $(@D)
-	python3 flow/supply_ports.py $(TOP)/final.v $(TOP)/final.def $@ dec_top dec_tile
+	python3 flow/supply_ports.py $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.def $@ dec_top dec_tile
 
-$(TILE_VIEWS)/dec_tile.v: $(TILE)/final.odb flow/supply_ports.py
+$(TILE_VIEWS)/dec_tile.v: $(HANDOFF_TILE)/final.odb flow/supply_ports.py
 	@mkdir -p $(@D)
-	python3 flow/supply_ports.py $(TILE)/final.v $(TILE)/final.def $@ dec_tile
+	python3 flow/supply_ports.py $(HANDOFF_TILE)/final.v $(HANDOFF_TILE)/final.def $@ dec_tile
 
 # hand-off set under the names of the integration notes
 # each entry is name:source, or name:source:database for a file that is written beside a database and has
 # no rule of its own, so that a parallel make waits for that database
 HANDOFF_SOURCES := \
-    dec_top.gds:$(TOP)/final.gds \
+    dec_top.gds:$(HANDOFF_TOP)/final.gds \
     dec_top.lef:$(TOP_VIEWS)/dec_top.lef \
     $(foreach corner,$(HANDOFF_CORNERS),dec_top_$(corner).lib:$(TOP_VIEWS)/dec_top_$(corner).lib) \
     dec_top.v:$(TOP_VIEWS)/dec_top.v \
     dec_top.spef:$(TOP_VIEWS)/dec_top.spef \
     $(foreach sdc,$(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc)) \
-    dec_tile.gds:$(TILE)/final.gds \
-    dec_tile.lef:$(TILE)/dec_tile.lef:$(TILE)/final.odb \
-    $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(TILE)/dec_tile_$(corner).lib) \
+    dec_tile.gds:$(HANDOFF_TILE)/final.gds \
+    dec_tile.lef:$(HANDOFF_TILE)/dec_tile.lef:$(HANDOFF_TILE)/final.odb \
+    $(foreach corner,$(HANDOFF_CORNERS),dec_tile_$(corner).lib:$(HANDOFF_TILE)/dec_tile_$(corner).lib) \
     dec_tile.v:$(TILE_VIEWS)/dec_tile.v \
-    dec_tile.spef:$(TILE)/dec_tile.spef:$(TILE)/final.odb \
+    dec_tile.spef:$(HANDOFF_TILE)/dec_tile.spef:$(HANDOFF_TILE)/final.odb \
     $(foreach sdc,$(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES)),$(notdir $(sdc)):$(sdc))
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_SOURCES),$(HANDOFF)/$(word 1,$(subst :, ,$(entry))))
 
@@ -102,7 +105,9 @@ endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
 # files of an earlier set that this one no longer holds are taken out; the power report's folder stays
-handoff: tile top views-tile views-top plain-sdc $(HANDOFF_FILES)
+handoff: tile top handoff-set
+
+handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
 	    case " $(HANDOFF_FILES) " in *" $$file "*) ;; *) rm -v $$file ;; esac; done
 	@ls -l $(HANDOFF_FILES)
