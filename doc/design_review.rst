@@ -8,7 +8,8 @@ A second set of cases (D1 to D3) was found later by reading the plan, and was ha
 A fourth set (F1 to F6) came from a read of the signed-off design and its hand-off views before release. Release 1.1
 added view isolation at tiles with no instruction: P1 to P4 are the cases that its plan answered, V1 to V4 came from
 a read of the changed specification and RTL against that plan, and G1 to G3 from a read of release 1.0 as
-delivered.
+delivered. Release 1.2 added spare cells and the metal-only ECO stage: H1 and H2 came from a read of release 1.1, and
+S1 to S5 from a review of the plan for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,38 @@ delivered.
      - The top's DRC deck ran on 56 of the die's 280 windows, so most of the die was never checked.
      - Four further seeded draws of sign-off's drc check on the release 1.1 layout, each in a folder of its own, with the windows covered in all recorded and any marker fixed at its cause. The sign-off's own draw stays what signs off.
      - ``runs/top_drc_draws.rst``.
+   * - H1
+     - medium
+     - Neither level had a spare cell, so any functional fix after the base layers are made needed new base layers at both levels, and the spine's M4 and M6 (69 to 93% used over the first two tile columns) left little room to route one.
+     - Spare groups in the base of both levels, 8 in the tile and 38 at the top, and a metal-only ECO stage of each level (ECO document).
+     - ``make spare-compare``, the floorplan check's spare items and the rehearsal (``make eco``), ``runs/eco_rehearsal.rst``.
+   * - H2
+     - low
+     - The isolation gates are AND2 cells. A NOR2 on the inverted view has about 40% less internal power.
+     - None in this release. It is a later power candidate.
+     - Not covered.
+   * - S1
+     - high
+     - Both levels' scan stitch chains every SDFH instance, so spare flops added before stitching would join a chain with their clock and enable tied low and stop it shifting, and a spare flop kept from change stops the tree builder.
+     - The spares go in after the route, so the stitch never sees one. Gates and tie cells are ``dont_touch``; the flops are left free.
+     - The floorplan check's full-scan item, which names the spare flops as exactly the flops outside the chains, and the scan shift of every chain in ``make signoff``.
+   * - S2
+     - high
+     - Spares fixed before global placement rebuild both levels from placement on, so the 1% power bands measure build spread (0.3 to 0.55 mW between builds) and the tile's +1.3 ps hold on ``scan_in`` at FF is opened again.
+     - The spares go in on the routed database. No cell moves: fill gives way, and the nets whose wire lay over a spare are routed again with every other net held. The top's layout reads the tile's views from before the spares.
+     - ``make spare-compare``, which holds each level's placement against the same level routed before its spares; those DEFs equal release 1.1's byte for byte. The power and hold figures of the release runs.
+   * - S3
+     - high
+     - An ECO's detailed route moves neighbours and clock trunks, and a ``[frozen]`` table of the base layers alone would not see view or clock wires moved on M5 to M7 in the spine, where the broadcast holds its budget by 10 ps.
+     - The ECO stage routes only the nets that it touched, with every other wire held as special wiring, and stops when a touched net's wire above M4 changes. The change's ``[frozen]`` table holds the base layers and every layer from V4 up; flat timing and the tile budgets run after every ECO.
+     - The rehearsal's sign-off with ``[frozen]`` at both levels, and ``make eco``'s flat timing and tile budgets.
+   * - S4
+     - high
+     - A tile ECO written to its own folders never reaches the top, which reads the tile's views and power from the tile's main build, so the block would ship the old tile or fail its levels check.
+     - Every tile change runs the top's ECO stage on the changed tile's abstract, views and stream, merges the stream again and signs off the top with the changed tile as its macro and the tile change's sign-off report.
+     - The rehearsal, which carries a tile change through the top's stage and sign-off.
+   * - S5
+     - medium
+     - A rehearsal with a gate alone never tries a spare flop, which needs a clock connection to a leaf (possibly on M5 and M6), retimes that leaf's sinks, and may sit behind ``scan_in``, where hold is +1.3 ps at FF.
+     - Each level's rehearsal also clocks a spare flop from its nearest leaf and stitches it into the nearest chain behind a spare inverter, and is checked for hold at FF in both modes, the ``scan_in`` budget, the scan shift and the layers changed.
+     - ``make eco`` on ``eco/rehearsal``, ``runs/eco_rehearsal.rst``.

@@ -1,4 +1,4 @@
-.PHONY: eco eco-tile eco-top eco-signoff eco-checks
+.PHONY: eco eco-source eco-tile eco-top eco-signoff eco-checks
 
 # metal-only changes on the final layouts of both levels
 # A change lives in eco/NAME: a change file for each level (dec_tile.eco,
@@ -13,6 +13,32 @@ ECO_TOP := $(ECO_DIR)/top
 ECO_TOP_LAYER := M4
 
 eco: eco-signoff eco-checks
+
+# RTL or test edits: the sources copied and patched, and both levels
+# synthesized from the copy, which the change's configurations then name
+ECO_PATCH := $(wildcard $(ECO_SOURCES)/rtl.patch)
+ECO_SRC := $(ECO_DIR)/src
+eco-source: $(if $(ECO_PATCH),$(ECO_DIR)/synth/dec_tile/dec_tile.v $(ECO_DIR)/synth/dec_top/dec_top.v)
+
+$(ECO_SRC)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv designs/*.json) design.json
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb designs design.json $(ECO_SRC)
+	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	sed -i 's|"rtl/|"$(ECO_SRC)/rtl/|g; s|"tb/|"$(ECO_SRC)/tb/|g' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
+	touch $@
+
+$(ECO_DIR)/synth/dec_tile/dec_tile.v: $(ECO_SRC)/patched $(TILE_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_logged,$(@D)/synth.log,env SYNTH_TOP=dec_tile SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	    SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_SOURCES="$(addprefix $(ECO_SRC)/,$(TILE_RTL))" SYNTH_SDC=$(TILE_SDC) $(SYNTH))
+
+$(ECO_DIR)/synth/dec_top/dec_top.v: $(ECO_SRC)/patched $(TOP)/synth/dec_tile.lib $(TOP_SDC) tools/synth.tcl \
+    tools/tools.mk
+	@mkdir -p $(@D)
+	$(call run_logged,$(@D)/synth.log,env SYNTH_TOP=dec_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	    SYNTH_LIBS="$(SLOW_LIBS) $(TOP)/synth/dec_tile.lib" SYNTH_SOURCES="$(addprefix $(ECO_SRC)/,$(TOP_RTL))" \
+	    SYNTH_SDC=$(TOP_SDC) $(SYNTH))
 
 # the tile: the change, then the final views as the tile flow writes them
 eco-tile: $(ECO_TILE)/final.gds $(foreach corner,SS TT FF,$(ECO_TILE)/dec_tile_$(corner).lib)
@@ -66,7 +92,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_TILE)/final.gds flow/top/gds.py
 
 # sign-off of each level with the change's own configuration, the tile first,
 # since the top's configuration reads the tile's report
-eco-signoff: eco-tile eco-top
+eco-signoff: eco-source eco-tile eco-top
 	signoff run $(ECO_SOURCES)/dec_tile.toml -j $(THREADS) --out $(ECO_DIR)/signoff/dec_tile
 	signoff run $(ECO_SOURCES)/dec_top.toml -j $(THREADS) --out $(ECO_DIR)/signoff/dec_top
 
