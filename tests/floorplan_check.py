@@ -37,6 +37,17 @@ CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FILL = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+
+SPARE_CELLS = (("aoi22_0", "AOI22xp5"), ("oai22_0", "OAI22xp5"), ("xnor2_0", "XNOR2xp5"), ("buf_0", "BUFx2"),
+               ("inv_0", "INVx2"), ("inv_1", "INVx2"), ("nand2_0", "NAND2xp5"), ("nand2_1", "NAND2xp5"),
+               ("nor2_0", "NOR2xp33"), ("nor2_1", "NOR2xp33"), ("tie", "TIELOx1"), ("flop_0", "SDFHx1"),
+               ("flop_1", "SDFHx1"))
+SPARE_FLAVOUR = "_ASAP7_75t_R"
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+TILE_SPARE_GROUPS = 8
+TOP_SPARE_GROUPS = 38
+TOP_SPINE_SPARE_GROUPS = 28
 
 
 class InputError(Exception):
@@ -74,6 +85,7 @@ class Pin:
 
 @dataclass
 class Design:
+    name: str = ""
     dbu: int = 0
     die: tuple = None
     rows: list = field(default_factory=list)
@@ -291,7 +303,7 @@ def read_def(path):
     design = Design()
     sections = set()
     index = 0
-    simple = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "TRACKS", "GCELLGRID", "HISTORY"}
+    simple = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TECHNOLOGY", "TRACKS", "GCELLGRID", "HISTORY"}
     skipped = {"VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "FILLS", "STYLES", "SCANCHAINS", "BLOCKAGES"}
     while index < len(tokens):
         keyword = tokens[index]
@@ -300,6 +312,9 @@ def read_def(path):
             break
         if keyword in simple:
             _, index = statement(tokens, index)
+        elif keyword == "DESIGN":
+            words, index = statement(tokens, index)
+            design.name = words[1] if len(words) > 1 else ""
         elif keyword == "UNITS":
             words, index = statement(tokens, index)
             design.dbu = int(words[3])
@@ -391,6 +406,7 @@ class Level:
         self.sites = sites
         self.dbu = design.dbu
         self.results = []
+        self.spares = None
         for component in design.components.values():
             if component.master not in masters:
                 raise InputError(f"master {component.master} of {component.name} is in no LEF file")
@@ -586,6 +602,60 @@ class Level:
                     off.append(name)
             self.report(bool(names) and not off, f"{label} {kind} on scan_en",
                         f"{len(names) - len(off)} of {len(names)}" + (f" (e.g. {off[0]})" if off else ""))
+
+
+class Spares:
+    def __init__(self, level, used):
+        self.groups = {}
+        self.strays = []
+        for name, component in level.design.components.items():
+            if not name.startswith("spare_"):
+                continue
+            found = SPARE_NAME.match(name)
+            if found is None:
+                self.strays.append(name)
+                continue
+            self.groups.setdefault(int(found.group(1)), {})[found.group(2)] = component
+        known = {component.name for _, _, component in self.members()}
+        unknown = sorted(used - known)
+        if unknown:
+            raise InputError(f"spares named as used are no spares of the DEF: {', '.join(unknown[:4])}")
+        self.used = used
+
+    def members(self):
+        for number, cells in sorted(self.groups.items()):
+            for suffix, component in sorted(cells.items()):
+                yield number, suffix, component
+
+    def names(self):
+        return {component.name for _, _, component in self.members()} | set(self.strays)
+
+    def idle_flops(self):
+        return {component.name for _, suffix, component in self.members()
+                if suffix.startswith("flop_") and component.name not in self.used}
+
+
+def read_used(path):
+    # the change file's other lines are the ECO stage's; only its use lines name spares
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read change file {path}: {error}")
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] != "use":
+            continue
+        if len(words) != 2:
+            raise InputError(f"{path}:{number}: a use line names one spare, found '{line.strip()}'")
+        used.add(words[1])
+    return used
+
+
+def listed(problems):
+    if not problems:
+        return ""
+    return f" ({'; '.join(problems[:3])}{' ...' if len(problems) > 3 else ''})"
 
 
 def layer_number(layer):
@@ -951,19 +1021,136 @@ def check_settings(level, scripts, routing_limit, grid_layer):
         level.report(False, "power grid in the DEF", "no special wiring in the DEF")
 
 
+def check_spare_groups(level, label, planned):
+    groups = level.spares.groups
+    missing = [f"spare_{number}" for number in range(planned) if number not in groups]
+    beyond = [f"spare_{number}" for number in sorted(groups) if number >= planned]
+    level.report(not missing and not beyond, f"{label} spare groups",
+                 f"{len(groups)} groups, {planned} planned (spare_0 to spare_{planned - 1})"
+                 + (f", missing {', '.join(missing[:4])}" if missing else "")
+                 + (f", beyond the plan {', '.join(beyond[:4])}" if beyond else ""))
+
+
+def check_spine_groups(level):
+    boxes = [level.box(level.design.components[f"u_tile_{k}"]) for k in range(TILES)]
+    low = max(box[3] for box in boxes[4:])
+    high = min(box[1] for box in boxes[:4])
+    inside = 0
+    for cells in level.spares.groups.values():
+        placed = [level.box(component) for component in cells.values()]
+        inside += all(y1 >= low and y2 <= high for _, y1, _, y2 in placed)
+    level.report(inside >= TOP_SPINE_SPARE_GROUPS, "top spare groups in the spine",
+                 f"{inside} of {len(level.spares.groups)} groups wholly between y {level.um(low):.3f} and "
+                 f"{level.um(high):.3f} um, at least {TOP_SPINE_SPARE_GROUPS}")
+
+
+def check_spare_cells(level, label):
+    planned = {suffix for suffix, _ in SPARE_CELLS}
+    wrong = [f"{name} belongs to no group" for name in sorted(level.spares.strays)]
+    whole = 0
+    for number, cells in sorted(level.spares.groups.items()):
+        problems = []
+        for suffix, cell in SPARE_CELLS:
+            name = f"spare_{number}_{suffix}"
+            component = cells.get(suffix)
+            if component is None:
+                problems.append(f"{name} missing")
+            elif component.master != cell + SPARE_FLAVOUR:
+                problems.append(f"{name} is {component.master}, not {cell}{SPARE_FLAVOUR}")
+            elif component.status not in ("PLACED", "FIXED"):
+                problems.append(f"{name} is {component.status}")
+        problems += [f"spare_{number}_{suffix} is no cell of a group" for suffix in sorted(cells) if suffix not in planned]
+        whole += not problems
+        wrong += problems
+    level.report(bool(level.spares.groups) and not wrong, f"{label} spare group cells",
+                 f"{whole} of {len(level.spares.groups)} groups hold exactly their {len(SPARE_CELLS)} cells "
+                 f"of the R flavour" + listed(wrong))
+
+
+def pins_of(level, component, direction):
+    return [pin for pin, found in level.masters[component.master].pins.items() if found == direction]
+
+
+def check_spare_ties(level, label):
+    spares = level.spares
+    problems = []
+    inputs = 0
+    tied = 0
+    for number, cells in sorted(spares.groups.items()):
+        net = f"spare_{number}_low"
+        tie = cells.get("tie")
+        if tie is None:
+            problems.append(f"spare_{number} has no tie cell")
+        else:
+            driven = sorted({str(level.net_of.get((tie.name, pin))) for pin in pins_of(level, tie, "OUTPUT")})
+            if driven != [net]:
+                problems.append(f"{tie.name} drives {', '.join(driven)}, not {net}")
+        for suffix, component in sorted(cells.items()):
+            if suffix == "tie" or component.name in spares.used:
+                continue
+            for pin in pins_of(level, component, "INPUT"):
+                inputs += 1
+                found = level.net_of.get((component.name, pin))
+                if found == net:
+                    tied += 1
+                else:
+                    problems.append(f"{component.name} {pin} on {found or 'no net'}")
+        group = {component.name for component in cells.values()}
+        problems += [f"{net} also reaches {owner} {pin}" for owner, pin in level.design.nets.get(net, [])
+                     if owner not in group]
+    level.report(bool(spares.groups) and not problems, f"{label} spare inputs on their tie nets",
+                 f"{tied} of {inputs} inputs of unused spares on their group's spare_N_low from its TIELOx1"
+                 + (f", {len(spares.used)} spares in use left out" if spares.used else "") + listed(problems))
+
+
+def check_spare_outputs(level, label):
+    spares = level.spares
+    outputs = 0
+    driving = []
+    for _, suffix, component in spares.members():
+        if suffix == "tie" or component.name in spares.used:
+            continue
+        for pin in pins_of(level, component, "OUTPUT"):
+            outputs += 1
+            net = level.net_of.get((component.name, pin))
+            if net is not None:
+                driving.append(f"{component.name} {pin} drives {net}")
+    level.report(outputs > 0 and not driving, f"{label} spare outputs open",
+                 f"{outputs - len(driving)} of {outputs} outputs of unused spares on no net"
+                 + (f", {len(spares.used)} spares in use left out" if spares.used else "") + listed(driving))
+
+
+def check_spares(level, label):
+    if label == "tile":
+        check_spare_groups(level, label, TILE_SPARE_GROUPS)
+    else:
+        check_spare_groups(level, label, TOP_SPARE_GROUPS)
+        check_spine_groups(level)
+    check_spare_cells(level, label)
+    check_spare_ties(level, label)
+    check_spare_outputs(level, label)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed tile or top.")
     parser.add_argument("level", choices=("tile", "top"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="platform LEF files, and the tile LEF for the top")
     parser.add_argument("--flow", nargs="+", required=True, help="flow scripts that hold the settings")
+    parser.add_argument("--spares", action="store_true", help="hold the spare groups of a routed level")
+    parser.add_argument("--spares-used", metavar="FILE", help="change file whose 'use NAME' lines name spares in use")
     arguments = parser.parse_args()
+    if arguments.spares_used and not arguments.spares:
+        parser.error("--spares-used goes with --spares")
 
     try:
         masters, sites = read_lef(arguments.lef)
         scripts = read_scripts(arguments.flow)
         design = read_def(arguments.def_file)
         level = Level(design, masters, sites)
+        if arguments.spares:
+            used = read_used(arguments.spares_used) if arguments.spares_used else set()
+            level.spares = Spares(level, used)
         print(f"{arguments.level} {arguments.def_file}: {len(design.components)} components, {len(design.pins)} pins, "
               f"{len(design.nets)} nets, die {level.um(design.die[2] - design.die[0]):.3f} x "
               f"{level.um(design.die[3] - design.die[1]):.3f} um")
@@ -973,6 +1160,8 @@ def main():
         else:
             check_top(level, scripts, sites)
             check_settings(level, scripts, TOP_LAYER_LIMIT, TOP_GRID_LAYER)
+        if level.spares is not None:
+            check_spares(level, arguments.level)
     except InputError as error:
         print(f"FAIL input: {error}")
         return 2
