@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -48,6 +49,9 @@ SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 TILE_SPARE_GROUPS = 8
 TOP_SPARE_GROUPS = 38
 TOP_SPINE_SPARE_GROUPS = 28
+SPARE_KINDS = tuple(dict.fromkeys(suffix.rsplit("_", 1)[0] for suffix, _ in SPARE_CELLS if suffix != "tie"))
+TILE_SPARE_REACH = 15.0
+TOP_SPARE_REACH = 25.0
 
 
 class InputError(Exception):
@@ -1120,6 +1124,61 @@ def check_spare_outputs(level, label):
                  + (f", {len(spares.used)} spares in use left out" if spares.used else "") + listed(driving))
 
 
+def nearest(sources, x, y):
+    # sources sorted by x; a source further off in x than the best so far ends the walk that way
+    xs = [point[0] for point, _ in sources]
+    start = bisect.bisect_left(xs, x)
+    best, name = math.inf, None
+    for step, stop in ((1, len(sources)), (-1, -1)):
+        index = start if step == 1 else start - 1
+        while index != stop:
+            (sx, sy), source = sources[index]
+            if abs(sx - x) >= best:
+                break
+            distance = abs(sx - x) + abs(sy - y)
+            if distance < best:
+                best, name = distance, source
+            index += step
+    return best, name
+
+
+def check_spare_reach(level, label, limit):
+    # centres are kept in doubled database units, so that they stay whole
+    def centre(component):
+        x1, y1, x2, y2 = level.box(component)
+        return x1 + x2, y1 + y2
+
+    spares = level.spares
+    sources = {kind: [] for kind in SPARE_KINDS}
+    for _, suffix, component in spares.members():
+        kind = suffix.rsplit("_", 1)[0]
+        if kind in sources and component.status in ("PLACED", "FIXED"):
+            sources[kind].append((centre(component), component.name))
+    skipped = spares.names()
+    cells = []
+    for name, component in level.design.components.items():
+        master = level.masters[component.master]
+        if name in skipped or component.status not in ("PLACED", "FIXED") or FILL.match(component.master) \
+                or TAP.match(component.master) or master.kind.startswith("BLOCK"):
+            continue
+        cells.append((centre(component), name))
+
+    for kind in SPARE_KINDS:
+        found = sorted(sources[kind])
+        if not found or not cells:
+            level.report(False, f"{label} spare reach, {kind}", f"{len(found)} spares of this type, {len(cells)} cells")
+            continue
+        worst, cell, spare = -1, None, None
+        for (x, y), name in cells:
+            distance, source = nearest(found, x, y)
+            if distance > worst:
+                worst, cell, spare = distance, name, source
+        distance = level.um(worst) / 2
+        level.report(distance <= limit, f"{label} spare reach, {kind}",
+                     f"worst {distance:.2f} um, from {cell} to {spare}, over {len(cells)} cells and {len(found)} spares, "
+                     f"limit {limit} um (Manhattan, centre to centre)")
+
+
 def check_spares(level, label):
     if label == "tile":
         check_spare_groups(level, label, TILE_SPARE_GROUPS)
@@ -1129,6 +1188,7 @@ def check_spares(level, label):
     check_spare_cells(level, label)
     check_spare_ties(level, label)
     check_spare_outputs(level, label)
+    check_spare_reach(level, label, TILE_SPARE_REACH if label == "tile" else TOP_SPARE_REACH)
 
 
 def main():
