@@ -575,11 +575,27 @@ class Level:
         longest = max(lengths) if lengths else 0
         self.report(bool(lengths) and longest <= CHAIN_LIMIT, f"{label} chain length",
                     f"longest {longest} flops, limit {CHAIN_LIMIT}, lengths {sorted(set(lengths))}")
-        doubled = [name for name, numbers_in in owners.items() if len(numbers_in) > 1]
-        missing = [name for name in scan_flops if name not in owners]
+        idle = self.spares.idle_flops() if self.spares else set()
+        expected = sorted(name for name in scan_flops if name not in idle)
+        doubled = sorted(name for name, numbers_in in owners.items() if len(numbers_in) > 1)
+        missing = [name for name in expected if name not in owners]
         self.report(not doubled and not missing, f"{label} flops in exactly one chain",
-                    f"{len(owners)} of {len(scan_flops)} in chains, {len(missing)} in none, {len(doubled)} in several"
+                    f"{len(expected) - len(missing)} of {len(expected)} in chains, {len(missing)} in none, "
+                    f"{len(doubled)} in several" + (f", {len(idle)} unused spare flops not counted" if self.spares else "")
                     + (f" (e.g. {(missing + doubled)[0]})" if missing or doubled else ""))
+        if self.spares is not None:
+            self.outside_chains(owners, idle, label)
+
+    def outside_chains(self, owners, idle, label):
+        outside = [name for name in self.flops() if name not in owners]
+        stitched = [f"spare flop {name} on chain {owners[name][0]}" for name in sorted(idle) if name in owners]
+        loose = [f"{name} outside the chains and no spare" for name in outside
+                 if name not in idle and not name.startswith("spare_")]
+        used = [f"spare flop {name} in use and outside the chains" for name in outside
+                if name not in idle and name.startswith("spare_")]
+        self.report(not stitched and not loose and not used, f"{label} flops outside the chains are the spare flops",
+                    f"{len(outside)} flops outside the chains, {len(idle)} unused spare flops"
+                    + listed(stitched + loose + used))
 
     def scan_flops_check(self, label):
         flops = self.flops()
@@ -595,7 +611,9 @@ class Level:
             self.report(False, f"{label} test enables on scan_en", "no scan_en port")
             return
         gates = sorted(name for name, component in self.design.components.items() if CLOCK_GATE.match(component.master))
-        for kind, names in (("clock gate SE", gates), ("scan flop SE", scan_flops)):
+        idle = self.spares.idle_flops() if self.spares else set()
+        flops = [name for name in scan_flops if name not in idle]
+        for kind, names in (("clock gate SE", gates), ("scan flop SE", flops)):
             off = []
             for name in names:
                 net = self.net_of.get((name, "SE"))
@@ -604,8 +622,14 @@ class Level:
                     source, inverted, _ = self.trace_back(net, None)
                 if source != ("PIN", "scan_en") or inverted % 2:
                     off.append(name)
-            self.report(bool(names) and not off, f"{label} {kind} on scan_en",
-                        f"{len(names) - len(off)} of {len(names)}" + (f" (e.g. {off[0]})" if off else ""))
+            figure = f"{len(names) - len(off)} of {len(names)}"
+            if kind == "scan flop SE" and self.spares is not None:
+                # the unused spare flops are held to their tie cell instead
+                loose = sorted(name for name in idle
+                               if self.net_of.get((name, "SE")) != f"spare_{SPARE_NAME.match(name).group(1)}_low")
+                off += [f"spare flop {name} with SE off its tie net" for name in loose]
+                figure += f", SE of {len(idle) - len(loose)} of {len(idle)} unused spare flops tied low instead"
+            self.report(bool(names) and not off, f"{label} {kind} on scan_en", figure + (f" (e.g. {off[0]})" if off else ""))
 
 
 class Spares:
@@ -740,9 +764,14 @@ def check_tile(level):
         cell_area += master.width * master.height
     core_area = sum(um(r[2] - r[0]) * um(r[3] - r[1]) for r in rows)
     utilization = 100.0 * cell_area / core_area
+    counted = ""
+    if level.spares is not None:
+        spares = [component for _, _, component in level.spares.members()]
+        spare_area = sum(level.masters[c.master].width * level.masters[c.master].height for c in spares)
+        counted = f", {len(spares)} spare cells of {spare_area:.1f} um2 among them"
     level.report(abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.2f}% ({cell_area:.1f} of {core_area:.1f} um2), target {TILE_UTILIZATION}% within "
-                 f"{TILE_UTILIZATION_TOLERANCE} points")
+                 f"{utilization:.2f}% ({cell_area:.1f} of {core_area:.1f} um2{counted}), target {TILE_UTILIZATION}% "
+                 f"within {TILE_UTILIZATION_TOLERANCE} points")
 
     # pin sides and layers
     functional = [pin for pin in design.pins.values()
@@ -1104,7 +1133,7 @@ def check_spare_ties(level, label):
                      if owner not in group]
     level.report(bool(spares.groups) and not problems, f"{label} spare inputs on their tie nets",
                  f"{tied} of {inputs} inputs of unused spares on their group's spare_N_low from its TIELOx1"
-                 + (f", {len(spares.used)} spares in use left out" if spares.used else "") + listed(problems))
+                 + (f", {len(spares.used)} in use left out" if spares.used else "") + listed(problems))
 
 
 def check_spare_outputs(level, label):
@@ -1121,7 +1150,7 @@ def check_spare_outputs(level, label):
                 driving.append(f"{component.name} {pin} drives {net}")
     level.report(outputs > 0 and not driving, f"{label} spare outputs open",
                  f"{outputs - len(driving)} of {outputs} outputs of unused spares on no net"
-                 + (f", {len(spares.used)} spares in use left out" if spares.used else "") + listed(driving))
+                 + (f", {len(spares.used)} in use left out" if spares.used else "") + listed(driving))
 
 
 def nearest(sources, x, y):
