@@ -52,6 +52,9 @@ TOP_SPINE_SPARE_GROUPS = 28
 SPARE_KINDS = tuple(dict.fromkeys(suffix.rsplit("_", 1)[0] for suffix, _ in SPARE_CELLS if suffix != "tie"))
 TILE_SPARE_REACH = 15.0
 TOP_SPARE_REACH = 25.0
+SPARE_OBSTRUCTION_LAYERS = ("M1", "M2")
+ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True)}
 
 
 class InputError(Exception):
@@ -411,6 +414,7 @@ class Level:
         self.dbu = design.dbu
         self.results = []
         self.spares = None
+        self.unreadable = False
         for component in design.components.values():
             if component.master not in masters:
                 raise InputError(f"master {component.master} of {component.name} is in no LEF file")
@@ -441,6 +445,10 @@ class Level:
     def report(self, passed, item, figure):
         self.results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {item}: {figure}")
+
+    def cannot_read(self, item, problem):
+        self.unreadable = True
+        self.report(False, item, problem)
 
     def box(self, component):
         master = self.masters[component.master]
@@ -1208,7 +1216,209 @@ def check_spare_reach(level, label, limit):
                      f"limit {limit} um (Manhattan, centre to centre)")
 
 
-def check_spares(level, label):
+def read_abstract(path, macro):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    found = False
+    size = None
+    obstructions = {layer: [] for layer in SPARE_OBSTRUCTION_LAYERS}
+    inside = in_obstruction = False
+    layer = None
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "MACRO":
+            inside = words[1:2] == [macro]
+            found |= inside
+        elif not inside:
+            continue
+        elif keyword == "SIZE" and not in_obstruction:
+            if len(words) != 4 or words[2] != "BY":
+                raise InputError(f"{path}:{number}: unparsed SIZE line")
+            size = (float(words[1]), float(words[3]))
+        elif keyword == "OBS":
+            in_obstruction = True
+        elif not in_obstruction:
+            if keyword == "END" and words[1:] == [macro]:
+                inside = False
+        elif keyword == "END":
+            in_obstruction = False
+        elif keyword == "LAYER":
+            layer = words[1]
+        elif layer in obstructions and keyword in ("RECT", "POLYGON"):
+            values = words[3:] if words[1:2] == ["MASK"] else words[1:]
+            if keyword == "POLYGON" or len(values) != 4:
+                raise InputError(f"{path}:{number}: unparsed obstruction on {layer}: '{line.strip()}'")
+            obstructions[layer].append(tuple(float(value) for value in values))
+    if not found:
+        raise InputError(f"{path} has no macro {macro}")
+    if size is None:
+        raise InputError(f"{path}: macro {macro} has no SIZE")
+    return size, obstructions
+
+
+def uncovered(box, rects):
+    pieces = [box]
+    for rx1, ry1, rx2, ry2 in rects:
+        left = []
+        for x1, y1, x2, y2 in pieces:
+            if rx1 >= x2 or rx2 <= x1 or ry1 >= y2 or ry2 <= y1:
+                left.append((x1, y1, x2, y2))
+                continue
+            if x1 < rx1:
+                left.append((x1, y1, rx1, y2))
+            if rx2 < x2:
+                left.append((rx2, y1, x2, y2))
+            if y1 < ry1:
+                left.append((max(x1, rx1), y1, min(x2, rx2), ry1))
+            if ry2 < y2:
+                left.append((max(x1, rx1), ry2, min(x2, rx2), y2))
+        pieces = left
+    return pieces
+
+
+def check_spare_abstract(level, label, path):
+    item = f"{label} spares under the abstract's obstructions on {' and '.join(SPARE_OBSTRUCTION_LAYERS)}"
+    name = level.design.name
+    try:
+        size, obstructions = read_abstract(path, name)
+    except InputError as error:
+        level.cannot_read(item, str(error))
+        return
+    die = level.design.die
+    width, height = level.um(die[2] - die[0]), level.um(die[3] - die[1])
+    problems = []
+    if abs(size[0] - width) > 0.5 / level.dbu or abs(size[1] - height) > 0.5 / level.dbu:
+        problems.append(f"{name} is {size[0]:.3f} x {size[1]:.3f} um in the abstract, {width:.3f} x {height:.3f} in the DEF")
+
+    # the abstract's origin is the die's lower left corner
+    rects = {layer: [tuple(round(value * level.dbu) for value in rect) for rect in found]
+             for layer, found in obstructions.items()}
+    spares = [component for _, _, component in level.spares.members()]
+    under = 0
+    for component in spares:
+        x1, y1, x2, y2 = level.box(component)
+        box = (x1 - die[0], y1 - die[1], x2 - die[0], y2 - die[1])
+        open_layers = [layer for layer in SPARE_OBSTRUCTION_LAYERS if uncovered(box, rects[layer])]
+        under += not open_layers
+        problems += [f"{component.name} not wholly under {layer}" for layer in open_layers]
+    level.report(bool(spares) and not problems, item,
+                 f"{under} of {len(spares)} spares of {name} in {path}" + listed(problems))
+
+
+def check_spare_gds(level, label, path):
+    item = f"{label} spares in the GDS"
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        level.report(False, item, f"{sys.executable} cannot import klayout.db ({error}); the check reads the GDS "
+                                  f"with the Python that holds it, $PYTHON_EXE")
+        return
+    if not Path(path).is_file():
+        level.cannot_read(item, f"cannot read {path}: no such file")
+        return
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        level.cannot_read(item, f"cannot read {path}: {error}")
+        return
+    name = level.design.name
+    cell = layout.cell(name)
+    if cell is None:
+        level.cannot_read(item, f"{path} has no cell {name}")
+        return
+
+    # the level's own references, as master, rotation, mirror and origin in the GDS's units
+    references = set()
+    for instance in cell.each_inst():
+        trans = instance.trans
+        steps = [(0, 0)]
+        if instance.is_regular_array():
+            steps = [(i * instance.a.x + j * instance.b.x, i * instance.a.y + j * instance.b.y)
+                     for i in range(instance.na) for j in range(instance.nb)]
+        for dx, dy in steps:
+            references.add((instance.cell.name, trans.angle, trans.is_mirror(), trans.disp.x + dx, trans.disp.y + dy))
+
+    problems = []
+    for master in sorted({component.master for _, _, component in level.spares.members()}):
+        found = layout.cell(master)
+        if found is None or found.is_empty():
+            problems.append(f"master {master} has no layout")
+    spares = [component for _, _, component in level.spares.members()]
+    placed = 0
+    for component in spares:
+        master = level.masters[component.master]
+        if component.orient not in ORIENTATIONS:
+            raise InputError(f"unknown orientation {component.orient} of {component.name}")
+        rotation, mirror = ORIENTATIONS[component.orient]
+        shape = db.DTrans(rotation, mirror, 0, 0) * db.DBox(0, 0, master.width, master.height)
+        x = round((level.um(component.x) - shape.left) / layout.dbu)
+        y = round((level.um(component.y) - shape.bottom) / layout.dbu)
+        if (component.master, rotation, mirror, x, y) in references:
+            placed += 1
+        else:
+            problems.append(f"no {component.master} at {level.um(component.x):.3f} {level.um(component.y):.3f} "
+                            f"{component.orient} for {component.name}")
+    level.report(bool(spares) and not problems, item,
+                 f"{placed} of {len(spares)} spares placed as in the DEF in cell {name} of {path}" + listed(problems))
+
+
+def check_spare_netlist(level, label, path):
+    item = f"{label} spares in the hand-off netlist"
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        level.cannot_read(item, f"cannot read {path}: {error.strerror}")
+        return
+    name = level.design.name
+    header = re.search(rf"^\s*module\s+{re.escape(name)}\b", text, re.M)
+    end = text.find("endmodule", header.end()) if header else -1
+    if end < 0:
+        level.cannot_read(item, f"{path} has no module {name}")
+        return
+    body = text[header.end():end]
+    instances = {}
+    problems = []
+    for found in re.finditer(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\)\s*;", body, re.M | re.S):
+        master, instance, connections = found.groups()
+        if instance in instances:
+            problems.append(f"{instance} twice")
+        pins = {pin: net.lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections)}
+        instances[instance] = (master, pins)
+
+    spares = level.spares
+    whole = 0
+    for _, suffix, component in spares.members():
+        if component.name not in instances:
+            problems.append(f"{component.name} missing")
+            continue
+        master, pins = instances.pop(component.name)
+        if master != component.master:
+            problems.append(f"{component.name} is {master}, not {component.master}")
+            continue
+        wrong = []
+        if component.name not in spares.used:
+            net = f"spare_{SPARE_NAME.match(component.name).group(1)}_low"
+            tied = pins_of(level, component, "OUTPUT" if suffix == "tie" else "INPUT")
+            wrong = [f"{component.name} {pin} on {pins.get(pin) or 'no net'}, not {net}" for pin in tied
+                     if pins.get(pin) != net]
+            if suffix != "tie":
+                wrong += [f"{component.name} {pin} drives {pins[pin]}" for pin in pins_of(level, component, "OUTPUT")
+                          if pins.get(pin)]
+        whole += not wrong
+        problems += wrong
+    problems += [f"{instance} not in the DEF" for instance in sorted(instances)]
+    count = sum(1 for _ in spares.members())
+    level.report(count > 0 and not problems, item,
+                 f"{whole} of {count} spares in module {name} of {path} with their master and tie net" + listed(problems))
+
+
+def check_spares(level, label, arguments):
     if label == "tile":
         check_spare_groups(level, label, TILE_SPARE_GROUPS)
     else:
@@ -1218,6 +1428,9 @@ def check_spares(level, label):
     check_spare_ties(level, label)
     check_spare_outputs(level, label)
     check_spare_reach(level, label, TILE_SPARE_REACH if label == "tile" else TOP_SPARE_REACH)
+    check_spare_abstract(level, label, arguments.abstract)
+    check_spare_gds(level, label, arguments.gds)
+    check_spare_netlist(level, label, arguments.netlist)
 
 
 def main():
@@ -1228,9 +1441,15 @@ def main():
     parser.add_argument("--flow", nargs="+", required=True, help="flow scripts that hold the settings")
     parser.add_argument("--spares", action="store_true", help="hold the spare groups of a routed level")
     parser.add_argument("--spares-used", metavar="FILE", help="change file whose 'use NAME' lines name spares in use")
+    parser.add_argument("--abstract", metavar="LEF", help="the level's abstract, with --spares")
+    parser.add_argument("--gds", help="the level's layout stream, with --spares")
+    parser.add_argument("--netlist", help="the level's hand-off netlist, with --spares")
     arguments = parser.parse_args()
-    if arguments.spares_used and not arguments.spares:
-        parser.error("--spares-used goes with --spares")
+    views = {"--abstract": arguments.abstract, "--gds": arguments.gds, "--netlist": arguments.netlist}
+    if arguments.spares and not all(views.values()):
+        parser.error(f"--spares needs {', '.join(option for option, value in views.items() if not value)}")
+    if not arguments.spares and (arguments.spares_used or any(views.values())):
+        parser.error("--spares-used, --abstract, --gds and --netlist go with --spares")
 
     try:
         masters, sites = read_lef(arguments.lef)
@@ -1250,7 +1469,7 @@ def main():
             check_top(level, scripts, sites)
             check_settings(level, scripts, TOP_LAYER_LIMIT, TOP_GRID_LAYER)
         if level.spares is not None:
-            check_spares(level, arguments.level)
+            check_spares(level, arguments.level, arguments)
     except InputError as error:
         print(f"FAIL input: {error}")
         return 2
@@ -1260,6 +1479,8 @@ def main():
 
     failed = level.results.count(False)
     print(f"{arguments.level}: {len(level.results) - failed} of {len(level.results)} items pass")
+    if level.unreadable:
+        return 2
     return 0 if level.results and not failed else 1
 
 
