@@ -240,7 +240,7 @@ signoff: tile top handoff
 	signoff run signoff/dec_tile.toml -j $(THREADS)
 	signoff run signoff/dec_top.toml -j $(THREADS)
 	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check \
-	    CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def \
+	    CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def CHECK_SPARES=yes \
 	    SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
 	    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v
 	$(MAKE) power-report

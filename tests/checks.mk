@@ -22,13 +22,34 @@ CHECK_TILE_DEF ?= build/tile/3_place.def
 CHECK_TOP_DEF ?= build/top/placed.def
 CHECK_TOP_TILE_LEF ?= $(TOP_TILE_LEF)
 
+# Spare groups of the routed levels, held when CHECK_SPARES is yes against the
+# hand-off set's abstract, GDS and netlist. The placed designs that CI checks
+# have none, so it is off by default. CHECK_SPARES_USED names a change file
+# whose use lines name the spares that a change takes.
+CHECK_SPARES ?= no
+CHECK_SPARES_USED ?=
+CHECK_HANDOFF ?= build/handoff
+CHECK_TILE_ABSTRACT ?= $(CHECK_HANDOFF)/dec_tile.lef
+CHECK_TILE_GDS ?= $(CHECK_HANDOFF)/dec_tile.gds
+CHECK_TILE_NETLIST ?= $(CHECK_HANDOFF)/dec_tile.v
+CHECK_TOP_ABSTRACT ?= $(CHECK_HANDOFF)/dec_top.lef
+CHECK_TOP_GDS ?= $(CHECK_HANDOFF)/dec_top.gds
+CHECK_TOP_NETLIST ?= $(CHECK_HANDOFF)/dec_top.v
+# the GDS is read through klayout.db, which the layout Python holds
+CHECK_SPARES_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_FLOORPLAN_PYTHON = $(if $(filter yes,$(CHECK_SPARES)),$(CHECK_SPARES_PYTHON),$(CHECKS_PYTHON))
+check_spares = $(if $(filter yes,$(CHECK_SPARES)),--spares --abstract $(1) --gds $(2) --netlist $(3) \
+    $(if $(CHECK_SPARES_USED),--spares-used $(CHECK_SPARES_USED)))
+
 floorplan-check-tile:
-	$(call check_logged,$(CHECKS)/floorplan_tile.log,$(CHECKS_PYTHON) tests/floorplan_check.py tile $(CHECK_TILE_DEF) \
-	    --lef $(CHECKS_LEFS) --flow $(wildcard flow/tile/*.tcl))
+	$(call check_logged,$(CHECKS)/floorplan_tile.log,$(CHECK_FLOORPLAN_PYTHON) tests/floorplan_check.py tile \
+	    $(CHECK_TILE_DEF) --lef $(CHECKS_LEFS) --flow $(wildcard flow/tile/*.tcl) \
+	    $(call check_spares,$(CHECK_TILE_ABSTRACT),$(CHECK_TILE_GDS),$(CHECK_TILE_NETLIST)))
 
 floorplan-check-top:
-	$(call check_logged,$(CHECKS)/floorplan_top.log,$(CHECKS_PYTHON) tests/floorplan_check.py top $(CHECK_TOP_DEF) \
-	    --lef $(CHECKS_LEFS) $(CHECK_TOP_TILE_LEF) --flow $(wildcard flow/top/*.tcl))
+	$(call check_logged,$(CHECKS)/floorplan_top.log,$(CHECK_FLOORPLAN_PYTHON) tests/floorplan_check.py top \
+	    $(CHECK_TOP_DEF) --lef $(CHECKS_LEFS) $(CHECK_TOP_TILE_LEF) --flow $(wildcard flow/top/*.tcl) \
+	    $(call check_spares,$(CHECK_TOP_ABSTRACT),$(CHECK_TOP_GDS),$(CHECK_TOP_NETLIST)))
 
 # the kit's cell models for every threshold voltage, made from its RVT models at run time
 CELL_MODEL_FILES := $(addprefix $(CHECKS_PLATFORM)/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
