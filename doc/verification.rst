@@ -97,7 +97,11 @@ make target              script                             what it holds
 ``floorplan-check-*``    ``tests/floorplan_check.py``       outline, utilization, pin sides and layers, the top's supply pads
                                                             on the bumps, tile orientation, channels, margins, keep-outs,
                                                             root gate by ``clk``, scan flops and chains, routing and grid
-                                                            layers of the flow scripts
+                                                            layers of the flow scripts; on the final layouts
+                                                            (``CHECK_SPARES=yes``) also the spare groups: their count, cells,
+                                                            tie nets and open outputs, each type within reach of every cell,
+                                                            the unused spare flops as the only flops off the chains, and the
+                                                            spares in the abstract, GDS and hand-off netlist
 ``scan-shift-*``         ``tests/scan_shift/``              a pattern shifted through every chain of the netlist arrives
                                                             after the chain's length, with its inversions
 ``xprop``                ``tests/xprop/``                   four-state runs of the RTL and the netlists: no control output is
