@@ -672,7 +672,7 @@ class Spares:
 
 
 def read_used(path):
-    # the change file's other lines are the ECO stage's; only its use lines name spares
+    # only the use lines are read, since the other lines of a change file belong to the ECO stage
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -1162,7 +1162,7 @@ def check_spare_outputs(level, label):
 
 
 def nearest(sources, x, y):
-    # sources sorted by x; a source further off in x than the best so far ends the walk that way
+    # the sources are sorted by x, and each way the walk stops at the first one further off in x than the best
     xs = [point[0] for point, _ in sources]
     start = bisect.bisect_left(xs, x)
     best, name = math.inf, None
