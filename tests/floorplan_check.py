@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -37,6 +38,23 @@ CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FILL = re.compile(r"^(FILLER|DECAP)")
+TAP = re.compile(r"^TAPCELL")
+
+SPARE_CELLS = (("aoi22_0", "AOI22xp5"), ("oai22_0", "OAI22xp5"), ("xnor2_0", "XNOR2xp5"), ("buf_0", "BUFx2"),
+               ("inv_0", "INVx2"), ("inv_1", "INVx2"), ("nand2_0", "NAND2xp5"), ("nand2_1", "NAND2xp5"),
+               ("nor2_0", "NOR2xp33"), ("nor2_1", "NOR2xp33"), ("tie", "TIELOx1"), ("flop_0", "SDFHx1"),
+               ("flop_1", "SDFHx1"))
+SPARE_FLAVOUR = "_ASAP7_75t_R"
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+TILE_SPARE_GROUPS = 8
+TOP_SPARE_GROUPS = 38
+TOP_SPINE_SPARE_GROUPS = 28
+SPARE_KINDS = tuple(dict.fromkeys(suffix.rsplit("_", 1)[0] for suffix, _ in SPARE_CELLS if suffix != "tie"))
+TILE_SPARE_REACH = 15.0
+TOP_SPARE_REACH = 25.0
+SPARE_OBSTRUCTION_LAYERS = ("M1", "M2")
+ORIENTATIONS = {"N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+                "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True)}
 
 
 class InputError(Exception):
@@ -74,6 +92,7 @@ class Pin:
 
 @dataclass
 class Design:
+    name: str = ""
     dbu: int = 0
     die: tuple = None
     rows: list = field(default_factory=list)
@@ -291,7 +310,7 @@ def read_def(path):
     design = Design()
     sections = set()
     index = 0
-    simple = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "TRACKS", "GCELLGRID", "HISTORY"}
+    simple = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TECHNOLOGY", "TRACKS", "GCELLGRID", "HISTORY"}
     skipped = {"VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "FILLS", "STYLES", "SCANCHAINS", "BLOCKAGES"}
     while index < len(tokens):
         keyword = tokens[index]
@@ -300,6 +319,9 @@ def read_def(path):
             break
         if keyword in simple:
             _, index = statement(tokens, index)
+        elif keyword == "DESIGN":
+            words, index = statement(tokens, index)
+            design.name = words[1] if len(words) > 1 else ""
         elif keyword == "UNITS":
             words, index = statement(tokens, index)
             design.dbu = int(words[3])
@@ -391,6 +413,8 @@ class Level:
         self.sites = sites
         self.dbu = design.dbu
         self.results = []
+        self.spares = None
+        self.unreadable = False
         for component in design.components.values():
             if component.master not in masters:
                 raise InputError(f"master {component.master} of {component.name} is in no LEF file")
@@ -421,6 +445,10 @@ class Level:
     def report(self, passed, item, figure):
         self.results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'} {item}: {figure}")
+
+    def cannot_read(self, item, problem):
+        self.unreadable = True
+        self.report(False, item, problem)
 
     def box(self, component):
         master = self.masters[component.master]
@@ -555,11 +583,27 @@ class Level:
         longest = max(lengths) if lengths else 0
         self.report(bool(lengths) and longest <= CHAIN_LIMIT, f"{label} chain length",
                     f"longest {longest} flops, limit {CHAIN_LIMIT}, lengths {sorted(set(lengths))}")
-        doubled = [name for name, numbers_in in owners.items() if len(numbers_in) > 1]
-        missing = [name for name in scan_flops if name not in owners]
+        idle = self.spares.idle_flops() if self.spares else set()
+        expected = sorted(name for name in scan_flops if name not in idle)
+        doubled = sorted(name for name, numbers_in in owners.items() if len(numbers_in) > 1)
+        missing = [name for name in expected if name not in owners]
         self.report(not doubled and not missing, f"{label} flops in exactly one chain",
-                    f"{len(owners)} of {len(scan_flops)} in chains, {len(missing)} in none, {len(doubled)} in several"
+                    f"{len(expected) - len(missing)} of {len(expected)} in chains, {len(missing)} in none, "
+                    f"{len(doubled)} in several" + (f", {len(idle)} unused spare flops not counted" if self.spares else "")
                     + (f" (e.g. {(missing + doubled)[0]})" if missing or doubled else ""))
+        if self.spares is not None:
+            self.outside_chains(owners, idle, label)
+
+    def outside_chains(self, owners, idle, label):
+        outside = [name for name in self.flops() if name not in owners]
+        stitched = [f"spare flop {name} on chain {owners[name][0]}" for name in sorted(idle) if name in owners]
+        loose = [f"{name} outside the chains and no spare" for name in outside
+                 if name not in idle and not name.startswith("spare_")]
+        used = [f"spare flop {name} in use and outside the chains" for name in outside
+                if name not in idle and name.startswith("spare_")]
+        self.report(not stitched and not loose and not used, f"{label} flops outside the chains are the spare flops",
+                    f"{len(outside)} flops outside the chains, {len(idle)} unused spare flops"
+                    + listed(stitched + loose + used))
 
     def scan_flops_check(self, label):
         flops = self.flops()
@@ -575,7 +619,9 @@ class Level:
             self.report(False, f"{label} test enables on scan_en", "no scan_en port")
             return
         gates = sorted(name for name, component in self.design.components.items() if CLOCK_GATE.match(component.master))
-        for kind, names in (("clock gate SE", gates), ("scan flop SE", scan_flops)):
+        idle = self.spares.idle_flops() if self.spares else set()
+        flops = [name for name in scan_flops if name not in idle]
+        for kind, names in (("clock gate SE", gates), ("scan flop SE", flops)):
             off = []
             for name in names:
                 net = self.net_of.get((name, "SE"))
@@ -584,8 +630,68 @@ class Level:
                     source, inverted, _ = self.trace_back(net, None)
                 if source != ("PIN", "scan_en") or inverted % 2:
                     off.append(name)
-            self.report(bool(names) and not off, f"{label} {kind} on scan_en",
-                        f"{len(names) - len(off)} of {len(names)}" + (f" (e.g. {off[0]})" if off else ""))
+            figure = f"{len(names) - len(off)} of {len(names)}"
+            if kind == "scan flop SE" and self.spares is not None:
+                # the unused spare flops are held to their tie cell instead
+                loose = sorted(name for name in idle
+                               if self.net_of.get((name, "SE")) != f"spare_{SPARE_NAME.match(name).group(1)}_low")
+                off += [f"spare flop {name} with SE off its tie net" for name in loose]
+                figure += f", SE of {len(idle) - len(loose)} of {len(idle)} unused spare flops tied low instead"
+            self.report(bool(names) and not off, f"{label} {kind} on scan_en", figure + (f" (e.g. {off[0]})" if off else ""))
+
+
+class Spares:
+    def __init__(self, level, used):
+        self.groups = {}
+        self.strays = []
+        for name, component in level.design.components.items():
+            if not name.startswith("spare_"):
+                continue
+            found = SPARE_NAME.match(name)
+            if found is None:
+                self.strays.append(name)
+                continue
+            self.groups.setdefault(int(found.group(1)), {})[found.group(2)] = component
+        known = {component.name for _, _, component in self.members()}
+        unknown = sorted(used - known)
+        if unknown:
+            raise InputError(f"spares named as used are no spares of the DEF: {', '.join(unknown[:4])}")
+        self.used = used
+
+    def members(self):
+        for number, cells in sorted(self.groups.items()):
+            for suffix, component in sorted(cells.items()):
+                yield number, suffix, component
+
+    def names(self):
+        return {component.name for _, _, component in self.members()} | set(self.strays)
+
+    def idle_flops(self):
+        return {component.name for _, suffix, component in self.members()
+                if suffix.startswith("flop_") and component.name not in self.used}
+
+
+def read_used(path):
+    # only the use lines are read, since the other lines of a change file belong to the ECO stage
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read change file {path}: {error}")
+    used = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words or words[0] != "use":
+            continue
+        if len(words) != 2:
+            raise InputError(f"{path}:{number}: a use line names one spare, found '{line.strip()}'")
+        used.add(words[1])
+    return used
+
+
+def listed(problems):
+    if not problems:
+        return ""
+    return f" ({'; '.join(problems[:3])}{' ...' if len(problems) > 3 else ''})"
 
 
 def layer_number(layer):
@@ -666,9 +772,14 @@ def check_tile(level):
         cell_area += master.width * master.height
     core_area = sum(um(r[2] - r[0]) * um(r[3] - r[1]) for r in rows)
     utilization = 100.0 * cell_area / core_area
+    counted = ""
+    if level.spares is not None:
+        spares = [component for _, _, component in level.spares.members()]
+        spare_area = sum(level.masters[c.master].width * level.masters[c.master].height for c in spares)
+        counted = f", {len(spares)} spare cells of {spare_area:.1f} um2 among them"
     level.report(abs(utilization - TILE_UTILIZATION) <= TILE_UTILIZATION_TOLERANCE, "utilization",
-                 f"{utilization:.2f}% ({cell_area:.1f} of {core_area:.1f} um2), target {TILE_UTILIZATION}% within "
-                 f"{TILE_UTILIZATION_TOLERANCE} points")
+                 f"{utilization:.2f}% ({cell_area:.1f} of {core_area:.1f} um2{counted}), target {TILE_UTILIZATION}% "
+                 f"within {TILE_UTILIZATION_TOLERANCE} points")
 
     # pin sides and layers
     functional = [pin for pin in design.pins.values()
@@ -951,19 +1062,403 @@ def check_settings(level, scripts, routing_limit, grid_layer):
         level.report(False, "power grid in the DEF", "no special wiring in the DEF")
 
 
+def check_spare_groups(level, label, planned):
+    groups = level.spares.groups
+    missing = [f"spare_{number}" for number in range(planned) if number not in groups]
+    beyond = [f"spare_{number}" for number in sorted(groups) if number >= planned]
+    level.report(not missing and not beyond, f"{label} spare groups",
+                 f"{len(groups)} groups, {planned} planned (spare_0 to spare_{planned - 1})"
+                 + (f", missing {', '.join(missing[:4])}" if missing else "")
+                 + (f", beyond the plan {', '.join(beyond[:4])}" if beyond else ""))
+
+
+def check_spine_groups(level):
+    boxes = [level.box(level.design.components[f"u_tile_{k}"]) for k in range(TILES)]
+    low = max(box[3] for box in boxes[4:])
+    high = min(box[1] for box in boxes[:4])
+    inside = 0
+    for cells in level.spares.groups.values():
+        placed = [level.box(component) for component in cells.values()]
+        inside += all(y1 >= low and y2 <= high for _, y1, _, y2 in placed)
+    level.report(inside >= TOP_SPINE_SPARE_GROUPS, "top spare groups in the spine",
+                 f"{inside} of {len(level.spares.groups)} groups wholly between y {level.um(low):.3f} and "
+                 f"{level.um(high):.3f} um, at least {TOP_SPINE_SPARE_GROUPS}")
+
+
+def check_spare_cells(level, label):
+    planned = {suffix for suffix, _ in SPARE_CELLS}
+    wrong = [f"{name} belongs to no group" for name in sorted(level.spares.strays)]
+    whole = 0
+    for number, cells in sorted(level.spares.groups.items()):
+        problems = []
+        for suffix, cell in SPARE_CELLS:
+            name = f"spare_{number}_{suffix}"
+            component = cells.get(suffix)
+            if component is None:
+                problems.append(f"{name} missing")
+            elif component.master != cell + SPARE_FLAVOUR:
+                problems.append(f"{name} is {component.master}, not {cell}{SPARE_FLAVOUR}")
+            elif component.status not in ("PLACED", "FIXED"):
+                problems.append(f"{name} is {component.status}")
+        problems += [f"spare_{number}_{suffix} is no cell of a group" for suffix in sorted(cells) if suffix not in planned]
+        whole += not problems
+        wrong += problems
+    level.report(bool(level.spares.groups) and not wrong, f"{label} spare group cells",
+                 f"{whole} of {len(level.spares.groups)} groups hold exactly their {len(SPARE_CELLS)} cells "
+                 f"of the R flavour" + listed(wrong))
+
+
+def pins_of(level, component, direction):
+    return [pin for pin, found in level.masters[component.master].pins.items() if found == direction]
+
+
+def check_spare_ties(level, label):
+    spares = level.spares
+    problems = []
+    inputs = 0
+    tied = 0
+    for number, cells in sorted(spares.groups.items()):
+        net = f"spare_{number}_low"
+        tie = cells.get("tie")
+        if tie is None:
+            problems.append(f"spare_{number} has no tie cell")
+        else:
+            driven = sorted({str(level.net_of.get((tie.name, pin))) for pin in pins_of(level, tie, "OUTPUT")})
+            if driven != [net]:
+                problems.append(f"{tie.name} drives {', '.join(driven)}, not {net}")
+        for suffix, component in sorted(cells.items()):
+            if suffix == "tie" or component.name in spares.used:
+                continue
+            for pin in pins_of(level, component, "INPUT"):
+                inputs += 1
+                found = level.net_of.get((component.name, pin))
+                if found == net:
+                    tied += 1
+                else:
+                    problems.append(f"{component.name} {pin} on {found or 'no net'}")
+        group = {component.name for component in cells.values()}
+        problems += [f"{net} also reaches {owner} {pin}" for owner, pin in level.design.nets.get(net, [])
+                     if owner not in group]
+    level.report(bool(spares.groups) and not problems, f"{label} spare inputs on their tie nets",
+                 f"{tied} of {inputs} inputs of unused spares on their group's spare_N_low from its TIELOx1"
+                 + (f", {len(spares.used)} in use left out" if spares.used else "") + listed(problems))
+
+
+def check_spare_outputs(level, label):
+    spares = level.spares
+    outputs = 0
+    driving = []
+    for _, suffix, component in spares.members():
+        if suffix == "tie" or component.name in spares.used:
+            continue
+        for pin in pins_of(level, component, "OUTPUT"):
+            outputs += 1
+            net = level.net_of.get((component.name, pin))
+            if net is not None:
+                driving.append(f"{component.name} {pin} drives {net}")
+    level.report(outputs > 0 and not driving, f"{label} spare outputs open",
+                 f"{outputs - len(driving)} of {outputs} outputs of unused spares on no net"
+                 + (f", {len(spares.used)} in use left out" if spares.used else "") + listed(driving))
+
+
+def nearest(sources, x, y):
+    # the sources are sorted by x, and each way the walk stops at the first one further off in x than the best
+    xs = [point[0] for point, _ in sources]
+    start = bisect.bisect_left(xs, x)
+    best, name = math.inf, None
+    for step, stop in ((1, len(sources)), (-1, -1)):
+        index = start if step == 1 else start - 1
+        while index != stop:
+            (sx, sy), source = sources[index]
+            if abs(sx - x) >= best:
+                break
+            distance = abs(sx - x) + abs(sy - y)
+            if distance < best:
+                best, name = distance, source
+            index += step
+    return best, name
+
+
+def check_spare_reach(level, label, limit):
+    # centres are kept in doubled database units, so that they stay whole
+    def centre(component):
+        x1, y1, x2, y2 = level.box(component)
+        return x1 + x2, y1 + y2
+
+    spares = level.spares
+    sources = {kind: [] for kind in SPARE_KINDS}
+    for _, suffix, component in spares.members():
+        kind = suffix.rsplit("_", 1)[0]
+        if kind in sources and component.status in ("PLACED", "FIXED"):
+            sources[kind].append((centre(component), component.name))
+    skipped = spares.names()
+    cells = []
+    for name, component in level.design.components.items():
+        master = level.masters[component.master]
+        if name in skipped or component.status not in ("PLACED", "FIXED") or FILL.match(component.master) \
+                or TAP.match(component.master) or master.kind.startswith("BLOCK"):
+            continue
+        cells.append((centre(component), name))
+
+    for kind in SPARE_KINDS:
+        found = sorted(sources[kind])
+        if not found or not cells:
+            level.report(False, f"{label} spare reach, {kind}", f"{len(found)} spares of this type, {len(cells)} cells")
+            continue
+        worst, cell, spare = -1, None, None
+        for (x, y), name in cells:
+            distance, source = nearest(found, x, y)
+            if distance > worst:
+                worst, cell, spare = distance, name, source
+        distance = level.um(worst) / 2
+        level.report(distance <= limit, f"{label} spare reach, {kind}",
+                     f"worst {distance:.2f} um, from {cell} to {spare}, over {len(cells)} cells and {len(found)} spares, "
+                     f"limit {limit} um (Manhattan, centre to centre)")
+
+
+def read_abstract(path, macro):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    found = False
+    size = None
+    obstructions = {layer: [] for layer in SPARE_OBSTRUCTION_LAYERS}
+    inside = in_obstruction = False
+    layer = None
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].replace(";", " ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if keyword == "MACRO":
+            inside = words[1:2] == [macro]
+            found |= inside
+        elif not inside:
+            continue
+        elif keyword == "SIZE" and not in_obstruction:
+            if len(words) != 4 or words[2] != "BY":
+                raise InputError(f"{path}:{number}: unparsed SIZE line")
+            size = (float(words[1]), float(words[3]))
+        elif keyword == "OBS":
+            in_obstruction = True
+        elif not in_obstruction:
+            if keyword == "END" and words[1:] == [macro]:
+                inside = False
+        elif keyword == "END":
+            in_obstruction = False
+        elif keyword == "LAYER":
+            layer = words[1]
+        elif layer in obstructions and keyword in ("RECT", "POLYGON"):
+            values = words[3:] if words[1:2] == ["MASK"] else words[1:]
+            if keyword == "POLYGON" or len(values) != 4:
+                raise InputError(f"{path}:{number}: unparsed obstruction on {layer}: '{line.strip()}'")
+            obstructions[layer].append(tuple(float(value) for value in values))
+    if not found:
+        raise InputError(f"{path} has no macro {macro}")
+    if size is None:
+        raise InputError(f"{path}: macro {macro} has no SIZE")
+    return size, obstructions
+
+
+def uncovered(box, rects):
+    pieces = [box]
+    for rx1, ry1, rx2, ry2 in rects:
+        left = []
+        for x1, y1, x2, y2 in pieces:
+            if rx1 >= x2 or rx2 <= x1 or ry1 >= y2 or ry2 <= y1:
+                left.append((x1, y1, x2, y2))
+                continue
+            if x1 < rx1:
+                left.append((x1, y1, rx1, y2))
+            if rx2 < x2:
+                left.append((rx2, y1, x2, y2))
+            if y1 < ry1:
+                left.append((max(x1, rx1), y1, min(x2, rx2), ry1))
+            if ry2 < y2:
+                left.append((max(x1, rx1), ry2, min(x2, rx2), y2))
+        pieces = left
+    return pieces
+
+
+def check_spare_abstract(level, label, path):
+    item = f"{label} spares under the abstract's obstructions on {' and '.join(SPARE_OBSTRUCTION_LAYERS)}"
+    name = level.design.name
+    try:
+        size, obstructions = read_abstract(path, name)
+    except InputError as error:
+        level.cannot_read(item, str(error))
+        return
+    die = level.design.die
+    width, height = level.um(die[2] - die[0]), level.um(die[3] - die[1])
+    problems = []
+    if abs(size[0] - width) > 0.5 / level.dbu or abs(size[1] - height) > 0.5 / level.dbu:
+        problems.append(f"{name} is {size[0]:.3f} x {size[1]:.3f} um in the abstract, {width:.3f} x {height:.3f} in the DEF")
+
+    # the abstract's origin is the die's lower left corner
+    rects = {layer: [tuple(round(value * level.dbu) for value in rect) for rect in found]
+             for layer, found in obstructions.items()}
+    spares = [component for _, _, component in level.spares.members()]
+    under = 0
+    for component in spares:
+        x1, y1, x2, y2 = level.box(component)
+        box = (x1 - die[0], y1 - die[1], x2 - die[0], y2 - die[1])
+        open_layers = [layer for layer in SPARE_OBSTRUCTION_LAYERS if uncovered(box, rects[layer])]
+        under += not open_layers
+        problems += [f"{component.name} not wholly under {layer}" for layer in open_layers]
+    level.report(bool(spares) and not problems, item,
+                 f"{under} of {len(spares)} spares of {name} in {path}" + listed(problems))
+
+
+def check_spare_gds(level, label, path):
+    item = f"{label} spares in the GDS"
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        level.report(False, item, f"{sys.executable} cannot import klayout.db ({error}); the check reads the GDS "
+                                  f"with the Python that holds it, $PYTHON_EXE")
+        return
+    if not Path(path).is_file():
+        level.cannot_read(item, f"cannot read {path}: no such file")
+        return
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        level.cannot_read(item, f"cannot read {path}: {error}")
+        return
+    name = level.design.name
+    cell = layout.cell(name)
+    if cell is None:
+        level.cannot_read(item, f"{path} has no cell {name}")
+        return
+
+    # the level's own references, as master, rotation, mirror and origin in the GDS's units
+    references = set()
+    for instance in cell.each_inst():
+        trans = instance.trans
+        steps = [(0, 0)]
+        if instance.is_regular_array():
+            steps = [(i * instance.a.x + j * instance.b.x, i * instance.a.y + j * instance.b.y)
+                     for i in range(instance.na) for j in range(instance.nb)]
+        for dx, dy in steps:
+            references.add((instance.cell.name, trans.angle, trans.is_mirror(), trans.disp.x + dx, trans.disp.y + dy))
+
+    problems = []
+    for master in sorted({component.master for _, _, component in level.spares.members()}):
+        found = layout.cell(master)
+        if found is None or found.is_empty():
+            problems.append(f"master {master} has no layout")
+    spares = [component for _, _, component in level.spares.members()]
+    placed = 0
+    for component in spares:
+        master = level.masters[component.master]
+        if component.orient not in ORIENTATIONS:
+            raise InputError(f"unknown orientation {component.orient} of {component.name}")
+        rotation, mirror = ORIENTATIONS[component.orient]
+        shape = db.DTrans(rotation, mirror, 0, 0) * db.DBox(0, 0, master.width, master.height)
+        x = round((level.um(component.x) - shape.left) / layout.dbu)
+        y = round((level.um(component.y) - shape.bottom) / layout.dbu)
+        if (component.master, rotation, mirror, x, y) in references:
+            placed += 1
+        else:
+            problems.append(f"no {component.master} at {level.um(component.x):.3f} {level.um(component.y):.3f} "
+                            f"{component.orient} for {component.name}")
+    level.report(bool(spares) and not problems, item,
+                 f"{placed} of {len(spares)} spares placed as in the DEF in cell {name} of {path}" + listed(problems))
+
+
+def check_spare_netlist(level, label, path):
+    item = f"{label} spares in the hand-off netlist"
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        level.cannot_read(item, f"cannot read {path}: {error.strerror}")
+        return
+    name = level.design.name
+    header = re.search(rf"^\s*module\s+{re.escape(name)}\b", text, re.M)
+    end = text.find("endmodule", header.end()) if header else -1
+    if end < 0:
+        level.cannot_read(item, f"{path} has no module {name}")
+        return
+    body = text[header.end():end]
+    instances = {}
+    problems = []
+    for found in re.finditer(r"^\s*(\w+)\s+(spare_\w+)\s*\((.*?)\)\s*;", body, re.M | re.S):
+        master, instance, connections = found.groups()
+        if instance in instances:
+            problems.append(f"{instance} twice")
+        pins = {pin: net.lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections)}
+        instances[instance] = (master, pins)
+
+    spares = level.spares
+    whole = 0
+    for _, suffix, component in spares.members():
+        if component.name not in instances:
+            problems.append(f"{component.name} missing")
+            continue
+        master, pins = instances.pop(component.name)
+        if master != component.master:
+            problems.append(f"{component.name} is {master}, not {component.master}")
+            continue
+        wrong = []
+        if component.name not in spares.used:
+            net = f"spare_{SPARE_NAME.match(component.name).group(1)}_low"
+            tied = pins_of(level, component, "OUTPUT" if suffix == "tie" else "INPUT")
+            wrong = [f"{component.name} {pin} on {pins.get(pin) or 'no net'}, not {net}" for pin in tied
+                     if pins.get(pin) != net]
+            if suffix != "tie":
+                wrong += [f"{component.name} {pin} drives {pins[pin]}" for pin in pins_of(level, component, "OUTPUT")
+                          if pins.get(pin)]
+        whole += not wrong
+        problems += wrong
+    problems += [f"{instance} not in the DEF" for instance in sorted(instances)]
+    count = sum(1 for _ in spares.members())
+    level.report(count > 0 and not problems, item,
+                 f"{whole} of {count} spares in module {name} of {path} with their master and tie net" + listed(problems))
+
+
+def check_spares(level, label, arguments):
+    if label == "tile":
+        check_spare_groups(level, label, TILE_SPARE_GROUPS)
+    else:
+        check_spare_groups(level, label, TOP_SPARE_GROUPS)
+        check_spine_groups(level)
+    check_spare_cells(level, label)
+    check_spare_ties(level, label)
+    check_spare_outputs(level, label)
+    check_spare_reach(level, label, TILE_SPARE_REACH if label == "tile" else TOP_SPARE_REACH)
+    check_spare_abstract(level, label, arguments.abstract)
+    check_spare_gds(level, label, arguments.gds)
+    check_spare_netlist(level, label, arguments.netlist)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed tile or top.")
     parser.add_argument("level", choices=("tile", "top"))
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="platform LEF files, and the tile LEF for the top")
     parser.add_argument("--flow", nargs="+", required=True, help="flow scripts that hold the settings")
+    parser.add_argument("--spares", action="store_true", help="hold the spare groups of a routed level")
+    parser.add_argument("--spares-used", metavar="FILE", help="change file whose 'use NAME' lines name spares in use")
+    parser.add_argument("--abstract", metavar="LEF", help="the level's abstract, with --spares")
+    parser.add_argument("--gds", help="the level's layout stream, with --spares")
+    parser.add_argument("--netlist", help="the level's hand-off netlist, with --spares")
     arguments = parser.parse_args()
+    views = {"--abstract": arguments.abstract, "--gds": arguments.gds, "--netlist": arguments.netlist}
+    if arguments.spares and not all(views.values()):
+        parser.error(f"--spares needs {', '.join(option for option, value in views.items() if not value)}")
+    if not arguments.spares and (arguments.spares_used or any(views.values())):
+        parser.error("--spares-used, --abstract, --gds and --netlist go with --spares")
 
     try:
         masters, sites = read_lef(arguments.lef)
         scripts = read_scripts(arguments.flow)
         design = read_def(arguments.def_file)
         level = Level(design, masters, sites)
+        if arguments.spares:
+            used = read_used(arguments.spares_used) if arguments.spares_used else set()
+            level.spares = Spares(level, used)
         print(f"{arguments.level} {arguments.def_file}: {len(design.components)} components, {len(design.pins)} pins, "
               f"{len(design.nets)} nets, die {level.um(design.die[2] - design.die[0]):.3f} x "
               f"{level.um(design.die[3] - design.die[1]):.3f} um")
@@ -973,6 +1468,8 @@ def main():
         else:
             check_top(level, scripts, sites)
             check_settings(level, scripts, TOP_LAYER_LIMIT, TOP_GRID_LAYER)
+        if level.spares is not None:
+            check_spares(level, arguments.level, arguments)
     except InputError as error:
         print(f"FAIL input: {error}")
         return 2
@@ -982,6 +1479,8 @@ def main():
 
     failed = level.results.count(False)
     print(f"{arguments.level}: {len(level.results) - failed} of {len(level.results)} items pass")
+    if level.unreadable:
+        return 2
     return 0 if level.results and not failed else 1
 
 
