@@ -18,7 +18,8 @@ The tile's outline comes from a trial layout with scan flops, the clock tree and
 and 679 um2 routed. For 52% utilization (cells and taps over the core, fill and decap aside) the core takes
 679 / 0.52 = 1,306 um2. At 2.5 to 1 this is 85 rows of 1,063 sites, a core of 57.402 x 22.950 um (2.501 to 1), and with
 a margin of 1.08 um a die of 59.562 x 25.110 um. The routed tile sat at 51.5% in run 7. The final tile of run 16 is
-at 52.4% (floorplan check), because the port budgets below added hold buffers at its record pins.
+at 52.4% (floorplan check), because the port budgets below added hold buffers at its record pins. Release 1.2's
+eight spare groups (ECO document) take it to 53.3% (run 34).
 
 Pins
 ~~~~
@@ -129,7 +130,8 @@ Die
 The spine's height is set by wiring. From S1 about 762 east-west signals (624 view bits, eight sets of slot fields
 and control) run its length. M4 and M6 give 36.5 tracks per um together, so at half use the signals take 41.9 um, and
 with two keep-outs of 1.08 um the spine is 44.04 um. Tile columns are 9.99 um apart, and the first column is 5.04 um
-from the west die edge so that the tiles' west scan pins can be reached. The die is 275.832 x 98.820 um.
+from the west die edge so that the tiles' west scan pins can be reached. The die is 275.832 x 98.820 um. The
+spine and the strips beside the tiles hold 38 spare groups (ECO document).
 
 =========  ======  ===================  ==========================
 tile       orient  lower left (um)      upper right (um)

@@ -8,11 +8,12 @@ and for the block's own sign-off.
 The block decodes eight instructions a cycle at 900 MHz from one supply (VDD and VSS, 0.7 V at TT) on one clock
 (``clk``), with ``scan_clk`` for shift on the same port. It is not a full decoder: it takes windows from the length
 predecoder and hands 160-bit records to the micro-op decoders, and it holds no SRAM, no asynchronous logic and no
-second clock domain. It is 75,350 placed cells (eight tiles of 5,267 and 33,214 of the top's own, runs 28 and 29),
-where the plan estimated 189,000. The tile is smaller than planned because its aligner is a logarithmic shifter and
+second clock domain. It is 76,676 placed cells (eight tiles of 5,371 and 33,708 of the top's own, runs 34 and 35,
+spare cells included), where the plan estimated 189,000. The tile is smaller than planned because its aligner is a logarithmic shifter and
 the record packs displacement and immediate into one 64-bit tail, with the fast-path depth already at the top of its
 range. The top's 18,038 synthesized cells grow to 33,214 in layout, mostly by buffers and tap cells. Release 1.1
-added 1,872 isolation gates in front of the view pins of tiles 5 to 7. The die is
+added 1,872 isolation gates in front of the view pins of tiles 5 to 7, and release 1.2 added 104 spare cells in
+each tile and 494 at the top. The die is
 therefore 275.832 x 98.820 um with 12 bumps, not the plan's 430 x 128 um.
 
 Views
@@ -218,6 +219,17 @@ Reset and scan
 ``rst_n`` is synchronous to ``clk`` and is sampled by one register. There is no asynchronous reset. The 56 scan chains
 have at most 256 flops each. ``scan_in[4k+c]`` and ``scan_out[4k+c]`` are chain c of tile k, and bits 55 to 32 are the
 top's own chains. Every clock gate is open while ``scan_en`` is 1.
+
+Spare cells
+-----------
+
+Each tile holds 8 groups of spare cells and the top 38 (ECO document). They are part of every view: the stream, the
+abstract's obstructions, the hand-off netlists and the parasitics. Every input of a group is tied low by the group's
+own TIELOx1, and no output is connected, so the spares switch nothing and add only leakage. The 16 spare flops of a
+tile and the 76 of the top are scan flops on no chain, with their clock and scan enable tied low. Test generation must
+take them as flops outside the chains, held at a constant state, and they add nothing to the chain lengths. A later
+release that uses a spare changes metal and vias only, on M1 to M4 and their vias where the change allows, and
+ships new views of both levels.
 
 Scan enable
 -----------

@@ -1,0 +1,67 @@
+Spare groups on the routed levels
+=================================
+
+Runs 34 and 35 are the whole sign-off of the tile and the top with their spare groups (ECO document, Spare group),
+inserted on release 1.1's routed databases by the last step of each level's route. The aim was to measure the spares
+and not a new build, so no released cell may move.
+
+Attempts
+--------
+
+The first trial placed the tile's eight groups on free sites, with the fill on them removed, and routed the tie nets
+with the detailed router on the routed database. It routed clean, but a comparison of the DEFs found 90 other nets
+rewired: the router moves routed nets to make way. Every other net is now held by taking its wire off the net and
+putting its shapes in as special wiring, which the router does not change, and the wire goes back afterwards
+(``flow/hold_route.tcl``). With every net held the route stopped at once::
+
+    [ERROR DRT-0073] No access point for spare_1_nand2_0/B (NAND2xp5_ASAP7_75t_R). 10 pins have none
+
+The spares had landed under M2 wire of held nets, which shut their pins in, and the flops' own M2 pins and
+obstructions shorted against held M2 wire. Two changes followed. Sites are now priced by the routed M1, V1 and M2
+wire over them, and sites under clock wire are never taken. The nets whose wire lies over a spare are routed again
+with the tie nets. The next route left 5 spacing markers between held M2 wire and a flop's M2 shapes just outside its
+box, so wire within 0.1 um of a spare's edge now counts as over it. Both levels then routed with no marker.
+
+At the top, the strip east of the last tile column is 2.6 um wide, and its groups did not fit. They now stand in the
+spine beside the strip. With the groups' single cells placed first, nearest the point, the tile's worst reach fell
+from 15.06 um (OAI22xp5, over the 15 um target) to 14.55 um.
+
+Result
+------
+
+=====================================  ===========================  ===========================
+                                       tile                         top
+=====================================  ===========================  ===========================
+groups, cells                          8, 104                       38, 494
+cells moved, resized or removed        0                            0
+fill and decap taken out, put back     111, 153                     439, 769
+nets routed again (under a spare)      248 of 5,926                 504 of 35,284
+worst reach, limit                     14.55 um (XNOR2), 15 um      22.60 um (XNOR2), 25 um
+utilization                            52.37% to 53.28%             --
+=====================================  ===========================  ===========================
+
+``make spare-compare`` compared each level's final DEF with its DEF routed before the spares. Those DEFs equal release
+1.1's final DEFs byte for byte (tile sha256 bd7c90e968c6dff8, top 1d8247dadb52c68f), and no cell outside the spares
+and fill changed. The top's layout reads the tile's views from before the spares, which equal release 1.1's, so the
+top is rebuilt exactly as in release 1.1 up to its own spares. The floorplan check's spare items passed on both
+levels.
+
+Sign-off before and after (release 1.1's runs 28 and 29 against runs 34 and 35):
+
+=========================  ==============  ==============  ==============  ==============
+figure                     tile, run 28    tile, run 34    top, run 29     top, run 35
+=========================  ==============  ==============  ==============  ==============
+verdict                    PASS            PASS            PASS            PASS
+setup at SS                +16.5 ps        +15.3 ps        +48.2 ps        +43.8 ps
+hold at FF                 +1.3 ps         +1.4 ps         +5.5 ps         +5.6 ps
+power in its workload      2.830 mW        2.842 mW        41.35 mW        41.50 mW
+drop VDD / VSS             0.251 / 0.233%  0.252 / 0.234%  1.121 / 1.300%  1.125 / 1.305%
+=========================  ==============  ==============  ==============  ==============
+
+The tile's worst setup path moved from 16.5 to 15.3 ps, and the top's from 48.2 to 43.8 ps, on nets routed again
+beside the spares. Hold at FF on the tile's ``scan_in`` held at +1.4 ps. The tile's power rose by 0.012 mW and the
+top's by 0.15 mW, mostly from the wire of the nets routed again, and the spares' leakage is in the order of
+nanowatts. Both levels passed the record check against release 1.1's figures.
+
+Not done: the 248 and 504 nets routed again were not listed one by one in this record; each level's
+``spares.rpt`` in the build names them.
