@@ -64,6 +64,23 @@ def tile_lines(table, load_runs, idle_runs):
     return lines, heavy
 
 
+# a table of a sign-off configuration or of the files that it includes, which
+# sign-off adds up and never lets one override another
+def config_table(config, name):
+    with open(config, "rb") as stream:
+        settings = tomllib.load(stream)
+    found = [settings[name]] if name in settings else []
+    included = settings.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        try:
+            found.append(config_table(path, name))
+        except KeyError:
+            pass
+    if len(found) != 1:
+        raise KeyError(f"{len(found)} [{name}] tables")
+    return found[0]
+
+
 def configured_workload(design, config):
     try:
         bench_instance = json.loads(Path(design).read_text())["bench"]["instance"]
@@ -74,8 +91,7 @@ def configured_workload(design, config):
         raise InputError(f"{design}: bench instance {bench_instance!r} is none of dut.u_tile_0 to dut.u_tile_7")
 
     try:
-        with open(config, "rb") as stream:
-            power = tomllib.load(stream)["power"]
+        power = config_table(config, "power")
         workload = power["workload"]
     except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
         raise InputError(f"{config}: no [power] workload ({error})")
