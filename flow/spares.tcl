@@ -1,7 +1,8 @@
 # spare groups on free sites of a routed database
 # A group goes on the free sites nearest its point. Fill and decap on those
 # sites give way, and no other cell moves. Sites under routed wire on M1 to M2
-# are taken last, since such wire can shut the spares' pins in.
+# are taken last, since such wire can shut the spares' pins in, and sites under
+# the wire of clock nets and of nets with little slack are never taken.
 # the types that a group holds once go nearest its point
 set spare_group_cells {
     aoi22_0 AOI22xp5 oai22_0 OAI22xp5
@@ -42,8 +43,28 @@ proc rows_of {x0 y0 x1 y1} {
     return $found
 }
 
+# nets whose paths have little slack, by the extracted routes: wire of theirs
+# that would have to be routed again is never covered, like clock wire
+proc spare_critical_nets {block setup_margin hold_margin} {
+    set critical {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set setup [get_property $pin slack_max]
+            set hold [get_property $pin slack_min]
+            if {($setup ne "" && $setup < $setup_margin) || ($hold ne "" && $hold < $hold_margin)} {
+                dict set critical [$net getName] 1
+                break
+            }
+        }
+    }
+    return $critical
+}
+
 # rows with their taken sites, fill, and routed wire on M1, V1 and M2
-proc spare_row_map {block} {
+proc spare_row_map {block {critical {}}} {
     global spare_rows spare_wires spare_fill spare_by_y spare_row_origin spare_row_height spare_keep_off
     array unset spare_wires
     array unset spare_fill
@@ -103,7 +124,7 @@ proc spare_row_map {block} {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set clock [dict exists $clocks [$net getName]]
+        set clock [expr {[dict exists $clocks [$net getName]] || [dict exists $critical [$net getName]]}]
         $shapes begin $wire
         while {[$shapes next $shape]} {
             if {[$shape isVia]} {
@@ -249,9 +270,9 @@ proc spare_group {block prefix x y {rows 0}} {
 
 # nets with wire on M1, V1 or M2 over a spare, or within spacing of its
 # edge, lose that wire, to be routed again with the spares' own nets
-proc spare_free_nets {block spares} {
+proc spare_free_nets {block spares {critical {}}} {
     global spare_keep_off
-    set clocks {}
+    set clocks $critical
     foreach name [clock_net_names $block] { dict set clocks $name 1 }
     set boxes {}
     foreach inst $spares {
@@ -285,7 +306,7 @@ proc spare_free_nets {block spares} {
             }
         }
         if {$over} {
-            if {[dict exists $clocks [$net getName]]} { error "clock net [$net getName] passes over a spare" }
+            if {[dict exists $clocks [$net getName]]} { error "clock or critical net [$net getName] passes over a spare" }
             odb::dbWire_destroy $wire
             lappend freed [$net getName]
         }

@@ -9,9 +9,15 @@ read_sdc $::env(TILE_SDC)
 set block [ord::get_db_block]
 set report $::env(TILE_OUT)
 
+# nets with less than 25 ps of setup slack or 3 ps of hold slack
+# on the extracted routes keep their wire
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set critical [spare_critical_nets $block 25 3]
+puts "spares: [dict size $critical] nets with little slack keep their wire"
+
 # eight groups on a grid of four columns and two rows over the core
 set core [$block getCoreArea]
-spare_row_map $block
+spare_row_map $block $critical
 set spares {}
 set points {}
 for {set row 0} {$row < 2} {incr row} {
@@ -26,7 +32,7 @@ for {set row 0} {$row < 2} {incr row} {
 
 # the spares' own nets, and nets whose wire lay over them, are routed with
 # every other wire held
-set freed [spare_free_nets $block $spares]
+set freed [spare_free_nets $block $spares $critical]
 set fillers {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$vt }

@@ -71,7 +71,13 @@ foreach strip $strips {
     }
 }
 
-spare_row_map $block
+# nets with less than 25 ps of setup slack or 3 ps of hold slack
+# on the extracted routes keep their wire
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set critical [spare_critical_nets $block 25 3]
+puts "spares: [dict size $critical] nets with little slack keep their wire"
+
+spare_row_map $block $critical
 set spares {}
 set named {}
 set group 0
@@ -84,7 +90,7 @@ foreach point $points {
             if {[string match spare_${group}_* [$inst getName]]} { odb::dbInst_destroy $inst }
         }
         odb::dbNet_destroy [$block findNet spare_${group}_low]
-        spare_row_map $block
+        spare_row_map $block $critical
         set y [expr {[lindex $band 0] == [$die yMin] ? $spine_low + 2 * $dbu : $spine_high - 2 * $dbu}]
         set x [expr {max([$die xMin] + 8 * $dbu, min([$die xMax] - 8 * $dbu, $x))}]
         set placed [spare_group $block spare_$group $x $y 16]
@@ -98,7 +104,7 @@ foreach point $points {
 
 # the spares' own nets, and nets whose wire lay over them, are routed with
 # every other wire held
-set freed [spare_free_nets $block $spares]
+set freed [spare_free_nets $block $spares $critical]
 set fillers {}
 foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$vt }
