@@ -66,14 +66,15 @@ Each cell of a group takes the free site nearest the group's point, within four 
 window growing by 2.5 um at a time up to 20 um where nothing fits. Fill and decap on those sites give way, and the
 gaps are filled again afterwards. Sites under routed wire on M1, V1 or M2 are taken last: a nanometre of such wire
 over the cell, or within 0.1 um of its edge, costs as much as 4 nm of distance, because that wire can shut the
-spare's pins in. Sites under clock wire are never taken. The cells that a group holds once go first, nearest the
-point, then the pairs, the tie cell and the two flops.
+spare's pins in. Sites under clock wire are never taken, nor sites under the wire of a net with less than 25 ps of
+setup slack or 3 ps of hold slack on the extracted routes, since such a net must keep its wire. The cells that a
+group holds once go first, nearest the point, then the pairs, the tie cell and the two flops.
 
 The nets whose M1, V1 or M2 wire lies over a spare, or within 0.1 um of it, lose that wire and are routed again with
 the spares' own tie nets. Every other net is held: its wire is taken off the net and its shapes stand in as special
 wiring, which the detailed router never changes, and the wire is put back unchanged after the route
 (``flow/hold_route.tcl``). Without the hold, the router moved 90 other nets of the tile to make way for eight tie
-nets. A clock net is never routed again, and the stage stops if a spare lies under one.
+nets. A clock net or a net with little slack is never routed again, and the stage stops if a spare lies under one.
 
 The top's layout reads the tile's abstract and timing views of the routed tile before its spares
 (``build/tile/base``), which are those of release 1.1, so the top is rebuilt exactly as in release 1.1 up to its own

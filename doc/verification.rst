@@ -102,6 +102,9 @@ make target              script                             what it holds
                                                             tie nets and open outputs, each type within reach of every cell,
                                                             the unused spare flops as the only flops off the chains, and the
                                                             spares in the abstract, GDS and hand-off netlist
+``spare-compare``        ``tests/spare_compare.py``         each level's final placement against the same level routed
+                                                            before its spares: no cell moved, resized or removed, and only
+                                                            spares and fill added
 ``scan-shift-*``         ``tests/scan_shift/``              a pattern shifted through every chain of the netlist arrives
                                                             after the chain's length, with its inversions
 ``xprop``                ``tests/xprop/``                   four-state runs of the RTL and the netlists: no control output is
@@ -117,7 +120,9 @@ make target              script                             what it holds
 ``flat-timing``          ``tests/timing/flat.tcl``          flat timing of both levels in both modes at SS and FF, and the
                                                             clock arrival at the top's and the tiles' registers; in shift,
                                                             a setup and a hold check at every scan flop's and clock gate's
-                                                            test enable, with ``scan_en``'s insertion delay and settle time
+                                                            test enable, with ``scan_en``'s insertion delay and settle time;
+                                                            only an unused spare flop, whose pins sit on its group's tie
+                                                            net, may have neither
 ``power-report``         ``tests/power/power_handoff.py``   power and drop of both levels from the whole sign-off runs and
                                                             the power scripts, each figure with its run and basis, the tile's
                                                             configured power workload against the heaviest and against its
@@ -133,6 +138,12 @@ make target              script                             what it holds
 \                        ``tests/handoff_timing.py``        each model against the plain constraints of its corner in both
                                                             modes, and against its netlist and SPEF within 3 ps
 =======================  =================================  ==================================================================
+
+The ECO stage checks its own input and result (ECO document). It stops on a change file that takes a spare without
+a ``use`` line, names a net or pin that does not exist or uses a cell that is no spare, and when the route changes a
+touched net's wire above the change's top layer. Each of these was seen on a bad change file, and the last with the
+rehearsal's change held to M3, which stopped with six nets changed above it. An empty change file leaves the level's
+DEF byte for byte as it was.
 
 The isolation checker reads nets inside the top (``view``, ``slot_view``, ``s0_take`` and the S1 slot registers),
 which the sign-off's bench may not do. It therefore runs only as ``make iso-check``, on the RTL, and counts for

@@ -28,6 +28,13 @@ foreach {kind delay} {setup max hold min} {
     puts $report [format "%s %s %s %s: wns %.1f ps, tns %.1f ps" $verdict $mode $corner $kind $worst $total]
 }
 
+# a pin of an unused spare flop, which sits on its group's tie net
+proc unused_spare {pin} {
+    set net [get_nets -of_objects $pin]
+    return [expr {[regexp {(^|/)spare_\d+_flop_\d+/[A-Z]+$} [get_full_name $pin]] && [llength $net] == 1
+        && [regexp {(^|/)spare_\d+_low$} [get_full_name $net]]}]
+}
+
 # clock arrival at the top's own registers and at the tiles' registers
 proc summary {values} {
     set sorted [lsort -real $values]
@@ -37,11 +44,17 @@ proc summary {values} {
 }
 set arrivals [dict create top {} tile {}]
 set unclocked {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
     set level [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq "" || abs($late) > 1e6} {
+    # a clock pin on an undriven net has an arrival of 0 and no clock
+    if {$early eq "" || $late eq "" || abs($late) > 1e6 || ![llength [get_property $pin clocks]]} {
+        if {[unused_spare $pin]} {
+            incr spares
+            continue
+        }
         lappend unclocked [get_full_name $pin]
         continue
     }
@@ -52,6 +65,7 @@ if {[llength $unclocked]} {
         [llength $unclocked] [join [lrange $unclocked 0 4] ", "]]
     incr failed
 }
+puts $report [format "INFO %s %s clock: %d unused spare flops, clock tied low" $mode $corner $spares]
 set means {}
 foreach level {top tile} {
     set pairs [dict get $arrivals $level]
@@ -96,7 +110,7 @@ if {$mode eq "shift"} {
             set setup [get_property $pin slack_max]
             set hold [get_property $pin slack_min]
             if {$setup eq "" || $hold eq "" || abs($setup) > 1e6 || abs($hold) > 1e6} {
-                lappend untimed $name
+                if {![unused_spare $pin]} { lappend untimed $name }
                 continue
             }
             set arrival [tcl::mathfunc::$delay [get_property $pin arrival_${delay}_rise] \

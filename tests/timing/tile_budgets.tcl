@@ -52,7 +52,12 @@ foreach pin [all_registers -clock_pins] {
     if {$instance ni $instances} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6
+        || ![llength [get_property $pin clocks]]} {
+        # an unused spare flop has its clock on its group's tie net
+        set net [get_nets -of_objects $pin]
+        if {[regexp {/spare_\d+_flop_\d+/CLK$} $name] && [llength $net] == 1
+            && [regexp {/spare_\d+_low$} [get_full_name $net]]} continue
         fail "$corner $instance clock: no arrival at $name"
         continue
     }
