@@ -8,18 +8,18 @@ dec_tile,bench_idle_start_ns,65
 dec_tile,bench_records_per_cycle,8
 dec_tile,bench_virus_end_ns,882
 dec_tile,bench_virus_start_ns,31
-dec_tile,cell_area_um2,682.431
+dec_tile,cell_area_um2,694.445
 dec_tile,core_area_um2,1317.38
 dec_tile,die_area_um2,1495.6
 dec_tile,excepted_endpoints,0
 dec_tile,exceptions,1
-dec_tile,hold_slack_ns,0.00133
+dec_tile,hold_slack_ns,0.001415
 dec_tile,period_ns,1.111
-dec_tile,power_mw,2.83024
-dec_tile,setup_slack_ns,0.016526
+dec_tile,power_mw,2.84129
+dec_tile,setup_slack_ns,0.016022
 dec_tile,synth_cells,4008
 dec_tile,timed_endpoints,3333
-dec_tile,wire_length_um,41596.8
+dec_tile,wire_length_um,41690.6
 dec_top,bench_cycles,843
 dec_top,bench_evex15_end_ns,439
 dec_top,bench_evex15_records_per_cycle,4.266
@@ -29,15 +29,15 @@ dec_top,bench_idle_start_ns,65
 dec_top,bench_records_per_cycle,8
 dec_top,bench_virus_end_ns,882
 dec_top,bench_virus_start_ns,31
-dec_top,cell_area_um2,4002.79
+dec_top,cell_area_um2,4059.86
 dec_top,core_area_um2,26453.1
 dec_top,die_area_um2,27257.7
 dec_top,excepted_endpoints,0
 dec_top,exceptions,1
-dec_top,hold_slack_ns,0.005485
+dec_top,hold_slack_ns,0.004771
 dec_top,period_ns,1.111
-dec_top,power_mw,41.3545
-dec_top,setup_slack_ns,0.048152
+dec_top,power_mw,41.4988
+dec_top,setup_slack_ns,0.042935
 dec_top,synth_cells,18038
 dec_top,timed_endpoints,33761
-dec_top,wire_length_um,488577
+dec_top,wire_length_um,488985

@@ -26,6 +26,15 @@ At the top, the strip east of the last tile column is 2.6 um wide, and its group
 spine beside the strip. With the groups' single cells placed first, nearest the point, the tile's worst reach fell
 from 15.06 um (OAI22xp5, over the 15 um target) to 14.55 um.
 
+Both levels then signed off (tile +15.3 ps setup, top +43.8 ps), but flat timing of the block fell from +42.8 to
++33.7 ps. The worst path runs inside tile 2 through ``_5129_``, whose output net ``_1726_`` had been routed again
+beside group 6, and it lost 20 ps there by the flow's timer (53.1 to 33.2 ps). Nets with little slack on the extracted
+routes now keep their wire: a site under such wire is never taken, as under clock wire. Margins of 100 and 60 ps of
+setup slack held 1,703 and 1,431 of the tile's 5,926 nets and pushed the spares up to 21.8 um from a cell, against
+15 um. Less than 25 ps of setup or 3 ps of hold slack holds 905 nets, keeps every type within reach, and leaves the
+path through ``_5129_`` at 38.1 ps by the flow's timer. No net of the top has so little slack by the flow's timer,
+so the rule holds none there.
+
 Result
 ------
 
