@@ -43,34 +43,37 @@ Result
 =====================================  ===========================  ===========================
 groups, cells                          8, 104                       38, 494
 cells moved, resized or removed        0                            0
-fill and decap taken out, put back     111, 153                     439, 769
-nets routed again (under a spare)      248 of 5,926                 504 of 35,284
-worst reach, limit                     14.55 um (XNOR2), 15 um      22.60 um (XNOR2), 25 um
+fill and decap taken out, put back     100, 156                     439, 769
+nets with little slack held            905                          0
+nets routed again (under a spare)      213 of 5,926                 504 of 35,284
+worst reach, limit                     14.90 um (SDFHx1), 15 um     22.63 um (SDFHx1), 25 um
 utilization                            52.37% to 53.28%             --
 =====================================  ===========================  ===========================
 
 ``make spare-compare`` compared each level's final DEF with its DEF routed before the spares. Those DEFs equal release
 1.1's final DEFs byte for byte (tile sha256 bd7c90e968c6dff8, top 1d8247dadb52c68f), and no cell outside the spares
-and fill changed. The top's layout reads the tile's views from before the spares, which equal release 1.1's, so the
-top is rebuilt exactly as in release 1.1 up to its own spares. The floorplan check's spare items passed on both
-levels.
+and fill changed, so no cell needs to be listed as changed by a later repair: no repair runs after the spares. The
+top's layout reads the tile's views from before the spares, which equal release 1.1's, so the top is rebuilt exactly
+as in release 1.1 up to its own spares.
 
-Sign-off before and after (release 1.1's runs 28 and 29 against runs 34 and 35):
+Sign-off before and after (release 1.1's runs 28 and 29 against runs 34 and 35, all with ``--record``):
 
 =========================  ==============  ==============  ==============  ==============
 figure                     tile, run 28    tile, run 34    top, run 29     top, run 35
 =========================  ==============  ==============  ==============  ==============
 verdict                    PASS            PASS            PASS            PASS
-setup at SS                +16.5 ps        +15.3 ps        +48.2 ps        +43.8 ps
-hold at FF                 +1.3 ps         +1.4 ps         +5.5 ps         +5.6 ps
-power in its workload      2.830 mW        2.842 mW        41.35 mW        41.50 mW
+setup at SS                +16.5 ps        +16.0 ps        +48.2 ps        +42.9 ps
+hold at FF                 +1.3 ps         +1.4 ps         +5.5 ps         +4.8 ps
+power in its workload      2.830 mW        2.841 mW        41.35 mW        41.50 mW
 drop VDD / VSS             0.251 / 0.233%  0.252 / 0.234%  1.121 / 1.300%  1.125 / 1.305%
+cells, area                5,267, 682.4    5,371, 694.5    33,214, 4,003   33,708, 4,060
 =========================  ==============  ==============  ==============  ==============
 
-The tile's worst setup path moved from 16.5 to 15.3 ps, and the top's from 48.2 to 43.8 ps, on nets routed again
-beside the spares. Hold at FF on the tile's ``scan_in`` held at +1.4 ps. The tile's power rose by 0.012 mW and the
-top's by 0.15 mW, mostly from the wire of the nets routed again, and the spares' leakage is in the order of
-nanowatts. Both levels passed the record check against release 1.1's figures.
+The top's worst setup path (``remain_q[18]`` to ``iso_q[7]``) lost 5.3 ps and its worst hold path (``pd_end[36]``
+into S0) 0.7 ps. Neither path's nets were routed again, so both come from the parasitics of the wire routed again
+around them; this was not traced to single nets. The tile's hold on ``scan_in[2]`` at FF is +1.4 ps, 0.1 ps above
+release 1.1. The tile's power rose by 0.011 mW and the top's by 0.15 mW, from the wire of the nets routed again and the
+spares' tie nets; the spares' leakage is in the order of nanowatts.
 
-Not done: the 248 and 504 nets routed again were not listed one by one in this record; each level's
-``spares.rpt`` in the build names them.
+Not done: the 213 and 504 nets routed again are not listed in this record; each level's spare report in the build
+(``6_spares.spares.rpt``, ``spares.rpt``) names them.
