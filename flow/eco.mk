@@ -98,10 +98,12 @@ eco-signoff: eco-source eco-tile eco-top
 
 # flat timing, the tile budgets, the scan shift on the new chains and the
 # hand-off set with its check, all on the changed layouts
+# The layout's own variables (TILE, TOP, TOP_TILE_*) stay as they are, so that
+# nothing of the base is built again.
 ECO_CHECK_VARIABLES = POWER_TILE_DIR=$(ECO_TILE) POWER_TOP_DIR=$(ECO_TOP) FLAT=$(ECO_DIR)/flat \
-    TOP_TILE_LEF=$(ECO_TILE)/dec_tile.lef TOP_TILE_LIB=$(ECO_TILE)/dec_tile_SS.lib \
-    CHECKS=$(ECO_DIR)/checks SCAN_TILE=$(ECO_TILE)/final SCAN_TOP=$(ECO_TOP)/final \
+    CHECKS=$(ECO_DIR)/checks CHECK_TOP_TILE_LEF=$(ECO_TILE)/dec_tile.lef \
+    SCAN_TILE=$(ECO_TILE)/final SCAN_TOP=$(ECO_TOP)/final \
     HANDOFF=$(ECO_DIR)/handoff HANDOFF_TILE=$(ECO_TILE) HANDOFF_TOP=$(ECO_TOP)
 
 eco-checks: eco-tile eco-top
-	$(MAKE) flat-timing tile-budgets scan-shift-tile scan-shift-top handoff-check $(ECO_CHECK_VARIABLES)
+	$(MAKE) flat-timing tile-budgets scan-shift-tile scan-shift-top handoff-set handoff-check $(ECO_CHECK_VARIABLES)

@@ -19,7 +19,7 @@ models-tile: $(TILE_MODELS)
 # from the layout's constraints, so that it too holds both modes
 TOP_VIEW_SDC := $(TOP_VIEWS)/$(notdir $(TOP_FLOW_SDC))
 TOP_VIEW_ENV = env VIEW_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) TOP_LEFS="$(LEFS)" \
-    TILE_LEF=$(TOP_TILE_LEF) TOP_BUILD=$(HANDOFF_TOP) VIEW_DIR=$(TOP_VIEWS)
+    TILE_LEF=$(HANDOFF_TILE)/dec_tile.lef TOP_BUILD=$(HANDOFF_TOP) VIEW_DIR=$(TOP_VIEWS)
 views-top: $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef \
     $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/dec_top_$(corner).lib)
 
@@ -28,14 +28,14 @@ $(TOP_VIEW_SDC): $(TOP_FLOW_SDC) $(TOP_SDC)
 	sed '/set_driving_cell/d' $(TOP_SDC) > $(@D)/$(notdir $(TOP_SDC))
 	sed '/set_driving_cell/d' $(TOP_FLOW_SDC) > $@
 
-$(TOP_VIEWS)/layout.sum: $(HANDOFF_TOP)/final.odb $(TOP_TILE_LEF) flow/top/views.tcl FORCE
+$(TOP_VIEWS)/layout.sum: $(HANDOFF_TOP)/final.odb $(HANDOFF_TILE)/dec_tile.lef flow/top/views.tcl FORCE
 	$(call stamp,$(PNR) $(LEFS))
 
 $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef &: $(TOP_VIEWS)/layout.sum
 	$(call run_logged,$(TOP_VIEWS)/layout.log,$(TOP_VIEW_ENV) VIEW_CORNER=layout $(PNR) flow/top/views.tcl)
 	@ls -l $(TOP_VIEWS)/dec_top.lef $(TOP_VIEWS)/dec_top.spef
 
-$(TOP_VIEWS)/dec_top_%.sum: $(HANDOFF_TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TOP_VIEW_SDC) $(TOP_TILE_LEF) \
+$(TOP_VIEWS)/dec_top_%.sum: $(HANDOFF_TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TOP_VIEW_SDC) $(HANDOFF_TILE)/dec_tile.lef \
     $(HANDOFF_TILE)/dec_tile_%.lib flow/top/views.tcl $(VIEW_SETUP) FORCE
 	$(call stamp,$(PNR) $(LEFS) $(VIEW_LIBS_$*))
 
@@ -66,7 +66,7 @@ $(TILE_VIEWS)/dec_tile_%.sdc: $(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/dec_tile
 $(TOP_VIEWS)/dec_top_%.sdc: $(HANDOFF_TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MODELS) \
     $(wildcard constraints/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_top) \
-	    PLAIN_LEFS="$(LEFS) $(TOP_TILE_LEF)" PLAIN_DB=$(HANDOFF_TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
+	    PLAIN_LEFS="$(LEFS) $(HANDOFF_TILE)/dec_tile.lef" PLAIN_DB=$(HANDOFF_TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
 	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(HANDOFF_TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
 
 # hand-off netlists: each level's routed netlist with the layout's supply pins as ports, and the top's tile

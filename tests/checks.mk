@@ -20,7 +20,7 @@ endef
 # placed designs
 CHECK_TILE_DEF ?= build/tile/3_place.def
 CHECK_TOP_DEF ?= build/top/placed.def
-CHECK_TOP_TILE_LEF ?= $(TOP_TILE_LEF)
+CHECK_TOP_TILE_LEF ?= build/tile/dec_tile.lef
 
 # Spare groups of the routed levels, held when CHECK_SPARES is yes against the
 # hand-off set's abstract, GDS and netlist. The placed designs that CI checks

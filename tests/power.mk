@@ -83,14 +83,14 @@ slvt-share: $(POWER_TOP_DEF)
 # the top's parasitics: extracted from a routed top, estimated from a placed one
 FLAT := build/flat
 FLAT_TOP_SPEF := $(FLAT)/dec_top_$(POWER_TOP_STAGE).spef
-FLAT_ENV = env FLAT_LEFS="$(LEFS) $(TOP_TILE_LEF)" FLAT_RC=$(PLATFORM_DIR)/setRC.tcl \
+FLAT_ENV = env FLAT_LEFS="$(LEFS) $(POWER_TILE_DIR)/dec_tile.lef" FLAT_RC=$(PLATFORM_DIR)/setRC.tcl \
     FLAT_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-$(FLAT_TOP_SPEF): $(POWER_TOP_DEF) $(TOP_TILE_LEF) tests/timing/top_parasitics.tcl
+$(FLAT_TOP_SPEF): $(POWER_TOP_DEF) $(POWER_TILE_DIR)/dec_tile.lef tests/timing/top_parasitics.tcl
 	@mkdir -p $(@D)
 	@echo "parasitics of the $(POWER_TOP_STAGE) top, log in $(@D)/parasitics_$(POWER_TOP_STAGE).log"
 	@$(FLAT_ENV) FLAT_TOP_DEF=$(POWER_TOP_DEF) FLAT_TOP_ROUTED=$(POWER_TOP_ROUTED) FLAT_TOP_SPEF=$@ \
-	    FLAT_LIBS="$(SLOW_LIBS) $(TOP_TILE_LIB)" openroad -exit -no_init -threads $(POWER_THREADS) \
+	    FLAT_LIBS="$(SLOW_LIBS) $(POWER_TILE_DIR)/dec_tile_SS.lib" openroad -exit -no_init -threads $(POWER_THREADS) \
 	    tests/timing/top_parasitics.tcl > $(@D)/parasitics_$(POWER_TOP_STAGE).log 2>&1 \
 	    || { tail -20 $(@D)/parasitics_$(POWER_TOP_STAGE).log; rm -f $@; exit 1; }
 
@@ -182,7 +182,7 @@ $(POWER_BLOCK)/ir_cases.tsv: $(POWER_BLOCK)/power.tsv $(POWER_TOP_DEF) $(TOP_SOU
         tests/power/bump_sources.py
 	$(POWER_PYTHON) tests/power/bump_sources.py $(TOP_SOURCES) --layer M9 --out $(POWER_BLOCK)/sources
 	@echo "top drop, log in $(POWER_BLOCK)/ir.log"
-	@$(POWER_ENV) POWER_LEFS="$(LEFS) $(TOP_TILE_LEF)" POWER_LIBS="$(POWER_TT_LIBS) $(POWER_TILE_DIR)/dec_tile_TT.lib" \
+	@$(POWER_ENV) POWER_LEFS="$(LEFS) $(POWER_TILE_DIR)/dec_tile.lef" POWER_LIBS="$(POWER_TT_LIBS) $(POWER_TILE_DIR)/dec_tile_TT.lib" \
 	    POWER_DEF=$(POWER_TOP_DEF) POWER_SDC=$(TOP_SDC) POWER_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    POWER_BLOCK_TABLE=$(POWER_BLOCK)/power.tsv POWER_SAIF_DIR=$(POWER_BLOCK) POWER_OUT=$(POWER_BLOCK) \
 	    POWER_SOURCES_DIR=$(POWER_BLOCK)/sources POWER_LOAD_RUNS="$(POWER_LOAD_RUNS)" \
