@@ -3,21 +3,25 @@
 # sites give way, and no other cell moves. Sites under routed wire on M1 to M2
 # are taken last, since such wire can shut the spares' pins in, and sites under
 # the wire of clock nets and of nets with little slack are never taken.
-# the types that a group holds once go nearest its point
+# the types that a group holds once go nearest its point, then the flops,
+# which need the longest run of free sites
 set spare_group_cells {
     aoi22_0 AOI22xp5 oai22_0 OAI22xp5
     xnor2_0 XNOR2xp5 buf_0 BUFx2
+    flop_0 SDFHx1 flop_1 SDFHx1
     inv_0 INVx2 inv_1 INVx2
     nand2_0 NAND2xp5 nand2_1 NAND2xp5
     nor2_0 NOR2xp33 nor2_1 NOR2xp33
     tie TIELOx1
-    flop_0 SDFHx1 flop_1 SDFHx1
 }
 set spare_reach_rows 8
 set spare_reach_x 2500
 # a nanometre of wire over a spare weighs as much as this many nanometres of
 # distance from the group's point; clock wire is never covered
 set spare_wire_weight 4
+# the cells of a pair stand this far to either side of the group's point; the
+# level sets it to a quarter of its grid's pitch
+set spare_pair_offset 0
 # wire this close to a spare's edge counts as over it
 set spare_keep_off 100
 
@@ -186,7 +190,7 @@ proc spare_fit {index x_centre width wires reach} {
 # one group around the point (x, y) in database units, named prefix_*, on
 # the rows nearest it
 proc spare_group {block prefix x y {rows 0}} {
-    global spare_rows spare_fill spare_wires spare_group_cells spare_reach_rows spare_reach_x
+    global spare_rows spare_fill spare_wires spare_group_cells spare_reach_rows spare_reach_x spare_pair_offset
     if {!$rows} { set rows $spare_reach_rows }
     set db [ord::get_db]
     set order {}
@@ -212,7 +216,8 @@ proc spare_group {block prefix x y {rows 0}} {
         set kept {}
         foreach wire $spare_wires($index) {
             lassign $wire w0 w1
-            if {$w1 < $x - 8 * $spare_reach_x - 2000 || $w0 > $x + 8 * $spare_reach_x + 2000} continue
+            if {$w1 < $x - 8 * $spare_reach_x - $spare_pair_offset - 2000
+                || $w0 > $x + 8 * $spare_reach_x + $spare_pair_offset + 2000} continue
             lappend kept $wire
         }
         dict set window $index $kept
@@ -224,12 +229,20 @@ proc spare_group {block prefix x y {rows 0}} {
         set master [$db findMaster ${cell}_ASAP7_75t_R]
         if {$master eq "NULL"} { error "no master ${cell}_ASAP7_75t_R" }
         set width [$master getWidth]
+
+        # the two cells of a pair aim at either side of the point, which
+        # shortens the way to the nearer one from the edges of the group's area
+        set target $x
+        if {[regexp {^(inv|nand2|nor2|flop)_([01])$} $suffix -> kind side]} {
+            set target [expr {$x + ($side ? 1 : -1) * $spare_pair_offset}]
+        }
+
         # the window widens until the cell fits
         set best {}
         for {set reach $spare_reach_x} {![llength $best] && $reach <= 8 * $spare_reach_x} {incr reach $spare_reach_x} {
             foreach entry $near {
                 lassign $entry dy index
-                set fit [spare_fit $index $x $width [dict get $window $index] $reach]
+                set fit [spare_fit $index $target $width [dict get $window $index] $reach]
                 if {![llength $fit]} continue
                 set cost [expr {[lindex $fit 0] + $dy}]
                 if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $index [lindex $fit 1]] }

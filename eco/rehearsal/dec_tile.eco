@@ -11,15 +11,15 @@ connect spare_4_buf_0/Y rehearsal_buffered
 connect _4045_/A rehearsal_buffered
 
 # spare flop on the nearest leaf, capturing a register output, and stitched
-# into the chain ahead of opc_bytes[64]; the spare inverter keeps the chain's
-# polarity, since the flop gives only QN
+# into the chain ahead of opc_bytes_q[26]; the spare inverter keeps the
+# chain's polarity, since the flop gives only QN
 net rehearsal_flop_qn
 net rehearsal_chain
-connect spare_4_flop_0/CLK clknet_leaf_3_clock_trunk_0
-connect spare_4_flop_0/D _0384_
-connect spare_4_flop_0/SI _0384_
-connect spare_4_flop_0/SE net154
+connect spare_4_flop_0/CLK clknet_leaf_2_clock_trunk_0
+connect spare_4_flop_0/D _0213_
+connect spare_4_flop_0/SI _0213_
+connect spare_4_flop_0/SE net157
 connect spare_4_flop_0/QN rehearsal_flop_qn
 connect spare_4_inv_0/A rehearsal_flop_qn
 connect spare_4_inv_0/Y rehearsal_chain
-connect u_prefix_scan.opc_bytes\[64\]$_DFF_P_/SI rehearsal_chain
+connect u_format.opc_bytes_q\[26\]$_DFF_P_/SI rehearsal_chain

@@ -17,6 +17,7 @@ puts "spares: [dict size $critical] nets with little slack keep their wire"
 
 # eight groups on a grid of four columns and two rows over the core
 set core [$block getCoreArea]
+set spare_pair_offset [expr {[$core dx] / 16}]
 spare_row_map $block $critical
 set spares {}
 set points {}

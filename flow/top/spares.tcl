@@ -35,6 +35,7 @@ set columns [lsort -integer -index 0 $columns]
 set points {}
 set spine_columns 14
 set pitch [expr {[$die dx] / $spine_columns}]
+set spare_pair_offset [expr {$pitch / 4}]
 foreach fraction {1 3} {
     set y [expr {$spine_low + $fraction * ($spine_high - $spine_low) / 4}]
     for {set column 0} {$column < $spine_columns} {incr column} {
