@@ -62,13 +62,16 @@ the last step of the route (``flow/tile/spares.tcl`` and ``flow/top/spares.tcl``
 ``flow/spares.tcl``). Release 1.1's placement, tree, repair and wiring are kept, so timing, hold at FF and power stay
 where release 1.1 closed them.
 
-Each cell of a group takes the free site nearest the group's point, within four rows up or down and 2.5 um in x, the
-window growing by 2.5 um at a time up to 20 um where nothing fits. Fill and decap on those sites give way, and the
+Each cell of a group takes the free site nearest its target, within four rows up or down and 2.5 um in x, the
+window growing by 2.5 um at a time up to 20 um where nothing fits. The target is the group's point, but for the two
+cells of a pair, which aim a quarter of the grid's pitch to either side of it (3.6 um in the tile, 4.9 um at the top),
+so that a cell at the edge of the group's area is nearer one of them. Fill and decap on those sites give way, and the
 gaps are filled again afterwards. Sites under routed wire on M1, V1 or M2 are taken last: a nanometre of such wire
 over the cell, or within 0.1 um of its edge, costs as much as 4 nm of distance, because that wire can shut the
 spare's pins in. Sites under clock wire are never taken, nor sites under the wire of a net with less than 25 ps of
 setup slack or 3 ps of hold slack on the extracted routes, since such a net must keep its wire. The cells that a
-group holds once go first, nearest the point, then the pairs, the tie cell and the two flops.
+group holds once go first, nearest the point, then the flops, which need the longest run of free sites, the other
+pairs and the tie cell.
 
 The nets whose M1, V1 or M2 wire lies over a spare, or within 0.1 um of it, lose that wire and are routed again with
 the spares' own tie nets. Every other net is held: its wire is taken off the net and its shapes stand in as special
@@ -158,8 +161,8 @@ Rehearsal
 the base layers and the layers from M5 up, and keep timing. It is not released.
 
 In the tile, group 4's buffer takes one load (``_4045_/A``) of the register output ``_0205_``, and group 4's flop is
-clocked from its nearest leaf (``clknet_leaf_3_clock_trunk_0``), captures the register output ``_0384_``, and stands
-in the chain ahead of ``opc_bytes[64]``, whose scan input it takes. The flop gives only QN, so the group's inverter
+clocked from its nearest leaf (``clknet_leaf_2_clock_trunk_0``), captures the register output ``_0213_``, and stands
+in the chain ahead of ``opc_bytes_q[26]``, whose scan input it takes. The flop gives only QN, so the group's inverter
 follows it and keeps the chain's polarity. The top does the same with group 5, in the spine over the second tile
 column, where the tracks are fullest: a buffer ahead of one load of a view register, and a flop on
-``clknet_leaf_16__05440_`` stitched ahead of ``view_q[379]``.
+``clknet_leaf_13__05440_`` stitched ahead of ``view_q[342]``.

@@ -9,9 +9,92 @@ documents and the report files of those runs.
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
+1.2      see below     the next on main    37 ``make signoff``, 38 and 39 ``--release``, 40 and 41 ``make eco``
 1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
+
+Release 1.2
+-----------
+
+Release 1.2 puts spare cells into the base layers of both levels, so that a functional change after the base layers
+are made needs new metal and via masks only, and adds the scripted metal-only ECO stage that uses them (ECO
+document). The RTL, function and testbench are release 1.1's, and nothing changes at the block's pins. The spares went
+in on release 1.1's routed databases, after the clock tree, its repair and the detailed route, and moved no cell.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare groups: 8 in the tile on a grid of four columns and two rows, 38 at the top, 28 along the spine and 10 in the
+  strips beside the tiles. Each holds 2 INVx2, 2 NAND2xp5, 2 NOR2xp33, AOI22xp5, OAI22xp5, XNOR2xp5, BUFx2 and 2
+  SDFHx1 of the RVT flavour, with every input tied low by its own TIELOx1. The spare flops are on no chain.
+* The routes of the spares' own nets, and of the nets whose wire lay over a spare, with every other net held as it
+  was. The top's layout reads the tile's views from before the spares.
+* The ECO stage of each level (``make eco ECO=NAME``): a change file and any RTL patch in ``eco/NAME``, the touched
+  nets routed with every other net held, the final views in ``build/eco/NAME``, a sign-off configuration for each
+  level with a ``[frozen]`` table, and flat timing, the tile budgets, the scan shift and the hand-off check after it.
+  A tile change always runs through the top's stage.
+* Checks: ``make spare-compare``; the floorplan check's spare items (count, cells, ties, reach, the spare flops as the
+  only flops off the chains, the spares in abstract, GDS and hand-off netlist); flat timing and the budget check pass
+  over unused spare flops only and require a clock on every other register. The sign-off configurations keep the
+  settings that a change shares with the release in files of their own.
+* Findings (design review, H1, H2 and S1 to S5).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================================  ===============  ===============  ========================  ======
+figure                                         release 1.1      release 1.2      limit of the change       run
+=============================================  ===============  ===============  ========================  ======
+spare groups, tile and top                     none             8 and 38         8, about 28 and strips    34, 35
+each spare type within, tile and top           --               14.69, 22.60 um  15 and 25 um              34, 35
+released cells moved                           --               none             none                      34, 35
+block in the virus (power script)              40.871 mW        41.018 mW        within 1%                 35
+block in the 15-byte run                       30.533 mW        30.649 mW        within 1%                 35
+block idle                                     0.361 mW         0.362 mW         0.05 mW more at most      35
+tile hold at FF on ``scan_in``                 +1.3 ps          +1.4 ps          0 ps or more              34
+setup at SS, tile, top and flat                +16.5, +48.2,    +16.2, +43.9,    0 ps or more              34, 35
+                                               +42.8 ps         +36.6 ps
+hold at FF, tile, top and flat                 +1.3, +5.5,      +1.4, +5.4,      0 ps or more              34, 35
+                                               +10.5 ps         +10.7 ps
+drop of both levels at 1.25 times, VDD, VSS    1.715, 1.917%    1.722, 1.925%    3% or less                34, 35
+heaviest tile instance (power script)          2.886 mW         2.898 mW                                   35
+SLVT share of the block                        3.11%            3.05%            35% or less               35
+placed cells of the block                      75,350           76,676                                     34, 35
+=============================================  ===============  ===============  ========================  ======
+
+The power, drop and timing figures moved by the wire of the nets routed again beside the spares, and by the spares'
+tie nets. The spares' leakage is in the order of nanowatts. No figure left its band.
+
+Rehearsal
+~~~~~~~~~
+
+``eco/rehearsal`` (``runs/eco_rehearsal.rst``) uses a spare buffer on a register output and a spare flop clocked from
+its nearest leaf and stitched into the nearest chain behind a spare inverter, in the tile and in the spine over the
+second tile column, carried through the top's stage. Its sign-off passed at both levels with ``[frozen]``: the base
+layers, pins, outline and every layer from V4 up unchanged, the change within M2 to M4 and V1 to V3, no cell added,
+moved or resized, eight nets routed at each level. Setup, hold at FF in both modes, the tile's ``scan_in`` budget, the
+scan shift of every chain and the tile budgets held. It is not released.
+
+Release runs
+~~~~~~~~~~~~
+
+The release runs are made from a clean clone of the release's commit, with an empty build folder, and recorded here
+with the commit.
+
+Open
+~~~~
+
+No check fails and the pending list of the sign-off is empty. The open items of release 1.1 stand. Release 1.2 adds
+these:
+
+* The spares were placed around the routed wire, so 214 nets of the tile and 581 of the top were routed again beside
+  them. The block's worst flat setup path lost 6.2 ps and the top's sign-off setup 4.3 ps (``runs/spare_insertion.rst``).
+* A change whose nets reach wire above M4 cannot keep to M1 to M4; the stage then stops, and the change must list the
+  further layers in its configuration with the reason.
+* The top's abstract covers the whole die on every layer, so the floorplan check cannot tell an abstract written
+  before the spares from one written after them.
+* The isolation gates stay AND2 cells (design review, H2).
 
 Release 1.1
 -----------

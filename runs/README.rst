@@ -49,6 +49,10 @@ without fill. The records below the table explain the runs that decided somethin
 31  top    make signoff, clean clone         sign-off PASS        +48.2   0      +5.5 (FF)   0         0       33,214, 4,003    275.832 x 98.820
 32  tile   release bars                      sign-off PASS        +16.5   0      +1.3 (FF)   0         0       5,267, 682.4     59.562 x 25.110
 33  top    release bars                      sign-off PASS        +48.2   0      +5.5 (FF)   0         0       33,214, 4,003    275.832 x 98.820
+34  tile   spare groups on run 31's routed   sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           tile, whole run
+35  top    spare groups on run 31's routed   sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           top, whole run
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -90,6 +94,10 @@ Both levels gave SIGNOFF PASS with the record check holding them to runs 28 and 
 committed file changed. Runs 32 and 33 are ``signoff run --release`` of each level on run 31's layouts. These are
 the runs of release 1.1 (``doc/release.rst``).
 
+Runs 34 and 35 are the whole sign-off of both levels of release 1.2, with ``--record``, on release 1.1's routed
+databases with the spare groups added (``spare_insertion.rst``). Earlier whole runs on earlier placements of the
+spares passed too and are described there.
+
 Records
 -------
 
@@ -103,11 +111,13 @@ Records
 * ``power_recovery.rst``: runs 21 to 27, view isolation against the release 1.1 table, the cause of each miss and
   the fix that followed.
 * ``top_drc_draws.rst``: run 30, four further draws of the top's DRC windows.
+* ``spare_insertion.rst``: runs 34 and 35, the spare groups on the routed levels, their attempts and figures.
+* ``eco_rehearsal.rst``: runs 40 and 41, the rehearsal of a metal-only change through both levels.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``power_basis.rst``: where each power and mutant figure comes from, and why the tile's sign-off power is below the
   power script's (runs 7 and 8; the same holds for runs 16 and 17 at 3.022 and 3.081 mW).
 * ``power_ir.txt``, ``ir_tile_VDD.png``, ``ir_tile_VSS.png``, ``ir_top_VDD.png``, ``ir_top_VSS.png``: the power
   report (``make power-report``) and its drop maps at sign-off power, from runs 16 and 17 and the power scripts on
   the same layouts.
-* ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the reports of runs 16 and 17.
-* ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 16 and 17.
+* ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the reports of runs 34 and 35.
+* ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 34 and 35.

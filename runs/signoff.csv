@@ -13,13 +13,13 @@ dec_tile,core_area_um2,1317.38
 dec_tile,die_area_um2,1495.6
 dec_tile,excepted_endpoints,0
 dec_tile,exceptions,1
-dec_tile,hold_slack_ns,0.001415
+dec_tile,hold_slack_ns,0.001353
 dec_tile,period_ns,1.111
-dec_tile,power_mw,2.84129
-dec_tile,setup_slack_ns,0.016022
+dec_tile,power_mw,2.84369
+dec_tile,setup_slack_ns,0.016152
 dec_tile,synth_cells,4008
 dec_tile,timed_endpoints,3333
-dec_tile,wire_length_um,41690.6
+dec_tile,wire_length_um,41719.9
 dec_top,bench_cycles,843
 dec_top,bench_evex15_end_ns,439
 dec_top,bench_evex15_records_per_cycle,4.266
@@ -34,10 +34,10 @@ dec_top,core_area_um2,26453.1
 dec_top,die_area_um2,27257.7
 dec_top,excepted_endpoints,0
 dec_top,exceptions,1
-dec_top,hold_slack_ns,0.004771
+dec_top,hold_slack_ns,0.005386
 dec_top,period_ns,1.111
-dec_top,power_mw,41.4988
-dec_top,setup_slack_ns,0.042935
+dec_top,power_mw,41.5178
+dec_top,setup_slack_ns,0.043914
 dec_top,synth_cells,18038
 dec_top,timed_endpoints,33761
-dec_top,wire_length_um,488985
+dec_top,wire_length_um,489269

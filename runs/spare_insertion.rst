@@ -35,6 +35,13 @@ setup slack held 1,703 and 1,431 of the tile's 5,926 nets and pushed the spares 
 path through ``_5129_`` at 38.1 ps by the flow's timer. No net of the top has so little slack by the flow's timer,
 so the rule holds none there.
 
+The floorplan check then found a tile cell 15.01 um from the nearest spare flop, against 15 um. The two cells of each
+pair (flops, inverters, NAND and NOR gates) now aim a quarter of the grid's pitch to either side of the group's point,
+and the flops are placed before the other pairs. That brought the flops within 14.69 um and the other pairs within
+11.9 um of every tile cell, and the top's pairs within 18.5 um. Group 6's pairs now lie over ``_1726_`` again, whose
+53 ps of slack the rule does not hold, and flat timing of the block stands at +36.6 ps on that path, 6.2 ps below
+release 1.1 (hold +35.3 ps at SS and +10.7 ps at FF).
+
 Result
 ------
 
@@ -43,10 +50,10 @@ Result
 =====================================  ===========================  ===========================
 groups, cells                          8, 104                       38, 494
 cells moved, resized or removed        0                            0
-fill and decap taken out, put back     100, 156                     439, 769
+fill and decap taken out, put back     110, 240                     525, 1,052
 nets with little slack held            905                          0
-nets routed again (under a spare)      213 of 5,926                 504 of 35,284
-worst reach, limit                     14.90 um (SDFHx1), 15 um     22.63 um (SDFHx1), 25 um
+nets routed again (under a spare)      214 of 5,926                 581 of 35,284
+worst reach, limit                     14.69 um (SDFHx1), 15 um     22.60 um (XNOR2xp5), 25 um
 utilization                            52.37% to 53.28%             --
 =====================================  ===========================  ===========================
 
@@ -62,18 +69,18 @@ Sign-off before and after (release 1.1's runs 28 and 29 against runs 34 and 35, 
 figure                     tile, run 28    tile, run 34    top, run 29     top, run 35
 =========================  ==============  ==============  ==============  ==============
 verdict                    PASS            PASS            PASS            PASS
-setup at SS                +16.5 ps        +16.0 ps        +48.2 ps        +42.9 ps
-hold at FF                 +1.3 ps         +1.4 ps         +5.5 ps         +4.8 ps
-power in its workload      2.830 mW        2.841 mW        41.35 mW        41.50 mW
-drop VDD / VSS             0.251 / 0.233%  0.252 / 0.234%  1.121 / 1.300%  1.125 / 1.305%
+setup at SS                +16.5 ps        +16.2 ps        +48.2 ps        +43.9 ps
+hold at FF                 +1.3 ps         +1.4 ps         +5.5 ps         +5.4 ps
+power in its workload      2.830 mW        2.844 mW        41.35 mW        41.52 mW
+drop VDD / VSS             0.251 / 0.233%  0.252 / 0.234%  1.121 / 1.300%  1.126 / 1.305%
 cells, area                5,267, 682.4    5,371, 694.5    33,214, 4,003   33,708, 4,060
 =========================  ==============  ==============  ==============  ==============
 
-The top's worst setup path (``remain_q[18]`` to ``iso_q[7]``) lost 5.3 ps and its worst hold path (``pd_end[36]``
-into S0) 0.7 ps. Neither path's nets were routed again, so both come from the parasitics of the wire routed again
-around them; this was not traced to single nets. The tile's hold on ``scan_in[2]`` at FF is +1.4 ps, 0.1 ps above
-release 1.1. The tile's power rose by 0.011 mW and the top's by 0.15 mW, from the wire of the nets routed again and the
-spares' tie nets; the spares' leakage is in the order of nanowatts.
+The top's worst setup path (``remain_q[18]`` to ``iso_q[7]``) lost 4.3 ps and its worst hold path (``pd_end[36]``
+into S0) 0.1 ps. Neither path's nets were routed again, so both come from the parasitics of the wire routed again
+around them; this was not traced to single nets. The tile's hold on ``scan_in[2]`` at FF is +1.35 ps, against +1.3 ps
+in release 1.1. The tile's power rose by 0.014 mW and the top's by 0.17 mW, from the wire of the nets routed again and
+the spares' tie nets; the spares' leakage is in the order of nanowatts.
 
-Not done: the 213 and 504 nets routed again are not listed in this record; each level's spare report in the build
+Not done: the 214 and 581 nets routed again are not listed in this record; each level's spare report in the build
 (``6_spares.spares.rpt``, ``spares.rpt``) names them.
