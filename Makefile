@@ -175,8 +175,9 @@ $(TILE_BASE)/dec_tile_%.lib: $(TILE_BASE)/final.odb $(VIEW_SDC) flow/tile/views.
 	$(call run_logged,$(TILE_BASE)/views_$*.log,$(TILE_ENV) TILE_DIR=$(TILE_BASE) VIEW_CORNER=$* \
 	    VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SDC=$(VIEW_SDC) VIEW_SETUP=$(VIEW_SETUP) $(PNR) flow/tile/views.tcl)
 
-# the tile to layout stream and views
-tile: gds-tile views-tile
+# the tile to layout stream and views, and the views of the routed tile before
+# its spares, which the top's synthesis and layout read
+tile: gds-tile views-tile $(foreach corner,SS FF,$(TILE_BASE)/dec_tile_$(corner).lib)
 
 # checks of the placed tile: constraints and supplies
 check-tile: $(TILE)/2_gpl.checked
