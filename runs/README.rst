@@ -53,6 +53,7 @@ without fill. The records below the table explain the runs that decided somethin
            tile, whole run
 35  top    spare groups on run 31's routed   sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
            top, whole run
+36  top    drc, seeds 6 to 9, run 35         drc PASS (p)                                                  0                        275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -96,7 +97,8 @@ the runs of release 1.1 (``doc/release.rst``).
 
 Runs 34 and 35 are the whole sign-off of both levels of release 1.2, with ``--record``, on release 1.1's routed
 databases with the spare groups added (``spare_insertion.rst``). Earlier whole runs on earlier placements of the
-spares passed too and are described there.
+spares passed too and are described there. Run 36 is four further draws of the top's DRC windows on run 35's layout
+(``top_drc_draws.rst``).
 
 Records
 -------
@@ -110,7 +112,8 @@ Records
 * ``handoff_timing.rst``: the hand-off models and plain constraints, their derate, correlation and checks.
 * ``power_recovery.rst``: runs 21 to 27, view isolation against the release 1.1 table, the cause of each miss and
   the fix that followed.
-* ``top_drc_draws.rst``: run 30, four further draws of the top's DRC windows.
+* ``top_drc_draws.rst``: runs 30 and 36, further draws of the top's DRC windows on the layouts of releases 1.1 and
+  1.2.
 * ``spare_insertion.rst``: runs 34 and 35, the spare groups on the routed levels, their attempts and figures.
 * ``eco_rehearsal.rst``: runs 40 and 41, the rehearsal of a metal-only change through both levels.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.

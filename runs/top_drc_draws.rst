@@ -1,6 +1,35 @@
 Further draws of the top's DRC windows
 ======================================
 
+Release 1.2
+-----------
+
+On run 35's layout, the layout of release 1.2 with its spare groups, the check was run four more times, with seeds 6
+to 9, each in a folder of its own and on one thread, while other work ran (run 36)::
+
+    signoff run signoff/dec_top.toml --only drc --seed N --out build/signoff/drc_seedN -j 1
+
+The sign-off's own draw, in the whole run 35, stays the one that signs off. Every draw passed, with no marker beyond
+the rules that stock blocks break too.
+
+=====================  =======  ===================  =================  ====================  ==============
+draw                   windows  new windows          windows in all     markers judged        stock markers
+=====================  =======  ===================  =================  ====================  ==============
+sign-off, run 35       56       56                   56                 0                     132,603
+seed 6                 56       34                   90                 0                     135,912
+seed 7                 56       18                   108                0                     135,743
+seed 8                 56       20                   128                0                     127,525
+seed 9                 56       13                   141                0                     136,173
+=====================  =======  ===================  =================  ====================  ==============
+
+``tests/drc_windows.py`` counted the windows from each draw's streams, as for release 1.1: the five draws covered
+141 of the 280 windows, 50% of the die. The stock markers fall in 14 to 16 rules, those of release 1.1's draws, with
+``V3.M4.AUX.2`` in seed 8's draw alone. No marker was left to fix. The 139 windows outside these draws were not
+checked on this layout, and the draws of release 1.1 ran on its own layout, so they are not counted here.
+
+Release 1.1
+-----------
+
 The sign-off's drc check runs the kit's deck on a draw of 56 of the top die's 280 windows, and ``--seed`` draws
 others. On run 27's layout, the layout of release 1.1, the check was run four more times, with seeds 2 to 5, each in
 a folder of its own (run 30)::
