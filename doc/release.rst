@@ -9,7 +9,7 @@ documents and the report files of those runs.
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
-1.2      see below     the next on main    37 ``make signoff``, 38 and 39 ``--release``, 40 and 41 ``make eco``
+1.2      bdbf5a5       the next on main    37 ``make signoff``, 38 and 39 ``--release``, 40 and 41 ``make eco``
 1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
@@ -79,8 +79,35 @@ scan shift of every chain and the tile budgets held. It is not released.
 Release runs
 ~~~~~~~~~~~~
 
-The release runs are made from a clean clone of the release's commit, with an empty build folder, and recorded here
-with the commit.
+These ran from a clean clone of commit bdbf5a5 on 8 threads, with an empty build folder. Runs 38 and 39 followed one
+another once run 37's two sign-offs had ended, while its own scripts ran, each in a folder of its own, and
+``make eco`` followed once run 37 had ended. The landing check ran in a second clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 37
+     - ``make signoff``: both levels from the sources, the whole sign-off of each in turn, ``make handoff``, then the project's own scripts
+     - 62 minutes. The final DEFs and GDS of both levels equal those of runs 34 and 35 byte for byte (tile DEF sha256 33d4193c, GDS 142059ab; top DEF e50c1698, GDS ab65aa52). SIGNOFF PASS dec_tile: 28 passed, and then SIGNOFF PASS dec_top: 31 passed, with the record check holding both to runs 34 and 35. Every own script passed: floorplan and scan checks with the spare items (tile 33 of 33, top 40 of 40), the spare placement check, the scan shift of all 56 chains, four-state runs, the isolation checker, power of both levels, SLVT share, flat timing, tile budgets, the hand-off check of the set that ``make handoff`` wrote and the power report. No committed file changed.
+   * - 38
+     - ``signoff run signoff/dec_tile.toml --release`` on run 37's layout
+     - SIGNOFF PASS dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   * - 39
+     - ``signoff run signoff/dec_top.toml --release`` on run 37's layout
+     - SIGNOFF PASS dec_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   * - 40, 41
+     - ``make eco``: the rehearsal on run 37's layouts, its sign-off at both levels, flat timing, tile budgets, scan shift and the hand-off check of its set
+     - 27 minutes. SIGNOFF PASS dec_tile: 29 passed (frozen and goals included), then SIGNOFF PASS dec_top: 31 passed; only M2 to M4 and V1 to V3 changed, 8 nets routed at each level, no cell added, moved or resized. Flat timing, tile budgets, the scan shift of all 56 chains with the new chain lengths, HANDOFF PASS and HANDOFF TIMING PASS (``runs/eco_rehearsal.rst``).
+   * - CI
+     - ``.ci/run`` in a second clean clone, with an empty home directory
+     - 10 passed, 0 failed, in 251 s
+
+The hand-off set of run 37 is the release's. Its power report (``runs/power_ir.txt``) names commit bdbf5a5 and gives
+the figures of the README.
 
 Open
 ~~~~

@@ -54,6 +54,13 @@ without fill. The records below the table explain the runs that decided somethin
 35  top    spare groups on run 31's routed   sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
            top, whole run
 36  top    drc, seeds 6 to 9, run 35         drc PASS (p)                                                  0                        275.832 x 98.820
+37  tile   make signoff, clean clone         sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+37  top    make signoff, clean clone         sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+38  tile   release bars                      sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+39  top    release bars                      sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+40  tile   rehearsal change, ``[frozen]``    sign-off PASS        +16.1   0      +1.3 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+41  top    rehearsal change on run 40's      sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           tile, ``[frozen]``
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -99,6 +106,12 @@ Runs 34 and 35 are the whole sign-off of both levels of release 1.2, with ``--re
 databases with the spare groups added (``spare_insertion.rst``). Earlier whole runs on earlier placements of the
 spares passed too and are described there. Run 36 is four further draws of the top's DRC windows on run 35's layout
 (``top_drc_draws.rst``).
+
+Run 37 rebuilt both levels from a clean clone of commit bdbf5a5 with ``make signoff`` in 62 minutes on 8 threads.
+The final DEFs and GDS of both levels came out byte for byte equal to those of runs 34 and 35, both levels gave
+SIGNOFF PASS with the record check holding them to runs 34 and 35, every own script passed, and no committed file
+changed. Runs 38 and 39 are ``signoff run --release`` of each level on run 37's layouts, and runs 40 and 41 the
+rehearsal's sign-off (``make eco``) on them. These are the runs of release 1.2 (``doc/release.rst``).
 
 Records
 -------

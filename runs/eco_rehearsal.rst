@@ -72,38 +72,43 @@ goals::
       cells_moved: 0 (at most 0)    cells_resized: 0 (at most 0)
       nets_rerouted: 8 (at most 8)
 
+The same stages had passed the rehearsal on two earlier placements of the spares, with other nets and leaves, while
+the spare insertion was worked out (``spare_insertion.rst``).
+
 The change is confined to M1 to M4 and V1 to V3. The equivalence check proved the tile's 600 registers and 161
-outputs, and the top's, against the synthesized netlist of the unchanged RTL with ``scan_en`` at 0. The spare flop
+outputs, and the top's 4,134 registers and 1,289 outputs, against the synthesized netlist of the unchanged RTL with
+``scan_en`` at 0. The spare flop
 is compared as no register, since its output reaches only a scan input. The top's levels check took the tile's
 change from its own sign-off report.
 
 =========================================  ==================  ==================  =======================
 figure                                     release 1.2         rehearsal           from
 =========================================  ==================  ==================  =======================
-tile setup at SS                           +16.0 ps            +16.0 ps            runs 34, 36
-tile hold at FF, func (``scan_in[2]``)     +1.4 ps             +1.4 ps             runs 34, 36
-tile hold at FF, shift                     +12.9 ps            +13.0 ps            runs 34, 36
-top setup at SS                            +42.9 ps            +42.9 ps            runs 35, 37
-top hold at FF, both modes                 +4.8 ps             +4.8 ps             runs 35, 37
-tile power, ``u_tile_4`` in ``evex15``     2.841 mW            2.844 mW            runs 34, 36
-top power in the virus                     41.50 mW            41.52 mW            runs 35, 37
-drop VDD / VSS, top                        1.125 / 1.305%      1.126 / 1.305%      runs 35, 37
+tile setup at SS                           +16.2 ps            +16.1 ps            runs 37, 40
+tile hold at FF, func (``scan_in[2]``)     +1.35 ps            +1.31 ps            runs 37, 40
+tile hold at FF, shift                     +12.9 ps            +12.9 ps            runs 37, 40
+top setup at SS                            +43.9 ps            +43.9 ps            runs 37, 41
+top hold at FF, both modes                 +5.4 ps             +5.4 ps             runs 37, 41
+tile power, ``u_tile_4`` in ``evex15``     2.844 mW            2.847 mW            runs 37, 40
+top power in the virus                     41.52 mW            41.54 mW            runs 37, 41
+drop VDD / VSS, top                        1.126 / 1.305%      1.126 / 1.306%      runs 37, 41
 =========================================  ==================  ==================  =======================
 
-No worst figure moved by more than 0.1 ps. The paths through the change, by the flow's timer on each level's final
-extraction:
+The tile's hold on ``scan_in[2]`` fell by 0.05 ps, on a path that the change does not touch, by the coupling of the
+new wires; no other worst figure moved by more than 0.1 ps. The paths through the change, by the flow's timer on each
+level's final extraction:
 
 ==============================================  ======================  ======================
 pin                                             setup SS, before/after  hold FF, before/after
 ==============================================  ======================  ======================
-tile ``_4045_/A`` (behind the buffer)           840.5 / 802.4 ps        55.7 / 70.9 ps
-tile ``spare_4_flop_0/D``                       -- / 946.8 ps           -- / 30.5 ps
-tile ``spare_4_flop_0/SI``                      -- / 951.3 ps           -- / 24.8 ps
-tile ``opc_bytes[64]/SI`` (behind the flop)     956.8 / 941.0 ps        22.6 / 27.8 ps
-top ``_19668_/A`` (behind the buffer)           249.1 / 218.3 ps        159.7 / 171.8 ps
-top ``spare_5_flop_0/D``                        -- / 928.9 ps           -- / 35.9 ps
-top ``spare_5_flop_0/SI``                       -- / 933.8 ps           -- / 31.7 ps
-top ``view_q[379]/SI`` (behind the flop)        940.5 / 925.5 ps        29.2 / 33.6 ps
+tile ``_4045_/A`` (behind the buffer)           839.8 / 800.6 ps        55.9 / 71.5 ps
+tile ``spare_4_flop_0/D``                       -- / 938.5 ps           -- / 27.3 ps
+tile ``spare_4_flop_0/SI``                      -- / 943.1 ps           -- / 21.8 ps
+tile ``opc_bytes_q[26]/SI`` (behind the flop)   950.9 / 948.8 ps        18.9 / 24.9 ps
+top ``_19668_/A`` (behind the buffer)           248.6 / 219.2 ps        159.8 / 171.1 ps
+top ``spare_5_flop_0/D``                        -- / 938.7 ps           -- / 32.6 ps
+top ``spare_5_flop_0/SI``                       -- / 943.5 ps           -- / 27.6 ps
+top ``view_q[342]/SI`` (behind the flop)        951.6 / 946.0 ps        24.3 / 26.0 ps
 ==============================================  ======================  ======================
 
 Across the levels
@@ -111,15 +116,15 @@ Across the levels
 
 ``make eco`` then ran on the changed layouts:
 
-* flat timing: setup +38.5 ps at SS, hold +35.4 ps at SS and +10.4 ps at FF, as on release 1.2's layouts, and in
+* flat timing: setup +36.6 ps at SS, hold +35.3 ps at SS and +10.7 ps at FF, as on release 1.2's layouts, and in
   shift 8,970 test enables timed, the 8,961 of release 1.2 and the nine spare flops that the change takes, with the
   195 unused spare flops passed over;
-* the tile budgets: every pin of the eight tiles within its budget at SS and FF, ``scan_in`` with 81.4 ps left at SS
-  and 32.4 ps at FF, as on release 1.2's layouts;
+* the tile budgets: every pin of the eight tiles within its budget at SS and FF, ``scan_in`` with 77.8 ps left at SS
+  and 32.8 ps at FF, as on release 1.2's layouts;
 * the scan shift: the tile's chain 3 is 151 flops long and the top's chains stay at 173 flops at most, and every
   chain of both levels shifts with no inversion (tile 4 of 4, top 56 of 56);
 * the hand-off set of the change (``build/eco/rehearsal/handoff``) and its check: HANDOFF PASS and HANDOFF TIMING PASS,
-  the models within 1.63 ps of netlist and parasitics.
+  the models within 1.96 ps of netlist and parasitics.
 
 Two checks of the project first failed on the changed layouts, both because of the unused spare flops, whose clock
 and scan enable are tied low: flat timing found no clock arrival at 195 register clock pins, and 195 test enables
