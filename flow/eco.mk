@@ -1,4 +1,4 @@
-.PHONY: eco eco-source eco-tile eco-top eco-signoff eco-checks
+.PHONY: eco eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
 
 # metal-only changes on the final layouts of both levels
 # A change lives in eco/NAME: a change file for each level (dec_tile.eco,
@@ -14,18 +14,28 @@ ECO_TOP_LAYER := M4
 
 eco: eco-signoff eco-checks
 
-# RTL or test edits: the sources copied and patched, and both levels
-# synthesized from the copy, which the change's configurations then name
+# RTL, model or test edits: the sources copied and patched, every case file
+# generated again there from the patched model, and both levels synthesized
+# from the copy, which the change's configurations then name. The copy's
+# design files, testbench and case generator read the copy's own files.
 ECO_PATCH := $(wildcard $(ECO_SOURCES)/rtl.patch)
 ECO_SRC := $(ECO_DIR)/src
+ECO_COPIED := rtl tb model tests designs doc design.json
 eco-source: $(if $(ECO_PATCH),$(ECO_DIR)/synth/dec_tile/dec_tile.v $(ECO_DIR)/synth/dec_top/dec_top.v)
+eco-copy: $(if $(ECO_PATCH),$(ECO_SRC)/patched)
 
-$(ECO_SRC)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv designs/*.json) design.json
+$(ECO_SRC)/patched: $(ECO_PATCH) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py designs/*.json doc/spec.rst) \
+    design.json
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb designs design.json $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)
+	rm -rf $(ECO_SRC)/tests/cases/*.hex
 	patch -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	sed -i 's|"rtl/|"$(ECO_SRC)/rtl/|g; s|"tb/|"$(ECO_SRC)/tb/|g' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|g; s|"tb/|"$(ECO_SRC)/tb/|g; s|"tests/cases"|"$(ECO_SRC)/tests/cases"|g' \
+	    -e 's|"model/|"$(ECO_SRC)/model/|g; s|"doc/|"$(ECO_SRC)/doc/|g' $(ECO_SRC)/design.json $(ECO_SRC)/designs/*.json
+	sed -i 's|"tests/cases/"|"$(ECO_SRC)/tests/cases/"|' $(ECO_SRC)/tb/dec_tb.sv
+	grep -q '"$(ECO_SRC)/tests/cases/"' $(ECO_SRC)/tb/dec_tb.sv
+	python3 $(ECO_SRC)/tests/gen_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/gen_cases.log
 	touch $@
 
 $(ECO_DIR)/synth/dec_tile/dec_tile.v: $(ECO_SRC)/patched $(TILE_SDC) tools/synth.tcl tools/tools.mk
