@@ -24,10 +24,12 @@ CHECK_TOP_TILE_LEF ?= build/tile/dec_tile.lef
 
 # Spare groups of the routed levels, held when CHECK_SPARES is yes against the
 # hand-off set's abstract, GDS and netlist. The placed designs that CI checks
-# have none, so it is off by default. CHECK_SPARES_USED names a change file
-# whose use lines name the spares that a change takes.
+# have none, so it is off by default. CHECK_TILE_SPARES_USED and
+# CHECK_TOP_SPARES_USED name a change file whose use lines name the spares
+# that a change takes.
 CHECK_SPARES ?= no
-CHECK_SPARES_USED ?=
+CHECK_TILE_SPARES_USED ?=
+CHECK_TOP_SPARES_USED ?=
 CHECK_HANDOFF ?= build/handoff
 CHECK_TILE_ABSTRACT ?= $(CHECK_HANDOFF)/dec_tile.lef
 CHECK_TILE_GDS ?= $(CHECK_HANDOFF)/dec_tile.gds
@@ -39,17 +41,17 @@ CHECK_TOP_NETLIST ?= $(CHECK_HANDOFF)/dec_top.v
 CHECK_SPARES_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_FLOORPLAN_PYTHON = $(if $(filter yes,$(CHECK_SPARES)),$(CHECK_SPARES_PYTHON),$(CHECKS_PYTHON))
 check_spares = $(if $(filter yes,$(CHECK_SPARES)),--spares --abstract $(1) --gds $(2) --netlist $(3) \
-    $(if $(CHECK_SPARES_USED),--spares-used $(CHECK_SPARES_USED)))
+    $(if $(4),--spares-used $(4)))
 
 floorplan-check-tile:
 	$(call check_logged,$(CHECKS)/floorplan_tile.log,$(CHECK_FLOORPLAN_PYTHON) tests/floorplan_check.py tile \
 	    $(CHECK_TILE_DEF) --lef $(CHECKS_LEFS) --flow $(wildcard flow/tile/*.tcl) \
-	    $(call check_spares,$(CHECK_TILE_ABSTRACT),$(CHECK_TILE_GDS),$(CHECK_TILE_NETLIST)))
+	    $(call check_spares,$(CHECK_TILE_ABSTRACT),$(CHECK_TILE_GDS),$(CHECK_TILE_NETLIST),$(CHECK_TILE_SPARES_USED)))
 
 floorplan-check-top:
 	$(call check_logged,$(CHECKS)/floorplan_top.log,$(CHECK_FLOORPLAN_PYTHON) tests/floorplan_check.py top \
 	    $(CHECK_TOP_DEF) --lef $(CHECKS_LEFS) $(CHECK_TOP_TILE_LEF) --flow $(wildcard flow/top/*.tcl) \
-	    $(call check_spares,$(CHECK_TOP_ABSTRACT),$(CHECK_TOP_GDS),$(CHECK_TOP_NETLIST)))
+	    $(call check_spares,$(CHECK_TOP_ABSTRACT),$(CHECK_TOP_GDS),$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPARES_USED)))
 
 # the kit's cell models for every threshold voltage, made from its RVT models at run time
 CELL_MODEL_FILES := $(addprefix $(CHECKS_PLATFORM)/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -83,8 +85,10 @@ XPROP_CASES ?= random reset
 XPROP_CYCLES ?= 400
 XPROP_TILE_NETLIST ?= build/synth/dec_tile/dec_tile.v
 XPROP_TOP_NETLIST ?= build/top/synth/dec_top.v
-XPROP_TOP_RTL = $(TOP_RTL)
-XPROP_TILE_RTL = $(filter-out $(XPROP_TOP_RTL),$(TILE_RTL))
+# XPROP_SOURCES names the folder of a patched copy of the sources
+XPROP_SOURCES ?=
+XPROP_TOP_RTL = $(addprefix $(XPROP_SOURCES),$(TOP_RTL))
+XPROP_TILE_RTL = $(addprefix $(XPROP_SOURCES),$(filter-out $(TOP_RTL),$(TILE_RTL)))
 XPROP_RUN = $(SIM) tests/xprop/xprop_tb.sv $(1) $(CELL_MODELS) +case=$(2) +cycles=$(XPROP_CYCLES)
 
 xprop-rtl: $(addprefix xprop-rtl-,$(XPROP_CASES))
@@ -105,15 +109,17 @@ xprop: xprop-rtl xprop-tile xprop-top
 # every run of the testbench again, with the checker of view isolation and slot fields bound into the top; the
 # sign-off's bench may not reach inside the design, so the checker runs here, on the RTL alone
 ISO_CHECK := $(CHECKS)/iso_check
-ISO_CHECK_SOURCES = $(shell $(CHECKS_PYTHON) -c 'import json; d = json.load(open("design.json")); \
-    print(" ".join(d["files"] + d["bench"]["files"]))') tb/dec_iso_check.sv
+ISO_DESIGN ?= design.json
+ISO_CHECKER ?= tb/dec_iso_check.sv
+ISO_CHECK_SOURCES = $(shell $(CHECKS_PYTHON) -c 'import json; d = json.load(open("$(ISO_DESIGN)")); \
+    print(" ".join(d["files"] + d["bench"]["files"]))') $(ISO_CHECKER)
 
 iso-check: $(CELL_MODELS)
 	@rm -rf $(ISO_CHECK)
 	@mkdir -p $(ISO_CHECK)
-	@$(CHECKS_PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	@$(CHECKS_PYTHON) -c 'import json; d = json.load(open("$(ISO_DESIGN)")); \
 	    [print(run, "+period_ns=%g" % d["clocks"][0]["period_ns"]) for run in d["bench"]["plusargs"]]' > $(ISO_CHECK)/runs.txt
-	@[ -s $(ISO_CHECK)/runs.txt ] || { echo "no bench runs in design.json"; exit 1; }
+	@[ -s $(ISO_CHECK)/runs.txt ] || { echo "no bench runs in $(ISO_DESIGN)"; exit 1; }
 	@failed=0; \
 	while read -r arguments; do \
 	    log=$(ISO_CHECK)/$$(echo "$${arguments% +period_ns=*}" | sed 's/^+//; s/ +/,/g').log; \

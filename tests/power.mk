@@ -7,8 +7,12 @@ POWER_RUNS := virus evex15 idle
 POWER_LOAD_RUNS := virus evex15
 POWER_IDLE_RUNS := idle
 POWER_TT_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
-POWER_HARNESS := tests/power/power_tb.sv tb/dec_tb.sv
-POWER_CASES = $(foreach run,$(POWER_RUNS),tests/cases/$(run).in.hex tests/cases/$(run).exp.hex)
+# POWER_SOURCES names the folder of a patched copy of the sources, whose
+# testbench reads the copy's cases
+POWER_SOURCES ?=
+POWER_HARNESS = tests/power/power_tb.sv $(POWER_SOURCES)tb/dec_tb.sv
+POWER_CASES = $(foreach run,$(POWER_RUNS),$(POWER_SOURCES)tests/cases/$(run).in.hex $(POWER_SOURCES)tests/cases/$(run).exp.hex)
+POWER_TOP_RTL = $(addprefix $(POWER_SOURCES),$(TOP_RTL))
 POWER_TILE_DIR ?= build/tile
 POWER_TOP_STAGE ?= final
 POWER_TOP_DIR ?= build/top
@@ -37,12 +41,12 @@ $(POWER)/tile/inputs/dec_tile.v: $(POWER_TILE_DIR)/final.v $(POWER_TILE_DIR)/fin
 
 # gate-level tiles under the top's RTL, one run of the bench each, activity of
 # every tile instance over the run's window
-$(POWER)/tile/%/done: $(POWER)/tile/inputs/dec_tile.v $(CELL_MODELS) $(POWER_HARNESS) $(TOP_RTL) $(POWER_CASES) \
+$(POWER)/tile/%/done: $(POWER)/tile/inputs/dec_tile.v $(CELL_MODELS) $(POWER_HARNESS) $(POWER_TOP_RTL) $(POWER_CASES) \
         tests/power/vcd_saif.py
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "simulating $*, log in $(@D)/sim.log"
-	@$(SIM) $(POWER_HARNESS) $(TOP_RTL) $< $(CELL_MODELS) +test=$* +dump=$(@D)/dump.vcd +dump_scope=tiles \
+	@$(SIM) $(POWER_HARNESS) $(POWER_TOP_RTL) $< $(CELL_MODELS) +test=$* +dump=$(@D)/dump.vcd +dump_scope=tiles \
 	    > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; echo "FAIL simulation of $*, see $(@D)/sim.log"; exit 1; }
 	@tail -1 $(@D)/sim.log | grep -q "^BENCH PASS" || { tail -20 $(@D)/sim.log; echo "FAIL: no BENCH PASS in $(@D)/sim.log"; exit 1; }
 	$(POWER_PYTHON) tests/power/vcd_saif.py $(@D)/dump.vcd --log $(@D)/sim.log --window $(POWER_WINDOW_$*) \
@@ -206,7 +210,7 @@ power: power-tile power-top
 # and the power scripts' outputs on the final layouts
 POWER_REPORT_TILE ?= build/signoff/dec_tile
 POWER_REPORT_TOP ?= build/signoff/dec_top
-POWER_REPORT := build/handoff/power
+POWER_REPORT ?= build/handoff/power
 
 power-report:
 	$(POWER_PYTHON) tests/power/power_handoff.py --tile-signoff $(POWER_REPORT_TILE) --top-signoff $(POWER_REPORT_TOP) \
