@@ -1,10 +1,11 @@
-.PHONY: eco eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
+.PHONY: eco eco-base-cases eco-net-slack eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
 
 # metal-only changes on the final layouts of both levels
 # A change lives in eco/NAME: a change file for each level (dec_tile.eco,
 # dec_top.eco, either of them empty), a sign-off configuration for each level,
 # and any RTL or test change as rtl.patch. It is built in build/eco/NAME.
-ECO ?= rehearsal
+# The released change is the default.
+ECO ?= $(RELEASE_ECO)
 ECO_SOURCES := eco/$(ECO)
 ECO_DIR := build/eco/$(ECO)
 ECO_TILE := $(ECO_DIR)/tile
@@ -106,14 +107,68 @@ eco-signoff: eco-source eco-tile eco-top
 	signoff run $(ECO_SOURCES)/dec_tile.toml -j $(THREADS) --out $(ECO_DIR)/signoff/dec_tile
 	signoff run $(ECO_SOURCES)/dec_top.toml -j $(THREADS) --out $(ECO_DIR)/signoff/dec_top
 
-# flat timing, the tile budgets, the scan shift on the new chains and the
-# hand-off set with its check, all on the changed layouts
-# The layout's own variables (TILE, TOP, TOP_TILE_*) stay as they are, so that
-# nothing of the base is built again.
-ECO_CHECK_VARIABLES = POWER_TILE_DIR=$(ECO_TILE) POWER_TOP_DIR=$(ECO_TOP) FLAT=$(ECO_DIR)/flat \
-    CHECKS=$(ECO_DIR)/checks CHECK_TOP_TILE_LEF=$(ECO_TILE)/dec_tile.lef \
+# Every own script on the changed layouts and on the patched sources: the
+# hand-off set, floorplan and spare items, scan shift on the chains as changed,
+# four-state runs, the isolation check, power and drop, SLVT share, flat timing,
+# the tile budgets, the hand-off check and the power report. The released
+# change's hand-off set is the project's (build/handoff); any other change
+# writes its own. The layout's own variables (TILE, TOP, TOP_TILE_*) stay as
+# they are, so that nothing of the base is built again.
+ECO_ROOT = $(if $(ECO_PATCH),$(ECO_SRC)/)
+ECO_HANDOFF = $(if $(filter $(RELEASE_ECO),$(ECO)),build/handoff,$(ECO_DIR)/handoff)
+ECO_CHECK_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_TILE=$(ECO_TILE) HANDOFF_TOP=$(ECO_TOP) \
+    HANDOFF_RTL=$(ECO_ROOT)rtl CHECKS=$(ECO_DIR)/checks CHECK_SPARES=yes CHECK_HANDOFF=$(ECO_HANDOFF) \
+    CHECK_TILE_DEF=$(ECO_TILE)/final.def CHECK_TOP_DEF=$(ECO_TOP)/final.def CHECK_TOP_TILE_LEF=$(ECO_TILE)/dec_tile.lef \
+    CHECK_TILE_SPARES_USED=$(ECO_SOURCES)/dec_tile.eco CHECK_TOP_SPARES_USED=$(ECO_SOURCES)/dec_top.eco \
     SCAN_TILE=$(ECO_TILE)/final SCAN_TOP=$(ECO_TOP)/final \
-    HANDOFF=$(ECO_DIR)/handoff HANDOFF_TILE=$(ECO_TILE) HANDOFF_TOP=$(ECO_TOP)
+    XPROP_SOURCES=$(ECO_ROOT) XPROP_TILE_NETLIST=$(ECO_TILE)/final.v XPROP_TOP_NETLIST=$(ECO_TOP)/final.v \
+    ISO_DESIGN=$(ECO_ROOT)design.json ISO_CHECKER=$(ECO_ROOT)tb/dec_iso_check.sv \
+    POWER=$(ECO_DIR)/power POWER_SOURCES=$(ECO_ROOT) POWER_TILE_DIR=$(ECO_TILE) POWER_TOP_DIR=$(ECO_TOP) \
+    POWER_TILE_DESIGN=$(ECO_ROOT)designs/dec_tile.json POWER_TILE_CONFIG=$(ECO_SOURCES)/dec_tile.toml \
+    POWER_REPORT_TILE=$(ECO_DIR)/signoff/dec_tile POWER_REPORT_TOP=$(ECO_DIR)/signoff/dec_top \
+    POWER_REPORT=$(ECO_HANDOFF)/power FLAT=$(ECO_DIR)/flat
 
-eco-checks: eco-tile eco-top
-	$(MAKE) flat-timing tile-budgets scan-shift-tile scan-shift-top handoff-set handoff-check $(ECO_CHECK_VARIABLES)
+eco-checks: eco-source eco-tile eco-top
+	$(MAKE) handoff-set $(ECO_CHECK_VARIABLES)
+	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check $(ECO_CHECK_VARIABLES)
+	$(MAKE) power-report $(ECO_CHECK_VARIABLES)
+
+# setup at SS and hold at FF through every net that the tile's change routed,
+# tie nets aside, on the base tile and on the changed one
+ECO_SLACK := $(ECO_DIR)/net_slack
+eco-net-slack: eco-tile
+	@mkdir -p $(ECO_SLACK)
+	@nets="$$(awk '$$2 == "new" || $$2 == "anew" || $$2 == "branch" {print $$1}' $(ECO_TILE)/eco.rpt | grep -v '_low$$')"; \
+	[ -n "$$nets" ] || { echo "no routed nets in $(ECO_TILE)/eco.rpt"; exit 1; }; \
+	for level in base:$(TILE) change:$(ECO_TILE); do \
+	    for corner in slow:SLOW_LIBS fast:FAST_LIBS; do \
+	        out=$(ECO_SLACK)/$${level%%:*}_$${corner%%:*}; \
+	        libs="$$([ $${corner%%:*} = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')"; \
+	        env NET_SLACK_CORNER=$${corner%%:*} NET_SLACK_LIBS="$$libs" NET_SLACK_NETLIST=$${level#*:}/final.v \
+	            NET_SLACK_SDC=$(TILE_SDC) NET_SLACK_SPEF=$${level#*:}/dec_tile.spef NET_SLACK_NETS="$$nets" \
+	            NET_SLACK_OUT=$$out.txt sta -no_init -exit tests/timing/net_slack.tcl > $$out.log 2>&1 \
+	            && grep -q "NET SLACK DONE" $$out.log || { tail -5 $$out.log; echo "FAIL net slack, see $$out.log"; exit 1; }; \
+	    done; \
+	done; \
+	paste $(ECO_SLACK)/base_slow.txt $(ECO_SLACK)/change_slow.txt $(ECO_SLACK)/base_fast.txt $(ECO_SLACK)/change_fast.txt \
+	    | awk 'BEGIN {print "net                          setup SS base  change   hold FF base  change"} \
+	        {n = split($$0, f, "\t"); for (i = 1; i <= 4; i++) { split(f[i], w, " +"); v[i] = w[3] } \
+	        printf "%-28s %13s %7s %13s %7s\n", w[1], v[1], v[2], v[3], v[4]}' | tee $(ECO_SLACK)/table.txt
+
+# The change's testbench and regenerated cases on the base RTL: the copy's
+# design file with the base's RTL, every run going on past its first errors.
+# Each run that the change's cases should fail must fail here.
+ECO_BASE_RTL := $(ECO_DIR)/base_rtl
+eco-base-cases: eco-copy
+	@mkdir -p $(ECO_BASE_RTL)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	    d["files"] = [f.replace(sys.argv[2] + "/", "") for f in d["files"]]; \
+	    d["bench"]["plusargs"] = [p + " +max_errors=100000 +verilator+error+limit+100000" for p in d["bench"]["plusargs"]]; \
+	    json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BASE_RTL)/design.json
+	-signoff run $(ECO_SOURCES)/base_rtl.toml --only bench -j $(THREADS) --out $(ECO_BASE_RTL)/signoff > $(ECO_BASE_RTL)/signoff.log 2>&1
+	@tail -1 $(ECO_BASE_RTL)/signoff.log
+	@for log in $(ECO_BASE_RTL)/signoff/bench/run.*.log; do \
+	    printf "%-30s %-10s %6d mismatches\n" "$$(basename $$log .log | sed 's/^run\.//')" \
+	        "$$(tail -n 1 $$log | grep -q '^BENCH PASS' && echo pass || echo FAIL)" "$$(grep -c '^BENCH FAIL' $$log)"; \
+	done | tee $(ECO_BASE_RTL)/runs.txt
+	@grep -q FAIL $(ECO_BASE_RTL)/runs.txt || { echo "the change's cases pass on the base RTL"; exit 1; }

@@ -150,12 +150,15 @@ foreach name $lost {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set held [hold_nets $block $touched]
-puts "eco: [llength $touched] nets to route, [llength $held] held"
-global_route -congestion_report_file $report.congestion.rpt
-detailed_route -output_drc $report.drc.rpt -droute_end_iter 64
-release_nets $held
-if {[file size $report.drc.rpt]} { error "the change leaves router violations, see $report.drc.rpt" }
+# an empty change, as at the top for a tile change, routes nothing
+if {[llength $touched]} {
+    set held [hold_nets $block $touched]
+    puts "eco: [llength $touched] nets to route, [llength $held] held"
+    global_route -congestion_report_file $report.congestion.rpt
+    detailed_route -output_drc $report.drc.rpt -droute_end_iter 64
+    release_nets $held
+    if {[file size $report.drc.rpt]} { error "the change leaves router violations, see $report.drc.rpt" }
+}
 set moved {}
 foreach name $touched {
     if {[eco_upper_shapes [$block findNet $name]] ne [dict get $upper_before $name]} { lappend moved $name }
