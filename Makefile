@@ -7,6 +7,10 @@ include tools/tools.mk
 
 all: tile
 
+# the release: release 1.2's base layers with the metal-only change in
+# eco/$(RELEASE_ECO)
+RELEASE_ECO := lock_undefined
+
 # kit
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -226,26 +230,36 @@ FORCE:
 # the project's own checks
 -include tests/checks.mk
 -include tests/power.mk
--include flow/handoff.mk
 -include flow/eco.mk
+-include flow/handoff.mk
 
 # the landing check that CI runs
 .PHONY: ci
 ci:
 	tests/ci.sh
 
-# every level from its sources to the layout stream, the sign-off of each
-# level in turn, then the project's own scripts and the power report that
-# collects their figures; a failure of any stops it
-.PHONY: signoff
-signoff: tile top handoff
+.PHONY: signoff signoff-base
+# make signoff builds every level of the base from its sources to the layout
+# stream, then the released change at both levels, signs off the change's
+# configurations in turn and runs the project's own scripts on the changed
+# layouts, ending with the power report; a failure of any stops it
+signoff: tile top
+	$(MAKE) eco ECO=$(RELEASE_ECO)
+
+# release 1.2's own sign-off, on the base layouts, with its hand-off set in
+# build/handoff-base
+BASE_HANDOFF := build/handoff-base
+BASE_CHECK_VARIABLES = HANDOFF=$(BASE_HANDOFF) HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP) CHECK_HANDOFF=$(BASE_HANDOFF) \
+    CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def CHECK_SPARES=yes \
+    SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
+    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v POWER_REPORT=$(BASE_HANDOFF)/power
+
+signoff-base: tile top
+	$(MAKE) handoff-set $(BASE_CHECK_VARIABLES)
 	signoff run signoff/dec_tile.toml -j $(THREADS)
 	signoff run signoff/dec_top.toml -j $(THREADS)
-	$(MAKE) checks spare-compare power slvt-share flat-timing tile-budgets handoff-check \
-	    CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def CHECK_SPARES=yes \
-	    SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
-	    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v
-	$(MAKE) power-report
+	$(MAKE) checks spare-compare power slvt-share flat-timing tile-budgets handoff-check $(BASE_CHECK_VARIABLES)
+	$(MAKE) power-report $(BASE_CHECK_VARIABLES)
 
 # the README's picture, a reduced copy of the routed top
 runs/dec_top_routed_small.png: runs/dec_top_routed.png

@@ -2,9 +2,9 @@
 
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 4
-# the levels' final layouts; a change sets its own
-HANDOFF_TILE ?= $(TILE)
-HANDOFF_TOP ?= $(TOP)
+# the levels' final layouts: those of the released change
+HANDOFF_TILE ?= $(ECO_TILE)
+HANDOFF_TOP ?= $(ECO_TOP)
 TOP_VIEWS := $(HANDOFF_TOP)/views
 TILE_VIEWS := $(HANDOFF_TILE)/views
 HANDOFF_CORNERS := SS TT FF
@@ -105,7 +105,8 @@ endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
 # files of an earlier set that this one no longer holds are taken out; the power report's folder stays
-handoff: tile top handoff-set
+handoff: eco-copy eco-tile eco-top
+	$(MAKE) handoff-set
 
 handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
@@ -115,9 +116,10 @@ handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 # the hand-off set as it stands: files, cells and pins against the LEF and the RTL, and clock-to-output
 # by corner
 HANDOFF_CHECK_TIMEOUT ?= 900
+HANDOFF_RTL ?= $(ECO_ROOT)rtl
 handoff-check:
 	@mkdir -p $(TOP_VIEWS)
-	@status=0; timeout $(HANDOFF_CHECK_TIMEOUT) python3 tests/handoff_check.py $(HANDOFF) --rtl rtl \
+	@status=0; timeout $(HANDOFF_CHECK_TIMEOUT) python3 tests/handoff_check.py $(HANDOFF) --rtl $(HANDOFF_RTL) \
 	    > $(TOP_VIEWS)/handoff_check.log 2>&1 || status=$$?; cat $(TOP_VIEWS)/handoff_check.log; \
 	if [ $$status -ne 0 ]; then echo "failed with exit code $$status, log in $(TOP_VIEWS)/handoff_check.log"; exit 1; fi
 

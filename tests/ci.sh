@@ -61,6 +61,18 @@ step "early sign-off (top, synthesized)" \
     signoff_only build/ci/early_top.log signoff/dec_top.toml --early build/top/synth/dec_top.v \
     --out build/signoff/ci_top_early -j "$jobs"
 
+# the released change: its patched copy of the sources, with every case file
+# generated there again, and the design and bench checks of its configurations
+change=$(make -s --eval 'release-eco: ; @echo $(RELEASE_ECO)' release-eco)
+step "change $change: patched sources and model self-checks" \
+    bash -c "make eco-copy ECO=$change && python3 build/eco/$change/src/tests/test_model.py"
+step "change $change: sign-off lock, design, bench (top)" \
+    signoff_only build/ci/eco_top.log "eco/$change/dec_top.toml" --only lock,design,bench \
+    --out build/signoff/ci_eco_top -j "$jobs"
+step "change $change: sign-off lock, design, bench (tile)" \
+    signoff_only build/ci/eco_tile.log "eco/$change/dec_tile.toml" --only lock,design,bench \
+    --out build/signoff/ci_eco_tile -j "$jobs"
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
