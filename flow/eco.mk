@@ -1,4 +1,4 @@
-.PHONY: eco eco-base-cases eco-net-slack eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
+.PHONY: eco mask-list eco-base-cases eco-net-slack eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
 
 # metal-only changes on the final layouts of both levels
 # A change lives in eco/NAME: a change file for each level (dec_tile.eco,
@@ -132,6 +132,7 @@ eco-checks: eco-source eco-tile eco-top
 	$(MAKE) handoff-set $(ECO_CHECK_VARIABLES)
 	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check $(ECO_CHECK_VARIABLES)
 	$(MAKE) power-report $(ECO_CHECK_VARIABLES)
+	$(MAKE) mask-list
 
 # setup at SS and hold at FF through every net that the tile's change routed,
 # tie nets aside, on the base tile and on the changed one
@@ -172,3 +173,14 @@ eco-base-cases: eco-copy
 	        "$$(tail -n 1 $$log | grep -q '^BENCH PASS' && echo pass || echo FAIL)" "$$(grep -c '^BENCH FAIL' $$log)"; \
 	done | tee $(ECO_BASE_RTL)/runs.txt
 	@grep -q FAIL $(ECO_BASE_RTL)/runs.txt || { echo "the change's cases pass on the base RTL"; exit 1; }
+
+# the mask list: each level's stream against the base's, layer by layer, the
+# top's merged stream included; a layer that differs outside the change's
+# declared ones fails it
+ECO_MASK_LAYERS := M1 M2 M3 M4 V1 V2 V3
+mask-list: eco-tile eco-top
+	@mkdir -p $(ECO_DIR)/masks
+	$(LAYOUT_PYTHON) tests/mask_list.py $(TILE)/final.gds $(ECO_TILE)/final.gds --top dec_tile \
+	    --layers $(ECO_MASK_LAYERS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/masks/dec_tile.txt
+	$(LAYOUT_PYTHON) tests/mask_list.py $(TOP)/final.gds $(ECO_TOP)/final.gds --top dec_top \
+	    --layers $(ECO_MASK_LAYERS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/masks/dec_top.txt
