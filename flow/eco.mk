@@ -169,8 +169,9 @@ eco-base-cases: eco-copy
 	-signoff run $(ECO_SOURCES)/base_rtl.toml --only bench -j $(THREADS) --out $(ECO_BASE_RTL)/signoff > $(ECO_BASE_RTL)/signoff.log 2>&1
 	@tail -1 $(ECO_BASE_RTL)/signoff.log
 	@for log in $(ECO_BASE_RTL)/signoff/bench/run.*.log; do \
-	    printf "%-30s %-10s %6d mismatches\n" "$$(basename $$log .log | sed 's/^run\.//')" \
-	        "$$(tail -n 1 $$log | grep -q '^BENCH PASS' && echo pass || echo FAIL)" "$$(grep -c '^BENCH FAIL' $$log)"; \
+	    printf "%-24s %-5s %6d mismatch lines\n" "$$(basename $$log .log | sed 's/^run\.//; s/,max_errors=.*//')" \
+	        "$$(grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && echo pass || echo FAIL)" \
+	        "$$(grep -c '^BENCH FAIL' $$log)"; \
 	done | tee $(ECO_BASE_RTL)/runs.txt
 	@grep -q FAIL $(ECO_BASE_RTL)/runs.txt || { echo "the change's cases pass on the base RTL"; exit 1; }
 
