@@ -1,4 +1,4 @@
-.PHONY: eco mask-list eco-base-cases eco-net-slack eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
+.PHONY: eco eco-top-unchanged mask-list eco-base-cases eco-net-slack eco-copy eco-source eco-tile eco-top eco-signoff eco-checks
 
 # metal-only changes on the final layouts of both levels
 # A change lives in eco/NAME: a change file for each level (dec_tile.eco,
@@ -132,7 +132,7 @@ eco-checks: eco-source eco-tile eco-top
 	$(MAKE) handoff-set $(ECO_CHECK_VARIABLES)
 	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check $(ECO_CHECK_VARIABLES)
 	$(MAKE) power-report $(ECO_CHECK_VARIABLES)
-	$(MAKE) mask-list
+	$(MAKE) mask-list eco-top-unchanged
 
 # setup at SS and hold at FF through every net that the tile's change routed,
 # tie nets aside, on the base tile and on the changed one
@@ -185,3 +185,16 @@ mask-list: eco-tile eco-top
 	    --layers $(ECO_MASK_LAYERS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/masks/dec_tile.txt
 	$(LAYOUT_PYTHON) tests/mask_list.py $(TOP)/final.gds $(ECO_TOP)/final.gds --top dec_top \
 	    --layers $(ECO_MASK_LAYERS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/masks/dec_top.txt
+
+# With an empty top change the top's own layout stays as released, and its DEF
+# must equal the base's byte for byte. The sign-off's frozen check cannot take
+# a start equal to the final layout, so this check stands in for it there.
+ECO_TOP_START ?= $(TOP)/final.def
+eco-top-unchanged: eco-top
+	@if grep -v '^[[:space:]]*\(#.*\)\?$$' $(ECO_SOURCES)/dec_top.eco | grep -q .; then \
+	    echo "not applicable: the top's change file $(ECO_SOURCES)/dec_top.eco has lines"; \
+	elif cmp $(ECO_TOP_START) $(ECO_TOP)/final.def; then \
+	    echo "TOP UNCHANGED PASS: $(ECO_TOP)/final.def equals $(ECO_TOP_START)"; \
+	else \
+	    echo "FAIL: the top's change is empty, but $(ECO_TOP)/final.def differs from $(ECO_TOP_START)"; exit 1; \
+	fi

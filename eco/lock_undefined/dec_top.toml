@@ -1,5 +1,7 @@
 # the top on the tile of the LOCK rule, with no change of its own, against
-# release 1.2's top
+# release 1.2's top; named apart from the released top, whose pending rows
+# are its own
+name = "dec_top-lock_undefined"
 include = ["signoff/dec_top.limits.toml", "signoff/dec_top_sources.toml", "signoff/dec_top_setup.toml"]
 design = "build/eco/lock_undefined/src/design.json"
 patience = 4
