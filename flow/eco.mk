@@ -169,9 +169,12 @@ eco-base-cases: eco-copy
 	-signoff run $(ECO_SOURCES)/base_rtl.toml --only bench -j $(THREADS) --out $(ECO_BASE_RTL)/signoff > $(ECO_BASE_RTL)/signoff.log 2>&1
 	@tail -1 $(ECO_BASE_RTL)/signoff.log
 	@for log in $(ECO_BASE_RTL)/signoff/bench/run.*.log; do \
-	    printf "%-24s %-5s %6d mismatch lines\n" "$$(basename $$log .log | sed 's/^run\.//; s/,max_errors=.*//')" \
+	    run=$$(basename $$log .log | sed 's/^run\.//; s/,max_errors=.*//'); test=$${run#test=}; test=$${test%%,*}; \
+	    released=$$(($$(wc -l < tests/cases/$$test.exp.hex) - 1)); \
+	    printf "%-24s %-5s %6d mismatch lines, %4d beyond the base's %d records\n" "$$run" \
 	        "$$(grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && echo pass || echo FAIL)" \
-	        "$$(grep -c '^BENCH FAIL' $$log)"; \
+	        "$$(grep -c '^BENCH FAIL' $$log)" \
+	        "$$(grep -o 'expected line [0-9]*' $$log | awk -v n=$$released '$$3 - 1 >= n' | wc -l)" $$released; \
 	done | tee $(ECO_BASE_RTL)/runs.txt
 	@grep -q FAIL $(ECO_BASE_RTL)/runs.txt || { echo "the change's cases pass on the base RTL"; exit 1; }
 
