@@ -252,7 +252,8 @@ BASE_HANDOFF := build/handoff-base
 BASE_CHECK_VARIABLES = HANDOFF=$(BASE_HANDOFF) HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP) CHECK_HANDOFF=$(BASE_HANDOFF) \
     CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def CHECK_SPARES=yes \
     SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
-    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v POWER_REPORT=$(BASE_HANDOFF)/power
+    XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v POWER_REPORT=$(BASE_HANDOFF)/power \
+    POWER_RECORD=$(BASE_HANDOFF)/runs
 
 signoff-base: tile top
 	$(MAKE) handoff-set $(BASE_CHECK_VARIABLES)

@@ -126,7 +126,8 @@ ECO_CHECK_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_TILE=$(ECO_TILE) HANDOFF_TO
     POWER=$(ECO_DIR)/power POWER_SOURCES=$(ECO_ROOT) POWER_TILE_DIR=$(ECO_TILE) POWER_TOP_DIR=$(ECO_TOP) \
     POWER_TILE_DESIGN=$(ECO_ROOT)designs/dec_tile.json POWER_TILE_CONFIG=$(ECO_SOURCES)/dec_tile.toml \
     POWER_REPORT_TILE=$(ECO_DIR)/signoff/dec_tile POWER_REPORT_TOP=$(ECO_DIR)/signoff/dec_top \
-    POWER_REPORT=$(ECO_HANDOFF)/power FLAT=$(ECO_DIR)/flat
+    POWER_REPORT=$(ECO_HANDOFF)/power POWER_RECORD=$(if $(filter $(RELEASE_ECO),$(ECO)),runs,$(ECO_DIR)/runs) \
+    FLAT=$(ECO_DIR)/flat
 
 eco-checks: eco-source eco-tile eco-top
 	$(MAKE) handoff-set $(ECO_CHECK_VARIABLES)

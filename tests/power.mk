@@ -14,6 +14,9 @@ POWER_HARNESS = tests/power/power_tb.sv $(POWER_SOURCES)tb/dec_tb.sv
 POWER_CASES = $(foreach run,$(POWER_RUNS),$(POWER_SOURCES)tests/cases/$(run).in.hex $(POWER_SOURCES)tests/cases/$(run).exp.hex)
 POWER_TOP_RTL = $(addprefix $(POWER_SOURCES),$(TOP_RTL))
 POWER_TILE_DIR ?= build/tile
+# the tables and drop maps of the released layouts are kept in runs/; other
+# layouts write theirs into a folder of their own
+POWER_RECORD ?= runs
 POWER_TOP_STAGE ?= final
 POWER_TOP_DIR ?= build/top
 
@@ -70,7 +73,7 @@ power-tile: $(POWER)/tile/power.tsv
 	    --load-runs $(POWER_LOAD_RUNS) --idle-runs $(POWER_IDLE_RUNS) $(POWER_WORKLOAD) \
 	    --out $(POWER)/tile/power_workloads.txt
 	$(POWER_PYTHON) tests/power/ir_map.py --level tile --cases $(POWER)/tile/ir_cases.tsv --dir $(POWER)/tile \
-	    --def $(POWER)/tile/inputs/dec_tile.def --limit 0.6 --images runs
+	    --def $(POWER)/tile/inputs/dec_tile.def --limit 0.6 --images $(POWER_RECORD)
 
 # the top's layout: a stage that is not there stops each target below with
 # this message; POWER_TOP_STAGE=placed runs on the placed top as an estimate
@@ -195,12 +198,12 @@ $(POWER_BLOCK)/ir_cases.tsv: $(POWER_BLOCK)/power.tsv $(POWER_TOP_DEF) $(TOP_SOU
 	    rm -f $@; exit 1; }
 
 # pictures of the top only from its routed layout
-POWER_TOP_IMAGES = $(if $(filter final,$(POWER_TOP_STAGE)),runs,$(POWER_BLOCK))
+POWER_TOP_IMAGES = $(if $(filter final,$(POWER_TOP_STAGE)),$(POWER_RECORD),$(POWER_BLOCK))
 
 power-top: $(POWER)/tile/power.tsv $(POWER_BLOCK)/power.tsv $(POWER_BLOCK)/ir_cases.tsv
 	$(POWER_PYTHON) tests/power/power_report.py block --power $(POWER)/tile/power.tsv --block $(POWER_BLOCK)/power.tsv \
 	    --stage $(POWER_TOP_STAGE) --load-runs $(POWER_LOAD_RUNS) --idle-runs $(POWER_IDLE_RUNS) $(POWER_WORKLOAD) \
-	    --out $(if $(filter final,$(POWER_TOP_STAGE)),runs/power_workloads.txt,$(POWER_BLOCK)/power_workloads.txt)
+	    --out $(if $(filter final,$(POWER_TOP_STAGE)),$(POWER_RECORD)/power_workloads.txt,$(POWER_BLOCK)/power_workloads.txt)
 	$(POWER_PYTHON) tests/power/ir_map.py --level top --cases $(POWER_BLOCK)/ir_cases.tsv --dir $(POWER_BLOCK) \
 	    --def $(POWER_TOP_DEF) --limit 1.8 --images $(POWER_TOP_IMAGES)
 
@@ -214,6 +217,7 @@ POWER_REPORT ?= build/handoff/power
 
 power-report:
 	$(POWER_PYTHON) tests/power/power_handoff.py --tile-signoff $(POWER_REPORT_TILE) --top-signoff $(POWER_REPORT_TOP) \
+	    --tile-def $(POWER_TILE_DIR)/final.def --top-def $(POWER_TOP_DEF) \
 	    --tile-power $(POWER)/tile --block-power $(POWER)/final $(POWER_WORKLOAD) --out $(POWER_REPORT)
 
 # the report and the drop maps kept in runs/

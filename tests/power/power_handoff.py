@@ -51,7 +51,7 @@ def item_text(check, name, where):
     raise InputError(f"{where}: no item {name}")
 
 
-def signoff_run(folder, level):
+def signoff_run(folder, level, layout):
     path = Path(folder) / "report.json"
     if not path.is_file():
         raise InputError(f"missing sign-off report {path}")
@@ -71,11 +71,13 @@ def signoff_run(folder, level):
             raise InputError(f"{path}: input {name} is missing here")
         if digest(name) != value:
             raise InputError(f"{path}: input {name} has changed since that run")
+    # a change's run also reads the layout that its frozen check starts from
     layouts = [name for name in inputs if name.endswith(".def")]
-    designs = [name for name in inputs if name.endswith(".json")]
-    if len(layouts) != 1 or len(designs) != 1:
-        raise InputError(f"{path}: expected one layout and one design among the inputs, got {layouts} {designs}")
-    run["def"] = layouts[0]
+    designs = [name for name in inputs if name.endswith(".json") and Path(name).name != "report.json"]
+    if layout not in layouts or len(designs) != 1:
+        raise InputError(f"{path}: expected the layout {layout} and one design among the inputs, got {layouts} "
+                         f"{designs}")
+    run["def"] = layout
     for name in ("power", "ir"):
         if checks.get(name, {}).get("status") not in ("pass", "fail"):
             raise InputError(f"{path}: the {name} check did not run to an end")
@@ -220,6 +222,8 @@ def main():
                                                  "sign-off runs and the power scripts.")
     parser.add_argument("--tile-signoff", required=True, help="output folder of the tile's sign-off run")
     parser.add_argument("--top-signoff", required=True, help="output folder of the top's sign-off run")
+    parser.add_argument("--tile-def", required=True, help="the tile's signed-off layout")
+    parser.add_argument("--top-def", required=True, help="the top's signed-off layout")
     parser.add_argument("--tile-power", required=True, help="folder of the tile power runs (make power-tile)")
     parser.add_argument("--block-power", required=True, help="folder of the block power runs (make power-top)")
     parser.add_argument("--tile-design", required=True, help="design file whose bench instance is the tile's")
@@ -230,10 +234,10 @@ def main():
     try:
         head, changed = commit()
         short = head[:12]
-        tile = signoff_run(arguments.tile_signoff, "dec_tile")
+        tile = signoff_run(arguments.tile_signoff, "dec_tile", arguments.tile_def)
         tile["run"] = power_report.workload_run(tile["workload"], f"{arguments.tile_signoff}/report.json")
         configured = power_report.configured_workload(arguments.tile_design, arguments.tile_config)
-        top = signoff_run(arguments.top_signoff, "dec_top")
+        top = signoff_run(arguments.top_signoff, "dec_top", arguments.top_def)
         if abs(top["blocks"].get("dec_tile", -1.0) - tile["power_mw"]) > TILE_MATCH_MW:
             raise InputError(f"the top's run counts each dec_tile at {top['blocks'].get('dec_tile')} mW, the tile's "
                              f"run gives {tile['power_mw']:.4f} mW")
