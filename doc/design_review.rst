@@ -9,7 +9,8 @@ A fourth set (F1 to F6) came from a read of the signed-off design and its hand-o
 added view isolation at tiles with no instruction: P1 to P4 are the cases that its plan answered, V1 to V4 came from
 a read of the changed specification and RTL against that plan, and G1 to G3 from a read of release 1.0 as
 delivered. Release 1.2 added spare cells and the metal-only ECO stage: H1 and H2 came from a read of release 1.1, and
-S1 to S5 from a review of the plan for release 1.2.
+S1 to S5 from a review of the plan for release 1.2. Release 1.3 adds the LOCK rule as the first metal-only change:
+J1 came from a read of release 1.2, and L1 to L3 from a review of the plan for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,23 @@ S1 to S5 from a review of the plan for release 1.2.
      - A rehearsal with a gate alone never tries a spare flop, which needs a clock connection to a leaf (possibly on M5 and M6), retimes that leaf's sinks, and may sit behind ``scan_in``, where hold is +1.3 ps at FF.
      - Each level's rehearsal also clocks a spare flop from its nearest leaf and stitches it into the nearest chain behind a spare inverter, and is checked for hold at FF in both modes, the ``scan_in`` budget, the scan shift and the layers changed.
      - ``make eco`` on ``eco/rehearsal``, ``runs/eco_rehearsal.rst``.
+   * - J1
+     - low
+     - A metal-only change is handed to the mask shop as the list of masks that differ from the base, and no release gave one. The rehearsal named its layers from the touched nets' wire, not from the streams, so refilled or retouched shapes on other layers would go unseen.
+     - Every released change compares its GDS with the base's layer by layer at each level, the top's merged stream included, and fails when a layer outside the change's declared ones differs.
+     - ``make mask-list`` (``tests/mask_list.py``), run by ``make eco`` and ``make signoff``; the mask list in ``runs/lock_undefined.rst``.
+   * - L1
+     - high
+     - ORing a term of ``lock``, ``modrm_p`` and ModRM.mod into ``exc[0]`` turns an over-long LOCK instruction (F0, ten 2E bytes, 81 C0 imm32, 17 bytes, ``slot_len`` 0) from 2 (#GP) into 3 (assist). The released prefix run holds 178 such records.
+     - The term is gated by the next state of ``exc[1]``, a fifth tapped net: ``exc[0]' = exc[0] | (!exc[1] & lock & (!modrm_p | mod == 3))``. It still fits one spare group.
+     - The directed over-long and fast-path-depth LOCK cases of the change and the regenerated prefix run, on the patched RTL and on the change's final netlists; the planted fault that drops the ``exc[1]`` gate.
+   * - L2
+     - high
+     - The released case files hold 1,933 LOCK records with no ModRM or mod = 3 that expect no #UD, and the testbench reads ``tests/cases`` from the project root, while the change's source copy held only ``rtl``, ``tb`` and the design files. A patch of the model or cases would fail, and the patched RTL would fail the testbench, gate simulation and mutants.
+     - The copy holds ``tests``, ``model`` and the specification too. Every case file is generated again there from the patched model, and the copy's design files and testbench read the copy's cases, model and specification. The directed cases join existing runs, since the design file has the testbench's maximum of 12.
+     - ``make eco-copy`` and the change's sign-off (bench, gate simulation, coverage, mutants) at both levels; CI's steps for the change.
+   * - L3
+     - medium
+     - ``make signoff``, ``make handoff`` and CI signed off, handed off and tested release 1.2's base, and a change's checks measured neither power, the SLVT share, the four-state runs nor the floorplan items, so the release would ship without the rule and its bands would have no measurement.
+     - ``make signoff`` builds the base and then the released change, and signs off the change's configurations with every own script on the changed layouts. ``make handoff`` writes the change's views. CI tests the patched copy as well. Release 1.2's sign-off stays as ``make signoff-base``.
+     - The release runs of release 1.3 (``runs/README.rst``).

@@ -129,10 +129,14 @@ top's stage always runs after it, on the changed tile's abstract, views and layo
 the top needs none. It writes ``build/eco/NAME/top`` and merges the stream again with the changed tile, so the
 change lands in all eight tile instances, in both orientations.
 
-A change with RTL or test edits keeps them in ``rtl.patch``. The sources stay as they are, so that make still rebuilds
-the base. For a change with a patch, make copies ``rtl``, ``tb``, ``designs`` and ``design.json`` into
-``build/eco/NAME/src``, applies the patch there and synthesizes both levels from the copy into
-``build/eco/NAME/synth``. The change's sign-off configurations then name that design file and those netlists.
+A change with RTL, model or test edits keeps them in ``rtl.patch``. The sources stay as they are, so that make still
+rebuilds the base. For a change with a patch, ``make eco-copy`` copies ``rtl``, ``tb``, ``model``, ``tests``,
+``designs``, ``doc`` and ``design.json`` into ``build/eco/NAME/src`` and applies the patch there. Every case file is
+then generated again in the copy by the copy's case generator and model, because a changed rule changes the expected
+records of the released runs as well as adding new ones. The copy's design files name the copy's RTL, testbench,
+cases, model and specification, and the copy's testbench reads the copy's cases. Both levels are synthesized from the
+copy into ``build/eco/NAME/synth``, and the change's sign-off configurations name that design file and those
+netlists.
 
 Sign-off of a change
 --------------------
@@ -149,10 +153,30 @@ modes, budgets and power settings that the released configuration includes (``si
   bound on the nets routed;
 * at the top, the changed tile as the macro, with the report of the tile's own sign-off of the change.
 
-``make eco`` signs off the tile and then the top in ``build/eco/NAME/signoff``, and runs again on the changed layouts
-what must hold across the levels: flat timing, the tile budgets (``make tile-budgets``), the scan shift through every
-chain of both levels with the new chain lengths, and the hand-off set of the change with its check, in
-``build/eco/NAME/handoff``.
+``make eco`` signs off the tile and then the top in ``build/eco/NAME/signoff``, and runs every one of the project's
+own scripts on the changed layouts and the patched sources: the hand-off set, the floorplan check with its spare
+items (the spares that the change uses are left out of the unused-spare items), the scan shift through every chain of
+both levels, the four-state runs of the patched RTL and of both changed netlists, the isolation check on the patched
+sources, power and drop of both levels, the SLVT share, flat timing, the tile budgets, the hand-off check, the power
+report and the mask list. The hand-off set of the released change is the project's own (``build/handoff``); any other
+change writes its set into ``build/eco/NAME/handoff``. ``make eco-net-slack`` gives the setup at SS and the hold at FF
+through every net that the tile's change routed, on the base tile and on the changed one.
+
+Mask list
+---------
+
+A metal-only change is handed over as the list of masks whose shapes differ from the base. ``make mask-list`` compares
+the change's stream of each level with the base's, layer by layer over the whole hierarchy (the top's merged stream,
+tile cell included), and lists each layer that differs with its shape counts. It fails when a stream cannot be read or
+when a layer outside the change's declared ones (M1 to M4 and V1 to V3) differs.
+
+Releases
+--------
+
+The release is the base layers of release 1.2 with the change named by ``RELEASE_ECO`` in the Makefile
+(``lock_undefined`` for release 1.3). ``make signoff`` builds both levels of the base from their sources, then the
+change, and runs ``make eco`` on it. ``make handoff`` writes the change's hand-off set. Release 1.2's own sign-off on
+the base layouts stays as ``make signoff-base``, with its hand-off set in ``build/handoff-base``.
 
 Rehearsal
 ---------
@@ -166,3 +190,32 @@ in the chain ahead of ``opc_bytes_q[26]``, whose scan input it takes. The flop g
 follows it and keeps the chain's polarity. The top does the same with group 5, in the spine over the second tile
 column, where the tracks are fullest: a buffer ahead of one load of a view register, and a flop on
 ``clknet_leaf_13__05440_`` stitched ahead of ``view_q[342]``.
+
+The LOCK rule (release 1.3)
+---------------------------
+
+``eco/lock_undefined`` is release 1.3's change: LOCK on an instruction with no ModRM byte or with ModRM.mod = 3
+raises #UD, below #GP and assist (specification, Exceptions). In S5 the next state of the record's ``exc[0]``
+becomes ``exc[0] | (!exc[1] & lock & (!modrm_p | mod == 3))``. The term is gated by the next state of ``exc[1]``, so an
+over-long LOCK instruction keeps 2 (#GP) and an assist keeps 3. Its patch holds the RTL term, the model's rule, the
+case generator's directed cases and the model's self-checks.
+
+In the tile the term is built from spare group 3, the group nearest the ``exc[0]`` record register
+(``u_extract.rec_data[141]``), the ModRM byte's registers and the format lookup's ``modrm_p`` register. The S4
+registers give only QN, so ``lock``, ``modrm_p`` and ModRM bits 7 and 6 are tapped inverted:
+
+==================  ===================================================  =================================
+spare               function                                             inputs
+==================  ===================================================  =================================
+``spare_3_nor2_1``  ``lock & !exc[1]``                                   ``_1268_`` (``exc[1]``'s D net),
+                                                                         ``_0290_`` (``prefix_q`` lock QN)
+``spare_3_nor2_0``  mod = 3                                              ``_0194_``, ``_0193_``
+                                                                         (``opc_bytes_q[15]``, ``[14]`` QN)
+``spare_3_aoi22_0`` the term, inverted                                   the two above and ``_0178_``
+                                                                         (``modrm_p`` QN)
+``spare_3_inv_1``   ``exc[0]``'s old next state, inverted                ``_1266_``
+``spare_3_nand2_1`` the new next state, onto ``rec_data[141]``'s D pin   the two above
+==================  ===================================================  =================================
+
+Each tapped net has over 490 ps of setup slack at SS, so no buffer takes a tap. The top's change file is empty, and
+its stage reads the changed tile's views and merges the changed tile's stream into all eight instances.

@@ -415,7 +415,22 @@ Exceptions
 * a REX byte that counts before REX2;
 * D5 in 64-bit mode with REX2 disabled;
 * EVEX with EVEX disabled;
-* a three-byte VEX map other than 1, 2 or 3, or an EVEX map other than 1, 2, 3, 5 or 6.
+* a three-byte VEX map other than 1, 2 or 3, or an EVEX map other than 1, 2, 3, 5 or 6;
+* F0 (LOCK) among the merged prefixes of an instruction that has no ModRM byte, or whose ModRM.mod is 3.
+
+The last rule is the part of the LOCK rule that the block decides (Intel 64 and IA-32 Architectures Software
+Developer's Manual, Volume 2, LOCK). Every lockable form has a memory operand in its ModRM byte, so LOCK on a short
+form such as 90 or 40 in compatibility mode, on an immediate-to-accumulator form, on a moffs move or on a register
+operand is #UD whatever the opcode. It is decided in S5 from the prefix record's ``lock``, the format lookup's
+ModRM presence and bits 7 and 6 of the byte after the opcode. The opcode part of the rule (LOCK with a memory operand
+on an opcode or a ModRM.reg outside the lockable list, as with 80 /7 or F7 /0) needs the opcode tables and is left to
+the micro-op decoders, which read ``lock``, ``map``, ``opcode`` and ``modrm`` from the record. Where Intel and AMD
+differ, the block follows Intel: 0F 20 and 0F 22 with LOCK and mod = 3 raise #UD, and AMD's LOCK MOV CR0 for CR8 in
+compatibility mode is not decoded.
+
+Release 1.3 is the first release with the LOCK rule. It is made as a metal-only change on release 1.2's base layers
+(Spare cells and metal-only changes), so the RTL in ``rtl/`` is release 1.2's and the rule's RTL, model and cases are
+the patch of the change ``lock_undefined``.
 
 ``exc`` is 2 when ``slot_len`` is 0, else 3 when the instruction is flagged for assist, else 1 when #UD is raised,
 else 0. The other fields are built by the same rules whatever ``exc`` is.

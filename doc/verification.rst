@@ -77,6 +77,20 @@ order            one slot stalled while others run (group skew)
 long             instructions longer than 15 bytes, in a window and carried from before byte 50
 ===============  ===========================================================================================
 
+Cases of the LOCK rule
+----------------------
+
+Release 1.3's change (``lock_undefined``) adds the LOCK rule of the specification's Exceptions. Its patch adds
+directed cases to two existing runs, since the design file already holds the testbench's maximum of twelve runs, and
+every case file is generated again from the patched model in the change's source copy. The prefix run gains 99
+records: LOCK with mod = 3 (F0 01 C0), with a memory operand at mod 0, 1 and 2 (F0 01 00 and others, no #UD), with
+no ModRM byte (F0 90, F0 05 imm32, F0 A0 moffs, F0 40 in compatibility mode), after a REX byte and with REX2 in
+64-bit mode, with VEX and EVEX (#UD already), with 0F 20 and 0F 22, at the fast-path depth (assist wins), over 15
+bytes (#GP wins), and eight forms rotated through all eight slots. The straddle run gains nine LOCK forms carried from
+window bytes 50 to 63, the 17-byte form among them. In the released runs, 1,913 LOCK records with no ModRM byte or
+mod = 3 change from no exception to #UD; the 178 over-long ones stay #GP. ``make eco-base-cases`` runs the change's
+testbench and cases on release 1.2's RTL, where seven runs must fail.
+
 Tile bench
 ----------
 
@@ -131,6 +145,9 @@ make target              script                             what it holds
 ``tile-budgets``         ``tests/timing/tile_budgets.tcl``  every pin of all eight tiles in the flat block against the tile's
                                                             port budgets, setup at SS and hold at FF, and the root gates'
                                                             enables
+``mask-list``            ``tests/mask_list.py``             a change's stream of each level against the base's, layer by
+                                                            layer over the whole hierarchy; only the change's declared layers
+                                                            may differ
 ``handoff-check``        ``tests/handoff_check.py``         the hand-off views against each other and the RTL's ports, the
                                                             top's supply pins on the bumps in the LEF, GDS and netlist, and
                                                             ``VDD`` and ``VSS`` ports on both netlists and on the top's
