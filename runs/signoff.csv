@@ -41,3 +41,24 @@ dec_top,setup_slack_ns,0.043914
 dec_top,synth_cells,18038
 dec_top,timed_endpoints,33761
 dec_top,wire_length_um,489269
+dec_top-lock_undefined,bench_cycles,843
+dec_top-lock_undefined,bench_evex15_end_ns,439
+dec_top-lock_undefined,bench_evex15_records_per_cycle,4.266
+dec_top-lock_undefined,bench_evex15_start_ns,31
+dec_top-lock_undefined,bench_idle_end_ns,1398
+dec_top-lock_undefined,bench_idle_start_ns,65
+dec_top-lock_undefined,bench_records_per_cycle,8
+dec_top-lock_undefined,bench_virus_end_ns,882
+dec_top-lock_undefined,bench_virus_start_ns,31
+dec_top-lock_undefined,cell_area_um2,4059.86
+dec_top-lock_undefined,core_area_um2,26453.1
+dec_top-lock_undefined,die_area_um2,27257.7
+dec_top-lock_undefined,excepted_endpoints,0
+dec_top-lock_undefined,exceptions,1
+dec_top-lock_undefined,hold_slack_ns,0.005386
+dec_top-lock_undefined,period_ns,1.111
+dec_top-lock_undefined,power_mw,41.5226
+dec_top-lock_undefined,setup_slack_ns,0.043914
+dec_top-lock_undefined,synth_cells,18038
+dec_top-lock_undefined,timed_endpoints,33761
+dec_top-lock_undefined,wire_length_um,489269
