@@ -204,18 +204,20 @@ In the tile the term is built from spare group 3, the group nearest the ``exc[0]
 (``u_extract.rec_data[141]``), the ModRM byte's registers and the format lookup's ``modrm_p`` register. The S4
 registers give only QN, so ``lock``, ``modrm_p`` and ModRM bits 7 and 6 are tapped inverted:
 
-==================  ===================================================  =================================
-spare               function                                             inputs
-==================  ===================================================  =================================
-``spare_3_nor2_1``  ``lock & !exc[1]``                                   ``_1268_`` (``exc[1]``'s D net),
-                                                                         ``_0290_`` (``prefix_q`` lock QN)
-``spare_3_nor2_0``  mod = 3                                              ``_0194_``, ``_0193_``
-                                                                         (``opc_bytes_q[15]``, ``[14]`` QN)
-``spare_3_aoi22_0`` the term, inverted                                   the two above and ``_0178_``
-                                                                         (``modrm_p`` QN)
-``spare_3_inv_1``   ``exc[0]``'s old next state, inverted                ``_1266_``
-``spare_3_nand2_1`` the new next state, onto ``rec_data[141]``'s D pin   the two above
-==================  ===================================================  =================================
+===================  ====================================  ==================================================
+spare                function                              inputs
+===================  ====================================  ==================================================
+``spare_3_nor2_1``   ``lock & !exc[1]``                    ``_1268_`` (``exc[1]``'s D net) and ``_0290_``
+                                                           (``prefix_q`` lock, QN)
+``spare_3_nor2_0``   mod = 3                               ``_0194_`` and ``_0193_`` (``opc_bytes_q[15]`` and
+                                                           ``[14]``, QN)
+``spare_3_aoi22_0``  the term, inverted                    ``lock_check_enable`` on both A1 and B1, ``_0178_``
+                                                           (``modrm_p``, QN) and ``lock_check_register_form``
+``spare_3_inv_1``    the old next state of ``exc[0]``,     ``_1266_``
+                     inverted
+``spare_3_nand2_1``  the new next state, on the D pin of   ``lock_exc0_n`` and ``lock_check_undefined_n``
+                     ``rec_data[141]``
+===================  ====================================  ==================================================
 
 Each tapped net has over 490 ps of setup slack at SS, so no buffer takes a tap. The top's change file is empty, and
 its stage reads the changed tile's views and merges the changed tile's stream into all eight instances.

@@ -231,6 +231,14 @@ take them as flops outside the chains, held at a constant state, and they add no
 release that uses a spare changes metal and vias only, on M1 to M4 and their vias where the change allows, and
 ships new views of both levels.
 
+Release 1.3 is such a release. Its views are those of the change ``lock_undefined`` on release 1.2's base layers,
+and its masks differ from release 1.2's on M2, M3, M4, V1, V2 and V3 only, at both levels (ECO document, Mask list).
+Five spare cells of each tile are in use, so each tile has 99 unused spares and the pins, ports, timing and power of
+both levels are release 1.2's. In the records, ``exc`` is now 1 (#UD) for LOCK on an instruction with no ModRM byte or
+with ModRM.mod = 3, unless #GP or assist applies. LOCK with a memory operand on an opcode outside the lockable list is
+still passed with ``exc`` 0, and the micro-op decoders must raise #UD for it from ``lock``, ``map``, ``opcode`` and
+``modrm`` (specification, Exceptions).
+
 Scan enable
 -----------
 
