@@ -161,6 +161,14 @@ SLVT share, tile, top, block                    2.46, 3.81, 3.05%    2.46, 3.81,
 The five spares add their internal power and the new nets' wire to the tile, about 0.003 mW over the block in the
 virus run. Every figure stayed within its band.
 
+Checks seen to fail
+-------------------
+
+Each new check was run once on a bad input. ``make eco-base-cases`` with a source copy whose testbench reads the
+base's own cases ended with "the change's cases pass on the base RTL" and a non-zero exit. ``make eco-top-unchanged``
+failed with the top's routed DEF before its spares as the start. ``tests/timing/net_slack.tcl`` stopped with "no timed
+path through spare_3_low" on the group's tie net. The mask list's failures are listed above.
+
 Release runs
 ------------
 
