@@ -9,10 +9,117 @@ documents and the report files of those runs.
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
+1.3      28221d9       the next on main    45 ``make signoff``, 46 and 47 ``--release``, ``make handoff`` and its
+                                           check, 48 ``make signoff-base``
 1.2      bdbf5a5       the next on main    37 ``make signoff``, 38 and 39 ``--release``, 40 and 41 ``make eco``
 1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
+
+Release 1.3
+-----------
+
+Release 1.3 adds the LOCK rule: LOCK on an instruction with no ModRM byte or with ModRM.mod = 3 raises #UD, below #GP
+and assist (specification, Exceptions). It is the block's first functional change through the spare cells, made as a
+metal-only change on release 1.2's base layers (ECO document, The LOCK rule). The RTL in ``rtl/`` and everything that
+builds the base are release 1.2's, and ``make signoff`` rebuilds release 1.2's base before the change. The change,
+``eco/lock_undefined``, holds the patch of the RTL term, the model's rule and the case generator, the tile's change
+file, an empty top change file and a sign-off configuration for each level. Nothing changes at the block's pins.
+
+What changed
+~~~~~~~~~~~~
+
+* In the tile, five spares of group 3 build ``exc[0]' = exc[0] | (!exc[1] & lock & (!modrm_p | mod == 3))`` ahead of
+  the ``exc[0]`` record register, from five tapped nets. Twelve nets were routed, on M2 to M4 and V1 to V3. The top
+  routes nothing and carries the changed tile in all eight instances.
+* Directed cases in the prefix and straddle runs, and every case file generated again from the patched model in the
+  change's source copy, which now holds the model, tests and specification too.
+* Release targets: ``make signoff`` builds the base, then the released change (``RELEASE_ECO``), and signs it off
+  with every own script on the changed layouts; ``make handoff`` writes the change's views; ``make signoff-base`` is
+  release 1.2's own sign-off. CI also tests the change's patched copy.
+* Checks: the mask list (``make mask-list``), the change's cases on the base RTL (``make eco-base-cases``), setup and
+  hold through the change's nets before and after (``make eco-net-slack``), and ``make eco-top-unchanged``. Three
+  faults planted in the new term are caught by the testbench in the tile's sign-off.
+* Findings (design review, J1 and L1 to L3).
+
+Mask list
+~~~~~~~~~
+
+The layers whose shapes differ from release 1.2's streams, from ``make mask-list`` over the whole hierarchy of each
+level (the top's merged stream included): M2, M3, M4, V1, V2 and V3, at both levels. M1 shapes differ only where the
+new vias' pads lie on existing M1, so the M1 geometry and mask are unchanged. At the top only the tile cell differs.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=============================================  ===============  ===============  ========================  ======
+figure                                         release 1.2      release 1.3      limit of the change       run
+=============================================  ===============  ===============  ========================  ======
+LOCK with no ModRM or mod = 3                  no #UD           #UD              new cases fail on 1.2     42-44
+cells added, removed, moved or resized         --               none             none                      43, 44
+nets routed, tile and top                      --               12 and 0         12 and 0                  43, 44
+setup at SS, tile, top and flat                +16.2, +43.9,    +16.2, +43.9,    0 ps or more              43, 44
+                                               +36.6 ps         +36.6 ps
+hold at FF, tile, top and flat                 +1.4, +5.4,      +1.4, +5.4,      0 ps or more              43, 44
+                                               +10.7 ps         +10.7 ps
+block in the virus (power script)              41.018 mW        41.021 mW        within 0.5%               44
+block in the 15-byte run                       30.649 mW        30.651 mW        within 0.5%               44
+block idle                                     0.362 mW         0.362 mW         0.01 mW more at most      44
+drop of both levels at 1.25 times, VDD, VSS    1.722, 1.925%    1.722, 1.925%    3% or less                43, 44
+SLVT share of the block                        3.05%            3.05%            35% or less               44
+mutants, tile (design's bench alone)           100%, 85%        100%, 100%       85%, 70%                  43
+coverage, tile (design's bench alone)          99.4%, 99.2%     100%, 100%       90%                       43
+=============================================  ===============  ===============  ========================  ======
+
+Release runs
+~~~~~~~~~~~~
+
+These ran one after another from a clean clone of commit 28221d9 on 8 threads, with an empty build folder. The
+landing check ran in a second clean clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - #
+     - run
+     - result
+   * - 45
+     - ``make signoff``: release 1.2's base from the sources, the change at both levels, the change's sign-off of each level in turn, then every own script on the changed layouts
+     - 58 minutes. The base's final DEFs and GDS equal release 1.2's byte for byte (tile DEF sha256 33d4193c, GDS 142059ab; top DEF e50c1698, GDS ab65aa52), and the change's equal those of runs 43 and 44 (tile DEF 63405698, GDS 98b8dea8; top DEF e50c1698, GDS d5302e59). SIGNOFF PASS dec_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels. SIGNOFF OPEN dec_top-lock_undefined: 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults. Every own script passed: floorplan with spare items (tile 33 of 33, top 40 of 40), scan shift of 4 and 56 chains, six four-state runs, the isolation check, power, SLVT share, flat timing, tile budgets, HANDOFF PASS and HANDOFF TIMING PASS, POWER REPORT PASS, MASK LIST PASS at both levels and TOP UNCHANGED PASS. No committed file changed.
+   * - 46
+     - ``signoff run eco/lock_undefined/dec_tile.toml --release`` on run 45's layout
+     - SIGNOFF PASS dec_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels
+   * - 47
+     - ``signoff run eco/lock_undefined/dec_top.toml --release`` on run 45's layout
+     - SIGNOFF FAIL dec_top-lock_undefined: 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults. The release bars allow no open row, and these two are the tool rows of ``signoff/pending``.
+   * - --
+     - ``make handoff handoff-check`` on run 45's layouts
+     - HANDOFF PASS and HANDOFF TIMING PASS; the set was already written by run 45
+   * - 48
+     - ``make signoff-base``: release 1.2's own sign-off on the base layouts, with its own scripts and hand-off set in ``build/handoff-base``
+     - 51 minutes. SIGNOFF PASS dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults. SIGNOFF PASS dec_top: 31 passed; not applicable: frozen, antenna, rebuilt. Every own script passed on the base layouts, ``make spare-compare`` and POWER REPORT PASS included, and no committed file changed.
+   * - CI
+     - ``.ci/run`` in a second clean clone, with an empty home directory
+     - 13 passed, 0 failed, in 370 s
+
+The hand-off set of run 45 is the release's. Its power report (``runs/power_ir.txt``) names commit 28221d9 and gives
+the figures of the README.
+
+Open
+~~~~
+
+The open items of releases 1.1 and 1.2 stand. Release 1.3 adds these:
+
+* The top of the change is not signed off by the release bars (run 47). The sign-off command's frozen check stops with
+  "frozen.start is the final layout itself" when the final DEF equals its start, and a top with an empty change gives
+  exactly that, so the frozen check and the goals on its figures stand open as ``tool:`` rows. ``make
+  eco-top-unchanged`` stands in: the change's top DEF equals release 1.2's byte for byte, so no top cell, pin or wire
+  changed. The top's configuration is named ``dec_top-lock_undefined`` so that these rows are its own.
+* The mask list compares the streams. M1 shapes differ where the new vias' pads lie on existing M1, and M1 counts as
+  unchanged because its merged geometry is equal.
+* The opcode part of the LOCK rule stays with the micro-op decoders, and no case of this project checks it.
+* The faults planted in the new term run in the tile's sign-off configuration only.
 
 Release 1.2
 -----------

@@ -61,11 +61,28 @@ without fill. The records below the table explain the runs that decided somethin
 40  tile   rehearsal change, ``[frozen]``    sign-off PASS        +16.1   0      +1.3 (FF)   0         0       5,371, 694.5     59.562 x 25.110
 41  top    rehearsal change on run 40's      sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
            tile, ``[frozen]``
+42  both   change's cases on release 1.2's   bench FAIL (b)
+           RTL
+43  tile   LOCK rule through spare group 3,  sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           ``[frozen]``
+44  top    on run 43's tile, no change of    sign-off OPEN        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           its own
+45  tile   LOCK change, make signoff, clean  sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           clone
+45  top    LOCK change, make signoff, clean  sign-off OPEN        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           clone
+46  tile   release bars                      sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+47  top    release bars                      sign-off FAIL (o)    +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+48  tile   make signoff-base, release 1.2    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           base, clean clone
+48  top    make signoff-base, release 1.2    sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           base, clean clone
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
 next run before its figures were copied, (t) sign-off with ``--only timing``, (p) sign-off with ``--only drc``,
-(f) the flow's own figure (for the top, cells without the tiles, taps and end caps).
+(f) the flow's own figure (for the top, cells without the tiles, taps and end caps), (b) sign-off with ``--only bench``,
+which must fail, (o) failed only on the frozen check and the goals on its figures, which stand open as tool rows.
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
@@ -113,6 +130,18 @@ SIGNOFF PASS with the record check holding them to runs 34 and 35, every own scr
 changed. Runs 38 and 39 are ``signoff run --release`` of each level on run 37's layouts, and runs 40 and 41 the
 rehearsal's sign-off (``make eco``) on them. These are the runs of release 1.2 (``doc/release.rst``).
 
+Runs 42 to 44 build release 1.3's change, the LOCK rule, on release 1.2's layouts in the working build
+(``lock_undefined.rst``): run 42 is the change's testbench and cases on release 1.2's RTL, which fail as they must,
+run 43 the tile's change and run 44 the top on it, with ``--record`` under the top change's own name. The top's
+frozen check and the goals on its figures stand open as tool rows, because its DEF equals release 1.2's.
+
+Run 45 rebuilt release 1.2's base and then the change from a clean clone of commit 28221d9 with ``make signoff`` in
+58 minutes on 8 threads. The base's final DEFs and GDS equal release 1.2's byte for byte and the change's those of
+runs 43 and 44, the tile gave SIGNOFF PASS and the top SIGNOFF OPEN on the two tool rows, every own script passed,
+and no committed file changed. Runs 46 and 47 are ``signoff run --release`` of the change's configurations, and run 48
+release 1.2's own sign-off (``make signoff-base``) on the same clone. These are the runs of release 1.3
+(``doc/release.rst``).
+
 Records
 -------
 
@@ -129,6 +158,8 @@ Records
   1.2.
 * ``spare_insertion.rst``: runs 34 and 35, the spare groups on the routed levels, their attempts and figures.
 * ``eco_rehearsal.rst``: runs 40 and 41, the rehearsal of a metal-only change through both levels.
+* ``lock_undefined.rst``: runs 42 to 44, release 1.3's LOCK rule as a metal-only change: its cases on release 1.2's
+  RTL, the tile's change and the top on it, the mask list and the figures before and after.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.
 * ``power_basis.rst``: where each power and mutant figure comes from, and why the tile's sign-off power is below the
   power script's (runs 7 and 8; the same holds for runs 16 and 17 at 3.022 and 3.081 mW).
@@ -136,4 +167,7 @@ Records
   report (``make power-report``) and its drop maps at sign-off power, from runs 16 and 17 and the power scripts on
   the same layouts.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the reports of runs 34 and 35.
-* ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 34 and 35.
+* ``lock_undefined_tile_signoff.txt``, ``lock_undefined_top_signoff.txt``: excerpts of the reports of the change's
+  sign-off in run 45.
+* ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 34 and 35 for the base and the tile's
+  change, and from run 44 for the top's change under its own name.
