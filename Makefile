@@ -1,3 +1,6 @@
+# constraints: the 900 MHz product's; the 1 GHz grade names its own folder
+CONSTRAINTS ?= constraints
+
 include tools/tools.mk
 -include flow/top.mk
 
@@ -29,8 +32,8 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # sources
 TILE_RTL := rtl/dec_pkg.sv rtl/dec_clock_gate.sv rtl/dec_align.sv rtl/dec_prefix_scan.sv \
     rtl/dec_format.sv rtl/dec_extract.sv rtl/dec_tile_ctrl.sv rtl/dec_tile.sv
-TILE_SDC := constraints/dec_tile.func.sdc
-TILE_FLOW_SDC := constraints/dec_tile.flow.sdc
+TILE_SDC := $(CONSTRAINTS)/dec_tile.func.sdc
+TILE_FLOW_SDC := $(CONSTRAINTS)/dec_tile.flow.sdc
 
 # A stage is redone when the content of its inputs changes, not their dates:
 # each stage depends on a stamp that holds the hash of its inputs and settings,
@@ -83,12 +86,17 @@ $(TILE)/2_gpl.odb: $(TILE)/2_gpl.sum
 	$(call run_logged,$(TILE)/2_gpl.log,$(TILE_ENV) TILE_DB=$(TILE)/1_floorplan.odb \
 	    TILE_OUT=$(TILE)/2_gpl $(PNR_STRICT) flow/tile/global_place.tcl)
 
-$(TILE)/3_place.sum: $(TILE)/2_gpl.odb $(TILE_LOAD) flow/tile/place.tcl FORCE
+# a layout that is a new base names the script that places its spare groups
+# with the design, ahead of repair; the released base adds them once routed
+TILE_SPARES_EARLY ?=
+
+$(TILE)/3_place.sum: $(TILE)/2_gpl.odb $(TILE_LOAD) flow/tile/place.tcl $(TILE_SPARES_EARLY) \
+    $(if $(TILE_SPARES_EARLY),flow/spares.tcl) FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/3_place.odb: $(TILE)/3_place.sum
 	$(call run_logged,$(TILE)/3_place.log,$(TILE_ENV) TILE_DB=$(TILE)/2_gpl.odb \
-	    TILE_OUT=$(TILE)/3_place $(PNR) flow/tile/place.tcl)
+	    $(if $(TILE_SPARES_EARLY),TILE_SPARES_EARLY=$(TILE_SPARES_EARLY)) TILE_OUT=$(TILE)/3_place $(PNR) flow/tile/place.tcl)
 	@cat $(TILE)/3_place.wns.rpt
 
 cts-tile: $(TILE)/4_cts.odb
@@ -123,13 +131,15 @@ $(TILE)/6_spares.odb: $(TILE)/6_spares.sum
 	@head -1 $(TILE)/6_spares.spares.rpt
 
 # final database, netlist, abstract and parasitics
+# a tile whose spares were placed with the design takes a later stage of its own
 final-tile: $(TILE)/final.odb
+TILE_FINAL_INPUT ?= 6_spares
 
-$(TILE)/6_final.sum: $(TILE)/6_spares.odb $(TILE_LOAD) flow/tile/final.tcl FORCE
+$(TILE)/6_final.sum: $(TILE)/$(TILE_FINAL_INPUT).odb $(TILE_LOAD) flow/tile/final.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(TILE)/final.odb: $(TILE)/6_final.sum
-	$(call run_logged,$(TILE)/6_final.log,$(TILE_ENV) TILE_DB=$(TILE)/6_spares.odb TILE_DIR=$(TILE) \
+	$(call run_logged,$(TILE)/6_final.log,$(TILE_ENV) TILE_DB=$(TILE)/$(TILE_FINAL_INPUT).odb TILE_DIR=$(TILE) \
 	    $(PNR) flow/tile/final.tcl)
 	@cat $(TILE)/final.wns.rpt
 
@@ -232,6 +242,7 @@ FORCE:
 -include tests/power.mk
 -include flow/eco.mk
 -include flow/handoff.mk
+-include flow/grade.mk
 
 # the landing check that CI runs
 .PHONY: ci

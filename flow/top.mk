@@ -15,21 +15,21 @@ TOP_TILE_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
 TOP_RTL := rtl/dec_pkg.sv rtl/dec_clock_gate.sv rtl/dec_pipe_ctrl.sv rtl/dec_window_in.sv \
     rtl/dec_slot_assign.sv rtl/dec_broadcast.sv rtl/dec_out_stage.sv rtl/dec_top.sv
-TOP_SDC := constraints/dec_top.func.sdc
-TOP_FLOW_SDC := constraints/dec_top.flow.sdc
+TOP_SDC := $(CONSTRAINTS)/dec_top.func.sdc
+TOP_FLOW_SDC := $(CONSTRAINTS)/dec_top.flow.sdc
 TOP_SOURCES := signoff/dec_top_sources.toml
 
 # the layout reads the tile's slow view with the tile's port budgets added as
 # arcs of their own, so that it holds every tile pin to its budget
 TOP_TILE_DIR ?= $(patsubst %/,%,$(dir $(TOP_TILE_LIB)))
-TOP_TILE_SDC := constraints/dec_tile.func.sdc
+TOP_TILE_SDC := $(CONSTRAINTS)/dec_tile.func.sdc
 TOP_BUDGET_LIB := $(TOP)/budget/dec_tile_SS.lib
 
 TOP_ENV = env TOP_THREADS=$(TOP_THREADS) TOP_BUILD=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
     TOP_LEFS="$(LEFS)" TOP_LIBS="$(SLOW_LIBS)" TOP_FAST_LIBS="$(FAST_LIBS)" \
     TILE_LEF=$(TOP_TILE_LEF) TILE_LIB_SLOW=$(TOP_BUDGET_LIB) TILE_LIB_FAST=$(TOP_TILE_FAST_LIB) \
     TOP_SDC=$(TOP_FLOW_SDC) TOP_NETLIST=$(TOP)/synth/dec_top.v TOP_SOURCES=$(TOP_SOURCES) \
-    TOP_REPAIR_SETUP="$(PNR_REPAIR_SETUP)"
+    TOP_REPAIR_SETUP="$(PNR_REPAIR_SETUP)" TOP_REPAIR_PLACE="$(TOP_REPAIR_PLACE)"
 # make builds the tile's views and stream for the top through the tile's rules; TOP_TILE_DEPS= takes them as
 # they stand, and their content is in every stamp either way
 TOP_TILE_DEPS ?= $(TOP_TILE_VIEWS) $(TOP_TILE_GDS)
@@ -93,12 +93,20 @@ $(TOP)/pins.odb: $(TOP)/pins.sum
 # placement of the top's own cells, scan and placed timing at SS
 place-top: $(TOP)/placed.odb
 
+# a layout that is a new base names the script that places its spare groups
+# with the design, ahead of repair; the released base adds them once routed
+TOP_SPARES_EARLY ?=
+# options of the setup repair after placement, which the released base leaves
+# at the repair's own
+TOP_REPAIR_PLACE ?=
+
 $(TOP)/placed.sum: $(TOP)/pins.odb $(TOP_LOAD) flow/top/place.tcl flow/top/isolation.tcl flow/tile/scan_swap.tcl \
-    flow/tile/scan_stitch.tcl FORCE
-	$(call stamp,$(PNR) $(TOP_TILE_HASH))
+    flow/tile/scan_stitch.tcl $(TOP_SPARES_EARLY) $(if $(TOP_SPARES_EARLY),flow/spares.tcl) FORCE
+	$(call stamp,$(PNR) $(TOP_TILE_HASH)$(if $(TOP_REPAIR_PLACE), $(TOP_REPAIR_PLACE)))
 
 $(TOP)/placed.odb: $(TOP)/placed.sum
-	$(call run_logged,$(TOP)/place.log,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+	$(call run_logged,$(TOP)/place.log,$(TOP_ENV) $(if $(TOP_SPARES_EARLY),TOP_SPARES_EARLY=$(TOP_SPARES_EARLY)) \
+	    $(PNR) flow/top/place.tcl)
 	@cat $(TOP)/placed.summary.rpt
 
 # clock tree, balanced against the tiles' insertion delay
@@ -124,11 +132,16 @@ $(TOP)/routed.odb: $(TOP)/route.sum
 # spare groups on the routed top, moving no cell
 spares-top: $(TOP)/final.odb
 
-$(TOP)/spares.sum: $(TOP)/routed.odb $(TOP_LOAD) flow/top/spares.tcl flow/spares.tcl flow/hold_route.tcl FORCE
-	$(call stamp,$(PNR) $(TOP_TILE_HASH))
+# a top whose spares were placed with the design only writes its final database here
+TOP_FINAL_SCRIPT = $(if $(TOP_SPARES_EARLY),flow/top/final.tcl,flow/top/spares.tcl)
+TOP_FINAL_ENV ?=
+
+$(TOP)/spares.sum: $(TOP)/routed.odb $(TOP_LOAD) $(TOP_FINAL_SCRIPT) flow/spares.tcl flow/hold_route.tcl \
+    $(if $(TOP_SPARES_EARLY),flow/vt_recover.tcl) FORCE
+	$(call stamp,$(PNR) $(TOP_TILE_HASH)$(if $(TOP_FINAL_ENV), $(TOP_FINAL_ENV)))
 
 $(TOP)/final.odb: $(TOP)/spares.sum
-	$(call run_logged,$(TOP)/spares.log,$(TOP_ENV) $(PNR) flow/top/spares.tcl)
+	$(call run_logged,$(TOP)/spares.log,$(TOP_ENV) $(TOP_FINAL_ENV) $(PNR) $(TOP_FINAL_SCRIPT))
 	@head -1 $(TOP)/spares.rpt
 	@cat $(TOP)/spares.summary.rpt
 

@@ -124,9 +124,9 @@ $(FLAT_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(FLAT)/$(POWER_TOP_STAGE)_$(mode)_$(corner).rpt))
 
 $(FLAT)/$(POWER_TOP_STAGE)_%.rpt: $(FLAT_TOP_SPEF) $(FLAT_MENDED) $(POWER_TOP_NETLIST) $(POWER_TILE_DIR)/final.v \
-        $(POWER_TILE_DIR)/dec_tile.spef tests/timing/flat.tcl constraints/dec_top.func.sdc constraints/dec_top.shift.sdc
+        $(POWER_TILE_DIR)/dec_tile.spef tests/timing/flat.tcl $(CONSTRAINTS)/dec_top.func.sdc $(CONSTRAINTS)/dec_top.shift.sdc
 	@env FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	    FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" FLAT_SDC=constraints/dec_top.$(word 1,$(subst _, ,$*)).sdc \
+	    FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" FLAT_SDC=$(CONSTRAINTS)/dec_top.$(word 1,$(subst _, ,$*)).sdc \
 	    FLAT_TILE_NETLIST=$(POWER_TILE_DIR)/final.v FLAT_TOP_NETLIST=$(POWER_TOP_NETLIST) \
 	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(POWER_TILE_DIR)/dec_tile.spef FLAT_OUT=$@.new \
 	    sta -no_init -exit -threads 1 tests/timing/flat.tcl > $(FLAT)/$(POWER_TOP_STAGE)_$*.log 2>&1; \
@@ -142,10 +142,10 @@ BUDGET_TILE_SDC ?= $(TILE_SDC)
 BUDGET_REPORTS := $(foreach corner,slow fast,$(FLAT)/budgets_$(POWER_TOP_STAGE)_$(corner).rpt)
 
 $(FLAT)/budgets_$(POWER_TOP_STAGE)_%.rpt: $(FLAT_TOP_SPEF) $(FLAT_MENDED) $(POWER_TOP_NETLIST) $(POWER_TILE_DIR)/final.v \
-        $(POWER_TILE_DIR)/dec_tile.spef tests/timing/tile_budgets.tcl flow/top/budgets.tcl constraints/dec_top.func.sdc \
+        $(POWER_TILE_DIR)/dec_tile.spef tests/timing/tile_budgets.tcl flow/top/budgets.tcl $(CONSTRAINTS)/dec_top.func.sdc \
         $(BUDGET_TILE_SDC)
 	@rm -f $@
-	@env BUDGET_CORNER=$* BUDGET_LIBS="$(FLAT_LIBS_$*)" BUDGET_TOP_SDC=constraints/dec_top.func.sdc \
+	@env BUDGET_CORNER=$* BUDGET_LIBS="$(FLAT_LIBS_$*)" BUDGET_TOP_SDC=$(CONSTRAINTS)/dec_top.func.sdc \
 	    BUDGET_TILE_SDC=$(BUDGET_TILE_SDC) BUDGET_TILE_NETLIST=$(POWER_TILE_DIR)/final.v \
 	    BUDGET_TOP_NETLIST=$(POWER_TOP_NETLIST) BUDGET_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    BUDGET_TILE_SPEF=$(POWER_TILE_DIR)/dec_tile.spef BUDGET_OUT=$@.new \

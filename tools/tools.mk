@@ -20,6 +20,10 @@ PNR_VERSION = laypnr -version
 # sizes every cell together before detailed routing, paths that met included,
 # and -few_cells limits it to the cells of failing paths
 PNR_REPAIR_SETUP = -few_cells
+# the 1 GHz grade: the top's setup repair after placement sizes every cell
+# but keeps the logic as synthesized; laypnr otherwise rebuilds cones of
+# logic, and took the isolation gates at the tile pins apart
+PNR_REPAIR_GRADE_PLACE = -skip_pin_swap
 
 # simulation: poppy, four states
 SIM = poppy sim

@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# a layout that is a new base places its spare groups here, ahead of repair
+if {[info exists ::env(TILE_SPARES_EARLY)]} { source $::env(TILE_SPARES_EARLY) }
+
 # port buffers and electrical repair
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

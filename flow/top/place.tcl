@@ -25,12 +25,15 @@ source flow/tile/scan_stitch.tcl
 # port buffers, after the stitch has tied the scan outputs to their chains
 buffer_ports -inputs -outputs
 
+# a layout that is a new base places its spare groups here, ahead of repair
+if {[info exists ::env(TOP_SPARES_EARLY)]} { source $::env(TOP_SPARES_EARLY) }
+
 # repair and legalize
 # repair_design also gives scan_en its buffer tree, since the flow's constraints
 # leave it free
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$::env(TOP_REPAIR_PLACE)
 detailed_placement
 check_placement
 estimate_parasitics -placement

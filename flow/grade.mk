@@ -1,0 +1,96 @@
+# The 1 GHz grade: release 1.3's function built again, base layers included,
+# at a clock of 1.000 ns on release 1.3's die, tile outline, pins, bumps and
+# grid. Its constraints are in constraints/1ghz, its sources a patched copy
+# made as the change stage makes it, and everything it builds is in
+# build/1ghz.
+.PHONY: gap-table
+
+GRADE := 1ghz
+GRADE_DIR := build/$(GRADE)
+GRADE_SDC := constraints/$(GRADE)
+
+# The gap: release 1.3's final layouts timed at 1.000 ns, the tile alone with
+# its own constraints, the top alone with the tile's views, and the block flat
+# with every tile's own netlist and parasitics; setup at SS, hold at SS and FF,
+# both modes. tests/timing/gap.tcl tables the failing endpoints by class.
+GAP := $(GRADE_DIR)/gap
+GAP_TILE := build/eco/$(RELEASE_ECO)/tile
+GAP_TOP := build/eco/$(RELEASE_ECO)/top
+GAP_TOP_SPEF := build/eco/$(RELEASE_ECO)/flat/dec_top_final.spef
+GAP_RUNS := $(foreach level,tile top flat,$(foreach mode,func shift,$(foreach corner,slow fast,$(level)_$(mode)_$(corner))))
+GAP_REPORTS := $(foreach run,$(GAP_RUNS),$(GAP)/$(run).rpt)
+GAP_LIBS_tile = $(FLAT_LIBS_$(1))
+GAP_LIBS_top = $(FLAT_LIBS_$(1)) $(GAP_TILE)/dec_tile_$(if $(filter slow,$(1)),SS,FF).lib
+GAP_LIBS_flat = $(FLAT_LIBS_$(1))
+GAP_SDC_tile = $(GRADE_SDC)/dec_tile.$(1).sdc
+GAP_SDC_top = $(GRADE_SDC)/dec_top.$(1).sdc
+GAP_SDC_flat = $(GRADE_SDC)/dec_top.$(1).sdc
+
+gap-table: $(GAP)/gap.rst
+
+$(GAP)/%.rpt: $(FLAT_MENDED) $(GAP_TILE)/final.v $(GAP_TILE)/dec_tile.spef $(GAP_TOP)/final.v $(GAP_TOP_SPEF) \
+    tests/timing/gap.tcl $(wildcard $(GRADE_SDC)/*.sdc)
+	@mkdir -p $(@D)
+	@set -- $(subst _, ,$*); \
+	env GAP_LEVEL=$$1 GAP_MODE=$$2 GAP_CORNER=$$3 \
+	    GAP_LIBS="$$(case $$1-$$3 in tile-slow) echo '$(call GAP_LIBS_tile,slow)';; tile-fast) echo '$(call GAP_LIBS_tile,fast)';; \
+	        top-slow) echo '$(call GAP_LIBS_top,slow)';; top-fast) echo '$(call GAP_LIBS_top,fast)';; \
+	        flat-slow) echo '$(call GAP_LIBS_flat,slow)';; flat-fast) echo '$(call GAP_LIBS_flat,fast)';; esac)" \
+	    GAP_SDC=$$([ $$1 = tile ] && echo $(GRADE_SDC)/dec_tile.$$2.sdc || echo $(GRADE_SDC)/dec_top.$$2.sdc) \
+	    GAP_TILE_NETLIST=$(GAP_TILE)/final.v GAP_TILE_SPEF=$(GAP_TILE)/dec_tile.spef \
+	    GAP_TOP_NETLIST=$(GAP_TOP)/final.v GAP_TOP_SPEF=$(GAP_TOP_SPEF) GAP_OUT=$@ \
+	    sta -no_init -exit -threads 1 tests/timing/gap.tcl > $(GAP)/$*.log 2>&1 \
+	    || { tail -20 $(GAP)/$*.log; echo "FAIL gap run $*, see $(GAP)/$*.log"; exit 1; }
+	@grep -q "^GAP DONE" $@ || { echo "FAIL: $@ has no GAP DONE"; exit 1; }
+
+$(GAP)/gap.rst: $(GAP_REPORTS) tests/timing/gap_table.py
+	python3 tests/timing/gap_table.py $(GAP_REPORTS) > $@.new && mv $@.new $@
+	@cat $@
+
+# sources: release 1.3's, that is the change's patch on release 1.2's RTL, in a
+# copy of the grade's own made as the change stage makes its copy (cases
+# generated again there from the patched model); the grade's design files then
+# set the clock to 1.000 ns and +period_ns=1.0 on every bench run
+.PHONY: grade grade-source grade-tile grade-top grade-signoff grade-checks grade-early
+GRADE_PERIOD_NS := 1.0
+# setup margin in ps that threshold voltage recovery keeps at both levels
+GRADE_VT_MARGIN := 15
+GRADE_SRC := $(GRADE_DIR)/src
+grade-source: $(GRADE_SRC)/ready
+
+$(GRADE_SRC)/ready: eco/$(RELEASE_ECO)/rtl.patch $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py designs/*.json doc/spec.rst) \
+    design.json tests/grade_design.py
+	$(MAKE) eco-copy ECO=$(RELEASE_ECO) ECO_DIR=$(GRADE_DIR)
+	python3 tests/grade_design.py --period-ns $(GRADE_PERIOD_NS) $(GRADE_SRC)/design.json $(GRADE_SRC)/designs/dec_tile.json
+	touch $@
+
+# layout: the flow of the released base with the grade's constraints, sources
+# and folders, and the spare groups placed with the design at both levels
+GRADE_TILE := $(GRADE_DIR)/tile
+GRADE_TOP := $(GRADE_DIR)/top
+GRADE_VARIABLES = CONSTRAINTS=$(GRADE_SDC) SYNTH_TILE=$(GRADE_DIR)/synth/dec_tile TILE=$(GRADE_TILE) TOP=$(GRADE_TOP) \
+    TILE_RTL="$(addprefix $(GRADE_SRC)/,$(TILE_RTL))" TOP_RTL="$(addprefix $(GRADE_SRC)/,$(TOP_RTL))" \
+    TILE_SPARES_EARLY=flow/tile/spares_early.tcl TOP_SPARES_EARLY=flow/top/spares_early.tcl \
+    TOP_TILE_LEF=$(GRADE_TILE)/dec_tile.lef TOP_TILE_LIB=$(GRADE_TILE)/dec_tile_SS.lib \
+    TOP_TILE_FAST_LIB=$(GRADE_TILE)/dec_tile_FF.lib TOP_TILE_GDS=$(GRADE_TILE)/final.gds \
+    TOP_SOURCES=$(GRADE_TOP)/dec_top_sources.toml TOP_REPAIR_PLACE="$(PNR_REPAIR_GRADE_PLACE)" \
+    TILE_FINAL_INPUT=5_vt TOP_FINAL_ENV=VT_MARGIN=$(GRADE_VT_MARGIN)
+
+grade-tile: grade-source
+	$(MAKE) gds-tile views-tile $(GRADE_VARIABLES)
+
+grade-top: grade-tile
+	$(MAKE) gds-top $(GRADE_VARIABLES)
+	cmp $(GRADE_TOP)/dec_top_sources.toml signoff/dec_top_sources.toml \
+	    || { echo "the grade's bump sources differ from signoff/dec_top_sources.toml"; exit 1; }
+
+# threshold voltage recovery on the routed tile, ahead of its final database:
+# SLVT stays only where the setup margin binds (the top's final stage runs the
+# same recovery)
+$(TILE)/5_vt.sum: $(TILE)/5_route.odb $(TILE_LOAD) flow/tile/vt_recover.tcl flow/vt_recover.tcl FORCE
+	$(call stamp,$(PNR) $(GRADE_VT_MARGIN))
+
+$(TILE)/5_vt.odb: $(TILE)/5_vt.sum
+	$(call run_logged,$(TILE)/5_vt.log,$(TILE_ENV) TILE_DB=$(TILE)/5_route.odb TILE_OUT=$(TILE)/5_vt \
+	    VT_MARGIN=$(GRADE_VT_MARGIN) $(PNR) flow/tile/vt_recover.tcl)
+	@cat $(TILE)/5_vt.vt.rpt

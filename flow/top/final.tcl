@@ -1,0 +1,32 @@
+# final database of a top whose spare groups were placed with the design
+# (flow/top/spares_early.tcl): the routed database after threshold voltage
+# recovery (flow/vt_recover.tcl), and its timing on the extracted routes
+source flow/top/libs.tcl
+source flow/vt_recover.tcl
+read_db $::env(TOP_BUILD)/routed.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { incr spares }
+}
+if {!$spares} { error "no spare cells in $::env(TOP_BUILD)/routed.odb" }
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+vt_recover $::env(VT_MARGIN) $::env(TOP_BUILD)/final.vt.rpt
+
+global_connect
+check_placement
+write_db $::env(TOP_BUILD)/final.odb
+write_def $::env(TOP_BUILD)/final.def
+write_verilog $::env(TOP_BUILD)/final.v
+
+set summary [open $::env(TOP_BUILD)/spares.summary.rpt w]
+puts $summary [format "with spares: setup wns %.1f ps, tns %.1f ps at SS, hold wns %.1f ps, extracted" \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+close $summary
