@@ -53,15 +53,18 @@ $(GAP)/gap.rst: $(GAP_REPORTS) tests/timing/gap_table.py
 # set the clock to 1.000 ns and +period_ns=1.0 on every bench run
 .PHONY: grade grade-source grade-tile grade-top grade-signoff grade-checks grade-early
 GRADE_PERIOD_NS := 1.0
-# setup margin in ps that threshold voltage recovery keeps at both levels
+# threshold voltages on the routed levels: recovery keeps this setup margin in
+# ps, and the hold stage aims at the hold margin while keeping its own setup
+# margin at the cells that it changes
 GRADE_VT_MARGIN := 15
+GRADE_VT_HOLD := VT_HOLD_MARGIN=2 VT_HOLD_SETUP_MARGIN=5
 GRADE_SRC := $(GRADE_DIR)/src
 grade-source: $(GRADE_SRC)/ready
 
 $(GRADE_SRC)/ready: eco/$(RELEASE_ECO)/rtl.patch $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py designs/*.json doc/spec.rst) \
     design.json tests/grade_design.py
 	$(MAKE) eco-copy ECO=$(RELEASE_ECO) ECO_DIR=$(GRADE_DIR)
-	python3 tests/grade_design.py --period-ns $(GRADE_PERIOD_NS) $(GRADE_SRC)/design.json $(GRADE_SRC)/designs/dec_tile.json
+	python3 tests/grade_design.py --period-ns $(GRADE_PERIOD_NS) --constraints $(GRADE_SDC) $(GRADE_SRC)/design.json $(GRADE_SRC)/designs/dec_tile.json
 	touch $@
 
 # layout: the flow of the released base with the grade's constraints, sources
@@ -74,7 +77,7 @@ GRADE_VARIABLES = CONSTRAINTS=$(GRADE_SDC) SYNTH_TILE=$(GRADE_DIR)/synth/dec_til
     TOP_TILE_LEF=$(GRADE_TILE)/dec_tile.lef TOP_TILE_LIB=$(GRADE_TILE)/dec_tile_SS.lib \
     TOP_TILE_FAST_LIB=$(GRADE_TILE)/dec_tile_FF.lib TOP_TILE_GDS=$(GRADE_TILE)/final.gds \
     TOP_SOURCES=$(GRADE_TOP)/dec_top_sources.toml TOP_REPAIR_PLACE="$(PNR_REPAIR_GRADE_PLACE)" \
-    TILE_FINAL_INPUT=5_vt TOP_FINAL_ENV=VT_MARGIN=$(GRADE_VT_MARGIN)
+    TILE_FINAL_INPUT=5_vt TOP_FINAL_ENV="VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD)"
 
 grade-tile: grade-source
 	$(MAKE) gds-tile views-tile $(GRADE_VARIABLES)
@@ -88,9 +91,10 @@ grade-top: grade-tile
 # SLVT stays only where the setup margin binds (the top's final stage runs the
 # same recovery)
 $(TILE)/5_vt.sum: $(TILE)/5_route.odb $(TILE_LOAD) flow/tile/vt_recover.tcl flow/vt_recover.tcl FORCE
-	$(call stamp,$(PNR) $(GRADE_VT_MARGIN))
+	$(call stamp,$(PNR) $(GRADE_VT_MARGIN) $(GRADE_VT_HOLD))
 
 $(TILE)/5_vt.odb: $(TILE)/5_vt.sum
 	$(call run_logged,$(TILE)/5_vt.log,$(TILE_ENV) TILE_DB=$(TILE)/5_route.odb TILE_OUT=$(TILE)/5_vt \
-	    VT_MARGIN=$(GRADE_VT_MARGIN) $(PNR) flow/tile/vt_recover.tcl)
+	    VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD) $(PNR) flow/tile/vt_recover.tcl)
 	@cat $(TILE)/5_vt.vt.rpt
+	@tail -1 $(TILE)/5_vt.hold.rpt

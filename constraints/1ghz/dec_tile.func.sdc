@@ -32,32 +32,32 @@ set outside [at_mean_arrival clk]
 # grade gives the figures and the block they came from.
 
 # window view from the spine
-set_input_delay {*}$outside -max 680 [get_ports win_bytes*]
+set_input_delay {*}$outside -max 700 [get_ports win_bytes*]
 set_input_delay {*}$outside -min 0 [get_ports win_bytes*]
 
 # slot fields
 set slot_fields [get_ports {slot_valid slot_start* slot_len* slot_cfg* slot_group slot_last}]
-set_input_delay {*}$outside -max 550 $slot_fields
+set_input_delay {*}$outside -max 465 $slot_fields
 set_input_delay {*}$outside -min 0 $slot_fields
 
 # pipeline control and reset
 set control [get_ports {ctl_advance rst_n}]
-set_input_delay {*}$outside -max 655 $control
+set_input_delay {*}$outside -max 665 $control
 set_input_delay {*}$outside -min 0 $control
 
 # record to the output stage
 # The output stage's registers clock later than the tile's, so the record
-# must hold for 55 ps past the tile's mean clock arrival.
+# must hold for 50 ps past the tile's mean clock arrival.
 set record [get_ports {rec_valid rec_data*}]
-set_output_delay {*}$outside -max 340 $record
-set_output_delay {*}$outside -min -55 $record
+set_output_delay {*}$outside -max 350 $record
+set_output_delay {*}$outside -min -50 $record
 
 # scan ports
 # The chains stay wired in func and run to the top's scan ports on the west
 # edge, so their ends get budgets of their own. At the fast corner the scan
-# input can change 15 ps before the mean clock arrival, and the scan output
-# must hold for 5 ps past it.
-set_input_delay {*}$outside -max 890 [get_ports scan_in*]
-set_input_delay {*}$outside -min -15 [get_ports scan_in*]
-set_output_delay {*}$outside -max 755 [get_ports scan_out*]
+# input holds until the mean clock arrival, the top's hold cells delaying it
+# there, and the scan output must hold for 5 ps past it.
+set_input_delay {*}$outside -max 860 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 750 [get_ports scan_out*]
 set_output_delay {*}$outside -min -5 [get_ports scan_out*]

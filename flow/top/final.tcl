@@ -1,6 +1,7 @@
 # final database of a top whose spare groups were placed with the design
 # (flow/top/spares_early.tcl): the routed database after threshold voltage
-# recovery (flow/vt_recover.tcl), and its timing on the extracted routes
+# recovery and the last hold misses mended by slower twins of the same
+# footprint (flow/vt_recover.tcl), and its timing on the extracted routes
 source flow/top/libs.tcl
 source flow/vt_recover.tcl
 read_db $::env(TOP_BUILD)/routed.odb
@@ -19,6 +20,7 @@ if {!$spares} { error "no spare cells in $::env(TOP_BUILD)/routed.odb" }
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 vt_recover $::env(VT_MARGIN) $::env(TOP_BUILD)/final.vt.rpt
+vt_hold_fix $::env(VT_HOLD_SETUP_MARGIN) $::env(VT_HOLD_MARGIN) $::env(TOP_BUILD)/final.hold.rpt
 
 global_connect
 check_placement

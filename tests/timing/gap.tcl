@@ -1,13 +1,15 @@
 # Failing endpoints of a layout by class, one level, mode and corner a session.
 # Setup is read at the slow corner and hold at both. Each failing endpoint is
 # counted once, by its worst path, in one class:
-#   S2      across the boundary into the tile: from a tile input (tile alone),
-#           to a tile pin (top alone), or from a top register to a tile register
-#   record  across the boundary out of the tile: to a tile output (tile alone),
-#           from a tile pin (top alone), or from a tile register to a top register
+#   S2      across the boundary into the tile: from a view, slot or control
+#           input (tile alone), to a tile pin (top alone), or from a top
+#           register to a tile register
+#   record  across the boundary out of the tile: from a tile pin (top alone),
+#           or from a tile register to a top register
 #   S1      from a top register to a top register
 #   S3-S5   from a tile register to a tile register
-#   ports   from or to a port of the level
+#   ports   from or to a port of the level; the tile's scan inputs and its
+#           outputs when it stands alone
 #   hold    every hold miss, whatever its path
 # GAP_LEVEL: tile, top or flat. The report ends in GAP DONE; a session that
 # cannot read its inputs or find a clock stops with an error and writes none.
@@ -60,9 +62,9 @@ proc class_of {from to} {
     set a [side $from]
     set b [side $to]
     if {$a eq "port" || $b eq "port"} {
-        # a tile's own ports are the boundary when the tile stands alone
-        if {$level eq "tile" && $a eq "port" && $b ne "port"} { return S2 }
-        if {$level eq "tile" && $b eq "port" && $a ne "port"} { return record }
+        # a tile's view, slot and control inputs are the boundary when the
+        # tile stands alone; its scan inputs and its outputs are its ports
+        if {$level eq "tile" && $a eq "port" && $b ne "port" && ![string match scan_in* $from]} { return S2 }
         return ports
     }
     if {$b eq "macro"} { return S2 }
