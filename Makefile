@@ -250,12 +250,15 @@ ci:
 	tests/ci.sh
 
 .PHONY: signoff signoff-base
-# make signoff builds every level of the base from its sources to the layout
-# stream, then the released change at both levels, signs off the change's
-# configurations in turn and runs the project's own scripts on the changed
-# layouts, ending with the power report; a failure of any stops it
+# make signoff signs off both products: it builds every level of the base from
+# its sources to the layout stream, then the released change at both levels,
+# signs off the change's configurations in turn and runs the project's own
+# scripts on the changed layouts, ending with the power report (the 900 MHz
+# product, release 1.3); then it builds the 1 GHz grade at both levels and does
+# the same for it (make grade); a failure of any stops it
 signoff: tile top
 	$(MAKE) eco ECO=$(RELEASE_ECO)
+	$(MAKE) grade
 
 # release 1.2's own sign-off, on the base layouts, with its hand-off set in
 # build/handoff-base
@@ -270,7 +273,7 @@ signoff-base: tile top
 	$(MAKE) handoff-set $(BASE_CHECK_VARIABLES)
 	signoff run signoff/dec_tile.toml -j $(THREADS)
 	signoff run signoff/dec_top.toml -j $(THREADS)
-	$(MAKE) checks spare-compare power slvt-share flat-timing tile-budgets handoff-check $(BASE_CHECK_VARIABLES)
+	$(MAKE) checks spare-compare power slvt-share flat-timing tile-budgets handoff-check-set $(BASE_CHECK_VARIABLES)
 	$(MAKE) power-report $(BASE_CHECK_VARIABLES)
 
 # the README's picture, a reduced copy of the routed top

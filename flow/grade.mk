@@ -98,3 +98,52 @@ $(TILE)/5_vt.odb: $(TILE)/5_vt.sum
 	    VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD) $(PNR) flow/tile/vt_recover.tcl)
 	@cat $(TILE)/5_vt.vt.rpt
 	@tail -1 $(TILE)/5_vt.hold.rpt
+
+# sign-off of each level with the grade's configuration, the tile first, since
+# the top's configuration reads the tile's report
+GRADE_SIGNOFF := $(GRADE_DIR)/signoff
+grade-signoff: grade-tile grade-top
+	signoff run signoff/dec_tile_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF)/dec_tile_$(GRADE)
+	signoff run signoff/dec_top_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF)/dec_top_$(GRADE)
+
+# Every own script on the grade's layouts and sources: the hand-off set,
+# floorplan and spare items, scan shift, four-state runs, the isolation check,
+# power and drop, SLVT share, flat timing at 1.000 ns, the tile budgets, the
+# hand-off check and the power report. The power runs use the testbench's
+# period setting; the grade's tables and drop maps are kept in runs/1ghz.
+GRADE_HANDOFF := build/handoff/$(GRADE)
+GRADE_RECORD := runs/$(GRADE)
+GRADE_CHECK_VARIABLES = CONSTRAINTS=$(GRADE_SDC) \
+    HANDOFF=$(GRADE_HANDOFF) HANDOFF_TILE=$(GRADE_TILE) HANDOFF_TOP=$(GRADE_TOP) HANDOFF_RTL=$(GRADE_SRC)/rtl \
+    CHECKS=$(GRADE_DIR)/checks CHECK_SPARES=yes CHECK_HANDOFF=$(GRADE_HANDOFF) \
+    CHECK_TILE_DEF=$(GRADE_TILE)/final.def CHECK_TOP_DEF=$(GRADE_TOP)/final.def \
+    CHECK_TOP_TILE_LEF=$(GRADE_TILE)/dec_tile.lef SCAN_TILE=$(GRADE_TILE)/final SCAN_TOP=$(GRADE_TOP)/final \
+    XPROP_SOURCES=$(GRADE_SRC)/ XPROP_TILE_NETLIST=$(GRADE_TILE)/final.v XPROP_TOP_NETLIST=$(GRADE_TOP)/final.v \
+    ISO_DESIGN=$(GRADE_SRC)/design.json ISO_CHECKER=$(GRADE_SRC)/tb/dec_iso_check.sv \
+    POWER=$(GRADE_DIR)/power POWER_SOURCES=$(GRADE_SRC)/ POWER_PLUSARGS=+period_ns=$(GRADE_PERIOD_NS) \
+    POWER_TILE_DIR=$(GRADE_TILE) POWER_TOP_DIR=$(GRADE_TOP) POWER_TILE_DESIGN=$(GRADE_SRC)/designs/dec_tile.json \
+    POWER_TILE_CONFIG=signoff/dec_tile_$(GRADE).toml POWER_REPORT_TILE=$(GRADE_SIGNOFF)/dec_tile_$(GRADE) \
+    POWER_REPORT_TOP=$(GRADE_SIGNOFF)/dec_top_$(GRADE) POWER_REPORT=$(GRADE_HANDOFF)/power POWER_RECORD=$(GRADE_RECORD) \
+    FLAT=$(GRADE_DIR)/flat BUDGET_TILE_SDC=$(GRADE_SDC)/dec_tile.func.sdc
+
+grade-handoff: grade-tile grade-top
+	$(MAKE) handoff-set $(GRADE_CHECK_VARIABLES)
+
+grade-checks: grade-tile grade-top
+	@mkdir -p $(GRADE_RECORD)
+	$(MAKE) handoff-set $(GRADE_CHECK_VARIABLES)
+	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check-set $(GRADE_CHECK_VARIABLES)
+	$(MAKE) power-report $(GRADE_CHECK_VARIABLES)
+
+# the isolation check on the grade's copy of the sources, made again first, so
+# that a fault planted in rtl/ reaches it
+grade-iso-check: grade-source
+	$(MAKE) iso-check $(GRADE_CHECK_VARIABLES)
+
+# sign-off's early checks on the grade's placed tile and synthesized top
+grade-early: grade-source
+	$(MAKE) $(GRADE_TILE)/3_place.odb $(GRADE_VARIABLES)
+	signoff run signoff/dec_tile_$(GRADE).toml --early $(GRADE_TILE)/3_place.def --out $(GRADE_SIGNOFF)/early_tile
+
+# the grade from its sources to its sign-off and every own script
+grade: grade-signoff grade-checks

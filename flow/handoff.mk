@@ -1,6 +1,7 @@
-.PHONY: handoff handoff-set views-top models-tile plain-sdc handoff-check handoff-timing-check
+.PHONY: handoff handoff-set views-top models-tile plain-sdc handoff-check handoff-check-set handoff-timing-check
 
-HANDOFF := build/handoff
+# each grade's set in a folder named by the grade
+HANDOFF := build/handoff/900mhz
 HANDOFF_THREADS ?= 4
 # the levels' final layouts: those of the released change
 HANDOFF_TILE ?= $(ECO_TILE)
@@ -104,9 +105,12 @@ $(HANDOFF)/$(word 1,$(1)): $(wordlist 2,3,$(1))
 endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
-# files of an earlier set that this one no longer holds are taken out; the power report's folder stays
-handoff: eco-copy eco-tile eco-top
+# both grades' sets: the 900 MHz product's (release 1.3) and the 1 GHz grade's;
+# files of an earlier set that a set no longer holds are taken out, and the
+# power report's folder stays
+handoff: eco-copy eco-tile eco-top grade-tile grade-top
 	$(MAKE) handoff-set
+	$(MAKE) grade-handoff
 
 handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
@@ -117,7 +121,12 @@ handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 # by corner
 HANDOFF_CHECK_TIMEOUT ?= 900
 HANDOFF_RTL ?= $(ECO_ROOT)rtl
+# both grades' sets; handoff-check-set checks the one that the variables name
 handoff-check:
+	$(MAKE) handoff-check-set
+	$(MAKE) handoff-check-set $(GRADE_CHECK_VARIABLES)
+
+handoff-check-set:
 	@mkdir -p $(TOP_VIEWS)
 	@status=0; timeout $(HANDOFF_CHECK_TIMEOUT) python3 tests/handoff_check.py $(HANDOFF) --rtl $(HANDOFF_RTL) \
 	    > $(TOP_VIEWS)/handoff_check.log 2>&1 || status=$$?; cat $(TOP_VIEWS)/handoff_check.log; \
@@ -126,7 +135,7 @@ handoff-check:
 # the models against the plain constraints of each mode and corner, and each model against its netlist and
 # parasitics under the layout's constraints made plain
 HANDOFF_TIMING_TIMEOUT ?= 1800
-handoff-check: handoff-timing-check
+handoff-check-set: handoff-timing-check
 handoff-timing-check:
 	@mkdir -p $(TOP_VIEWS)
 	@status=0; timeout $(HANDOFF_TIMING_TIMEOUT) python3 tests/handoff_timing.py $(HANDOFF) \

@@ -72,7 +72,7 @@ reason = "scan chains are stitched after global placement"
 # tiles in both workload runs on the grade's layouts: u_tile_4 in evex15
 [power]
 mode = "func"
-workload = "test=evex15"
+workload = "test=evex15,period_ns=1.0"
 from_ns = "evex15_start_ns"
 to_ns = "evex15_end_ns"
 

@@ -15,6 +15,6 @@ reason = "scan chains of the top are stitched after global placement; tile chain
 
 [power]
 mode = "func"
-workload = "test=virus"
+workload = "test=virus,period_ns=1.0"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"

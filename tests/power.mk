@@ -11,6 +11,8 @@ POWER_TT_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 # testbench reads the copy's cases
 POWER_SOURCES ?=
 POWER_HARNESS = tests/power/power_tb.sv $(POWER_SOURCES)tb/dec_tb.sv
+# arguments added to every power run of the bench, such as a grade's period
+POWER_PLUSARGS ?=
 POWER_CASES = $(foreach run,$(POWER_RUNS),$(POWER_SOURCES)tests/cases/$(run).in.hex $(POWER_SOURCES)tests/cases/$(run).exp.hex)
 POWER_TOP_RTL = $(addprefix $(POWER_SOURCES),$(TOP_RTL))
 POWER_TILE_DIR ?= build/tile
@@ -49,7 +51,7 @@ $(POWER)/tile/%/done: $(POWER)/tile/inputs/dec_tile.v $(CELL_MODELS) $(POWER_HAR
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "simulating $*, log in $(@D)/sim.log"
-	@$(SIM) $(POWER_HARNESS) $(POWER_TOP_RTL) $< $(CELL_MODELS) +test=$* +dump=$(@D)/dump.vcd +dump_scope=tiles \
+	@$(SIM) $(POWER_HARNESS) $(POWER_TOP_RTL) $< $(CELL_MODELS) +test=$* $(POWER_PLUSARGS) +dump=$(@D)/dump.vcd +dump_scope=tiles \
 	    > $(@D)/sim.log 2>&1 || { tail -20 $(@D)/sim.log; echo "FAIL simulation of $*, see $(@D)/sim.log"; exit 1; }
 	@tail -1 $(@D)/sim.log | grep -q "^BENCH PASS" || { tail -20 $(@D)/sim.log; echo "FAIL: no BENCH PASS in $(@D)/sim.log"; exit 1; }
 	$(POWER_PYTHON) tests/power/vcd_saif.py $(@D)/dump.vcd --log $(@D)/sim.log --window $(POWER_WINDOW_$*) \
@@ -163,7 +165,7 @@ $(POWER)/$(POWER_TOP_STAGE)/%/done: $(POWER_TOP_NETLIST) $(POWER)/tile/inputs/de
 	@rm -f $@
 	@echo "simulating $* on the $(POWER_TOP_STAGE) top, log in $(@D)/sim.log"
 	@$(SIM) $(POWER_HARNESS) $(POWER_TOP_NETLIST) $(POWER)/tile/inputs/dec_tile.v $(CELL_MODELS) +test=$* \
-	    +dump=$(@D)/dump.vcd +dump_scope=block > $(@D)/sim.log 2>&1 \
+	    $(POWER_PLUSARGS) +dump=$(@D)/dump.vcd +dump_scope=block > $(@D)/sim.log 2>&1 \
 	    || { tail -20 $(@D)/sim.log; echo "FAIL simulation of $*, see $(@D)/sim.log"; exit 1; }
 	@tail -1 $(@D)/sim.log | grep -q "^BENCH PASS" || { tail -20 $(@D)/sim.log; echo "FAIL: no BENCH PASS in $(@D)/sim.log"; exit 1; }
 	$(POWER_PYTHON) tests/power/vcd_saif.py $(@D)/dump.vcd --log $(@D)/sim.log --window $(POWER_WINDOW_$*) \
@@ -213,7 +215,7 @@ power: power-tile power-top
 # and the power scripts' outputs on the final layouts
 POWER_REPORT_TILE ?= build/signoff/dec_tile
 POWER_REPORT_TOP ?= build/signoff/dec_top
-POWER_REPORT ?= build/handoff/power
+POWER_REPORT ?= build/handoff/900mhz/power
 
 power-report:
 	$(POWER_PYTHON) tests/power/power_handoff.py --tile-signoff $(POWER_REPORT_TILE) --top-signoff $(POWER_REPORT_TOP) \

@@ -105,7 +105,9 @@ def configured_workload(design, config):
 
 
 def workload_run(workload, where):
-    tokens = workload.split() if isinstance(workload, str) else []
+    # a run as sign-off names it: plusargs apart by spaces, or by commas as in
+    # test=evex15,period_ns=1.0
+    tokens = re.split(r"[\s,]+", workload.strip()) if isinstance(workload, str) else []
     runs = [token.split("=", 1)[1] for token in tokens if token.lstrip("+").startswith("test=")]
     if len(runs) != 1 or not re.fullmatch(r"\w+", runs[0]):
         raise InputError(f"{where}: workload {workload!r} names no single run as test=RUN")
