@@ -9,10 +9,11 @@ GRADE := 1ghz
 GRADE_DIR := build/$(GRADE)
 GRADE_SDC := constraints/$(GRADE)
 
-# The gap: release 1.3's final layouts timed at 1.000 ns, the tile alone with
-# its own constraints, the top alone with the tile's views, and the block flat
-# with every tile's own netlist and parasitics; setup at SS, hold at SS and FF,
-# both modes. tests/timing/gap.tcl tables the failing endpoints by class.
+# The gap: release 1.3's final layouts and constraints with the clock at
+# 1.000 ns, the tile alone with its own constraints (release 1.3's budgets),
+# the top alone with the tile's views, and the block flat with every tile's own
+# netlist and parasitics; setup at SS, hold at SS and FF, both modes.
+# tests/timing/gap.tcl tables the failing endpoints by class.
 GAP := $(GRADE_DIR)/gap
 GAP_TILE := build/eco/$(RELEASE_ECO)/tile
 GAP_TOP := build/eco/$(RELEASE_ECO)/top
@@ -22,21 +23,23 @@ GAP_REPORTS := $(foreach run,$(GAP_RUNS),$(GAP)/$(run).rpt)
 GAP_LIBS_tile = $(FLAT_LIBS_$(1))
 GAP_LIBS_top = $(FLAT_LIBS_$(1)) $(GAP_TILE)/dec_tile_$(if $(filter slow,$(1)),SS,FF).lib
 GAP_LIBS_flat = $(FLAT_LIBS_$(1))
-GAP_SDC_tile = $(GRADE_SDC)/dec_tile.$(1).sdc
-GAP_SDC_top = $(GRADE_SDC)/dec_top.$(1).sdc
-GAP_SDC_flat = $(GRADE_SDC)/dec_top.$(1).sdc
 
 gap-table: $(GAP)/gap.rst
 
-$(GAP)/%.rpt: $(FLAT_MENDED) $(GAP_TILE)/final.v $(GAP_TILE)/dec_tile.spef $(GAP_TOP)/final.v $(GAP_TOP_SPEF) \
-    tests/timing/gap.tcl $(wildcard $(GRADE_SDC)/*.sdc)
+# release 1.3's constraints with the clock at 1.000 ns
+$(GAP)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
+	sed 's/-period 1111 /-period 1000 /' $< > $@
+	@case $* in *.func) grep -q -- '-period 1000 ' $@ || { echo "no clock of 1111 ps in $<"; rm $@; exit 1; };; esac
+
+$(GAP)/%.rpt: $(FLAT_MENDED) $(GAP_TILE)/final.v $(GAP_TILE)/dec_tile.spef $(GAP_TOP)/final.v $(GAP_TOP_SPEF) \
+    tests/timing/gap.tcl $(foreach level,tile top,$(foreach mode,func shift,$(GAP)/sdc/dec_$(level).$(mode).sdc))
 	@set -- $(subst _, ,$*); \
 	env GAP_LEVEL=$$1 GAP_MODE=$$2 GAP_CORNER=$$3 \
 	    GAP_LIBS="$$(case $$1-$$3 in tile-slow) echo '$(call GAP_LIBS_tile,slow)';; tile-fast) echo '$(call GAP_LIBS_tile,fast)';; \
 	        top-slow) echo '$(call GAP_LIBS_top,slow)';; top-fast) echo '$(call GAP_LIBS_top,fast)';; \
 	        flat-slow) echo '$(call GAP_LIBS_flat,slow)';; flat-fast) echo '$(call GAP_LIBS_flat,fast)';; esac)" \
-	    GAP_SDC=$$([ $$1 = tile ] && echo $(GRADE_SDC)/dec_tile.$$2.sdc || echo $(GRADE_SDC)/dec_top.$$2.sdc) \
+	    GAP_SDC=$$([ $$1 = tile ] && echo $(GAP)/sdc/dec_tile.$$2.sdc || echo $(GAP)/sdc/dec_top.$$2.sdc) \
 	    GAP_TILE_NETLIST=$(GAP_TILE)/final.v GAP_TILE_SPEF=$(GAP_TILE)/dec_tile.spef \
 	    GAP_TOP_NETLIST=$(GAP_TOP)/final.v GAP_TOP_SPEF=$(GAP_TOP_SPEF) GAP_OUT=$@ \
 	    sta -no_init -exit -threads 1 tests/timing/gap.tcl > $(GAP)/$*.log 2>&1 \
@@ -51,7 +54,8 @@ $(GAP)/gap.rst: $(GAP_REPORTS) tests/timing/gap_table.py
 # copy of the grade's own made as the change stage makes its copy (cases
 # generated again there from the patched model); the grade's design files then
 # set the clock to 1.000 ns and +period_ns=1.0 on every bench run
-.PHONY: grade grade-source grade-tile grade-top grade-signoff grade-checks grade-early
+.PHONY: grade grade-source grade-tile grade-top grade-signoff grade-checks grade-early grade-place grade-handoff \
+    grade-iso-check
 GRADE_PERIOD_NS := 1.0
 # threshold voltages on the routed levels: recovery keeps this setup margin in
 # ps, and the hold stage aims at the hold margin while keeping its own setup
@@ -134,16 +138,51 @@ grade-checks: grade-tile grade-top
 	$(MAKE) handoff-set $(GRADE_CHECK_VARIABLES)
 	$(MAKE) checks power slvt-share flat-timing tile-budgets handoff-check-set $(GRADE_CHECK_VARIABLES)
 	$(MAKE) power-report $(GRADE_CHECK_VARIABLES)
+	$(MAKE) grade-pins
 
-# the isolation check on the grade's copy of the sources, made again first, so
-# that a fault planted in rtl/ reaches it
-grade-iso-check: grade-source
-	$(MAKE) iso-check $(GRADE_CHECK_VARIABLES)
+# the grade drops in for the 900 MHz product: the abstracts of both levels
+# have release 1.3's outline and every pin with the same name, direction,
+# layers and shapes
+.PHONY: grade-pins
+grade-pins: $(TOP_VIEWS)/dec_top.lef $(ECO_TILE)/dec_tile.lef
+	python3 tests/grade_pins.py $(TOP_VIEWS)/dec_top.lef $(GRADE_HANDOFF)/dec_top.lef
+	python3 tests/grade_pins.py $(ECO_TILE)/dec_tile.lef $(GRADE_HANDOFF)/dec_tile.lef
 
-# sign-off's early checks on the grade's placed tile and synthesized top
-grade-early: grade-source
+# the isolation check on a fresh copy of the grade's sources, made as the
+# grade's own is, so that a fault planted in rtl/ reaches it and no case file
+# of an earlier copy stands in
+GRADE_ISO := $(GRADE_DIR)/iso
+grade-iso-check:
+	rm -rf $(GRADE_ISO)
+	$(MAKE) eco-copy ECO=$(RELEASE_ECO) ECO_DIR=$(GRADE_ISO)
+	python3 tests/grade_design.py --period-ns $(GRADE_PERIOD_NS) --constraints $(GRADE_SDC) \
+	    $(GRADE_ISO)/src/design.json $(GRADE_ISO)/src/designs/dec_tile.json
+	$(MAKE) iso-check $(GRADE_CHECK_VARIABLES) ISO_DESIGN=$(GRADE_ISO)/src/design.json \
+	    ISO_CHECKER=$(GRADE_ISO)/src/tb/dec_iso_check.sv
+
+# the grade's tile through placement, and sign-off's early checks on it
+grade-place: grade-source
 	$(MAKE) $(GRADE_TILE)/3_place.odb $(GRADE_VARIABLES)
+
+grade-early: grade-place
 	signoff run signoff/dec_tile_$(GRADE).toml --early $(GRADE_TILE)/3_place.def --out $(GRADE_SIGNOFF)/early_tile
 
 # the grade from its sources to its sign-off and every own script
 grade: grade-signoff grade-checks
+
+# pictures of the grade's routed levels, kept in runs/1ghz
+.PHONY: grade-pictures
+grade-pictures: $(GRADE_RECORD)/dec_tile_routed.png $(GRADE_RECORD)/dec_top_routed.png
+
+$(GRADE_RECORD)/dec_tile_routed.png: $(GRADE_TILE)/final.odb flow/tile/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen TILE_LEFS="$(LEFS)" TILE_DEF=$(GRADE_TILE)/final.def \
+	    TILE_IMAGE=$(GRADE_TILE)/routed_full.png openroad -exit -no_init flow/tile/picture.tcl > $(GRADE_TILE)/picture_routed.log 2>&1
+	convert $(GRADE_TILE)/routed_full.png -colors 64 $@
+
+$(GRADE_RECORD)/dec_top_routed.png: $(GRADE_TOP)/final.odb flow/top/image.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen TOP_LEFS="$(LEFS)" TILE_LEF=$(GRADE_TILE)/dec_tile.lef IMAGE_DEF=$(GRADE_TOP)/final.def \
+	    IMAGE_KIND=routed IMAGE_PNG=$(GRADE_TOP)/routed_large.png openroad -exit -no_init flow/top/image.tcl \
+	    > $(GRADE_TOP)/picture_routed.log 2>&1
+	convert $(GRADE_TOP)/routed_large.png -resize 1600x -colors 64 $@

@@ -73,6 +73,20 @@ step "change $change: sign-off lock, design, bench (tile)" \
     signoff_only build/ci/eco_tile.log "eco/$change/dec_tile.toml" --only lock,design,bench \
     --out build/signoff/ci_eco_tile -j "$jobs"
 
+# the 1 GHz grade: its copy of the sources at 1.000 ns, the design and bench
+# checks of its configurations, and the early check of its placed tile
+step "1 GHz grade: sources and design files" make grade-source
+step "1 GHz grade: sign-off lock, design, bench (top)" \
+    signoff_only build/ci/grade_top.log signoff/dec_top_1ghz.toml --only lock,design,bench \
+    --out build/signoff/ci_grade_top -j "$jobs"
+step "1 GHz grade: sign-off lock and design (tile)" \
+    signoff_only build/ci/grade_tile.log signoff/dec_tile_1ghz.toml --only lock,design \
+    --out build/signoff/ci_grade_tile -j "$jobs"
+step "1 GHz grade: tile flow through placement" make grade-place
+step "1 GHz grade: early sign-off (tile, placed)" \
+    signoff_only build/ci/grade_early.log signoff/dec_tile_1ghz.toml --early build/1ghz/tile/3_place.def \
+    --out build/signoff/ci_grade_early -j "$jobs"
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
