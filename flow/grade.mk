@@ -186,3 +186,9 @@ $(GRADE_RECORD)/dec_top_routed.png: $(GRADE_TOP)/final.odb flow/top/image.tcl
 	    IMAGE_KIND=routed IMAGE_PNG=$(GRADE_TOP)/routed_large.png openroad -exit -no_init flow/top/image.tcl \
 	    > $(GRADE_TOP)/picture_routed.log 2>&1
 	convert $(GRADE_TOP)/routed_large.png -resize 1600x -colors 64 $@
+
+# the grade's power report and its drop maps kept in runs/1ghz
+.PHONY: grade-report-runs
+grade-report-runs:
+	cp $(GRADE_HANDOFF)/power/power_ir.txt $(GRADE_RECORD)/power_ir.txt
+	cp $(foreach level,tile top,$(foreach net,VDD VSS,$(GRADE_HANDOFF)/power/ir_$(level)_$(net).png)) $(GRADE_RECORD)/

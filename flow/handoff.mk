@@ -53,11 +53,11 @@ $(TOP_VIEWS)/dec_top_%.lib: $(TOP_VIEWS)/dec_top_%.sum
 # the port. The files of the layout's constraints (flow) serve the correlation of the models alone.
 PLAIN_SDC = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(3),$(1)/$(2)_$(corner).$(mode).sdc))
 PLAIN_ENV = env VIEW_THREADS=$(HANDOFF_THREADS) VIEW_SETUP=$(VIEW_SETUP) PLAIN_CORNER=$(1) PLAIN_OUT=$@ \
-    PLAIN_SOURCE=constraints/$(3).$(2).sdc
+    PLAIN_SOURCE=$(CONSTRAINTS)/$(3).$(2).sdc
 plain-sdc: $(call PLAIN_SDC,$(TILE_VIEWS),dec_tile,$(HANDOFF_MODES) flow) \
     $(call PLAIN_SDC,$(TOP_VIEWS),dec_top,$(HANDOFF_MODES) flow)
 
-$(TILE_VIEWS)/dec_tile_%.sdc: $(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/dec_tile.spef $(wildcard constraints/dec_tile.*.sdc) \
+$(TILE_VIEWS)/dec_tile_%.sdc: $(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/dec_tile.spef $(wildcard $(CONSTRAINTS)/dec_tile.*.sdc) \
     flow/handoff_sdc.tcl $(VIEW_SETUP)
 	@mkdir -p $(@D)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_tile) \
@@ -65,7 +65,7 @@ $(TILE_VIEWS)/dec_tile_%.sdc: $(HANDOFF_TILE)/final.odb $(HANDOFF_TILE)/dec_tile
 	    PLAIN_SPEF=$(HANDOFF_TILE)/dec_tile.spef $(PNR) flow/handoff_sdc.tcl)
 
 $(TOP_VIEWS)/dec_top_%.sdc: $(HANDOFF_TOP)/final.odb $(TOP_VIEWS)/dec_top.spef $(TILE_MODELS) \
-    $(wildcard constraints/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
+    $(wildcard $(CONSTRAINTS)/dec_top.*.sdc) flow/handoff_sdc.tcl $(VIEW_SETUP)
 	$(call run_logged,$(@:.sdc=.log),$(call PLAIN_ENV,$(basename $*),$(subst .,,$(suffix $*)),dec_top) \
 	    PLAIN_LEFS="$(LEFS) $(HANDOFF_TILE)/dec_tile.lef" PLAIN_DB=$(HANDOFF_TOP)/final.odb PLAIN_SPEF=$(TOP_VIEWS)/dec_top.spef \
 	    PLAIN_LIBS="$(VIEW_LIBS_$(basename $*)) $(HANDOFF_TILE)/dec_tile_$(basename $*).lib" $(PNR) flow/handoff_sdc.tcl)
