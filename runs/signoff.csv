@@ -20,6 +20,27 @@ dec_tile,setup_slack_ns,0.016152
 dec_tile,synth_cells,4008
 dec_tile,timed_endpoints,3333
 dec_tile,wire_length_um,41719.9
+dec_tile_1ghz,bench_cycles,444
+dec_tile_1ghz,bench_evex15_end_ns,395
+dec_tile_1ghz,bench_evex15_records_per_cycle,4.266
+dec_tile_1ghz,bench_evex15_start_ns,28
+dec_tile_1ghz,bench_idle_end_ns,1258
+dec_tile_1ghz,bench_idle_start_ns,59
+dec_tile_1ghz,bench_records_per_cycle,8
+dec_tile_1ghz,bench_virus_end_ns,794
+dec_tile_1ghz,bench_virus_start_ns,28
+dec_tile_1ghz,cell_area_um2,694.212
+dec_tile_1ghz,core_area_um2,1317.38
+dec_tile_1ghz,die_area_um2,1495.6
+dec_tile_1ghz,excepted_endpoints,0
+dec_tile_1ghz,exceptions,1
+dec_tile_1ghz,hold_slack_ns,0.000891
+dec_tile_1ghz,period_ns,1
+dec_tile_1ghz,power_mw,3.13607
+dec_tile_1ghz,setup_slack_ns,0.004892
+dec_tile_1ghz,synth_cells,4011
+dec_tile_1ghz,timed_endpoints,3333
+dec_tile_1ghz,wire_length_um,40115.2
 dec_top,bench_cycles,843
 dec_top,bench_evex15_end_ns,439
 dec_top,bench_evex15_records_per_cycle,4.266
@@ -62,3 +83,24 @@ dec_top-lock_undefined,setup_slack_ns,0.043914
 dec_top-lock_undefined,synth_cells,18038
 dec_top-lock_undefined,timed_endpoints,33761
 dec_top-lock_undefined,wire_length_um,489269
+dec_top_1ghz,bench_cycles,843
+dec_top_1ghz,bench_evex15_end_ns,395
+dec_top_1ghz,bench_evex15_records_per_cycle,4.266
+dec_top_1ghz,bench_evex15_start_ns,28
+dec_top_1ghz,bench_idle_end_ns,1258
+dec_top_1ghz,bench_idle_start_ns,59
+dec_top_1ghz,bench_records_per_cycle,8
+dec_top_1ghz,bench_virus_end_ns,794
+dec_top_1ghz,bench_virus_start_ns,28
+dec_top_1ghz,cell_area_um2,4234.75
+dec_top_1ghz,core_area_um2,26453.1
+dec_top_1ghz,die_area_um2,27257.7
+dec_top_1ghz,excepted_endpoints,0
+dec_top_1ghz,exceptions,1
+dec_top_1ghz,hold_slack_ns,0.010642
+dec_top_1ghz,period_ns,1
+dec_top_1ghz,power_mw,47.5634
+dec_top_1ghz,setup_slack_ns,0.012529
+dec_top_1ghz,synth_cells,18213
+dec_top_1ghz,timed_endpoints,33761
+dec_top_1ghz,wire_length_um,505161
