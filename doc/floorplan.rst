@@ -226,3 +226,90 @@ IR budget
 
 The limit is 3% of 0.7 V per rail at 1.25 times virus power, with the levels' drops added. It is shared as 0.75% for
 the tile and 2.25% for the top, which is 0.6% and 1.8% at the virus power that sign-off applies.
+
+The 1 GHz grade
+---------------
+
+The grade (specification, Speed grades) keeps everything above that is physical: the die, the tile outline and its
+pins, the tile placements and channels, the bump map, the pads and the grid at both levels, the top's pins, and the
+routing layers. ``make grade-pins`` holds both levels' abstracts to release 1.3's: the same outline and every pin with
+the same name, direction, layers and shapes (2,056 pins of the top, 816 of the tile). What differs is how each level
+is built and the tile's port budgets.
+
+Build
+~~~~~
+
+- Sources: release 1.2's RTL with the LOCK change's patch, in ``build/1ghz/src``, so the LOCK rule is logic in the
+  base layers and takes no spare.
+- Spare cells: release 1.2's plan at both levels (eight groups in the tile, 38 in the top, the same cells, ties and
+  reach), placed with the design after global placement and the scan stitch, ahead of repair
+  (``flow/tile/spares_early.tcl``, ``flow/top/spares_early.tcl``). They are locked, so repair and every later
+  legalisation work around them, and their gates and ties are kept from sizing. The floorplan check's spare items
+  pass on the grade; the tile is at 53.27% with its 104 spares (12.0 um2).
+- Repair: the tile's as released. The top's setup repair after placement sizes every cell but keeps the logic as
+  synthesized, since rebuilding cones of logic took the isolation gates apart; after the tree and global routing it
+  changes only the cells of failing paths, as released.
+- Threshold voltages: on each routed level, every SLVT cell that keeps 15 ps of setup slack with a slower twin of
+  the same footprint (RVT, else LVT) takes it, so no wire moves (``flow/vt_recover.tcl``). SLVT stays on the cells
+  where that margin binds. The last hold misses are then mended the same way: the end's register takes the twin that
+  gives it the most hold, and cells of the data path take slower twins, each only where its own setup margin and the
+  design's worst setup slack hold.
+- Routing: the top's final stage routes the nets of the detailed router's last markers again with every other net
+  held, and stops if any marker is left.
+
+Port budgets
+~~~~~~~~~~~~
+
+The grade's tile budgets come by the released method and margins (Port budgets above) from the grade's first routed
+top at 1.000 ns, run 55 in ``runs/README.rst``: the worst figure over the eight tiles, plus 60 ps for setup rounded
+up to 5 ps, and less 25 ps for hold rounded down to 5 ps, a hold budget staying at 0 where the figure lies more than
+25 ps above 0. That top was built on a tile whose budgets came the same way from release 1.3's layouts timed at
+1.000 ns (runs 49 and 50). The last column is the worst figure on the grade's final layouts (``make tile-budgets``).
+
+===========================  ============================  ========  ======  ======  ===========
+group, setup at SS           worst instance and pin        run 55    margin  budget  final
+===========================  ============================  ========  ======  ======  ===========
+``win_bytes``                u_tile_7, ``win_bytes[610]``  639.0 ps  60 ps   700 ps  664.1 ps
+``slot_*``                   u_tile_3, ``slot_start[6]``   404.6 ps  60 ps   465 ps  368.0 ps
+``ctl_advance``, ``rst_n``   u_tile_3, ``ctl_advance``     600.4 ps  60 ps   665 ps  622.9 ps
+``rec_valid``, ``rec_data``  u_tile_0, ``rec_valid``       285.8 ps  60 ps   350 ps  308.9 ps
+``scan_in``                  u_tile_7, ``scan_in[0]``      797.9 ps  60 ps   860 ps  814.2 ps
+``scan_out``                 u_tile_7, ``scan_out[3]``     687.2 ps  60 ps   750 ps  685.4 ps
+===========================  ============================  ========  ======  ======  ===========
+
+===========================  ============================  ========  ======  ======  ===========
+group, hold at FF            worst instance and pin        run 55    margin  budget  final
+===========================  ============================  ========  ======  ======  ===========
+``win_bytes``                u_tile_4, ``win_bytes[149]``  43.7 ps   25 ps   0       43.2 ps
+``slot_*``                   u_tile_1, ``slot_valid``      49.6 ps   25 ps   0       42.9 ps
+``ctl_advance``, ``rst_n``   u_tile_0, ``rst_n``           56.6 ps   25 ps   0       74.3 ps
+``rec_valid``, ``rec_data``  u_tile_2, ``rec_data[0]``     -20.2 ps  25 ps   -50 ps  -21.4 ps
+``scan_in``                  u_tile_4, ``scan_in[3]``      34.3 ps   25 ps   0       10.7 ps
+``scan_out``                 u_tile_0, ``scan_out[0]``     22.5 ps   25 ps   -5 ps   24.3 ps
+===========================  ============================  ========  ======  ======  ===========
+
+Against the 900 MHz budgets, the view keeps about the same budget (700 against 685 ps) in a period 111 ps shorter,
+and the slot fields, whose paths fan out through the byte select, get 215 ps more inside the tile (465 against 680
+ps), because the top delivers them far earlier than release 1.0's run 8 did. The scan inputs bind: their setup budget
+leaves the chain heads about 10 ps at SS, and with a hold budget of 0 (900 MHz: -20 ps) the tile's hold repair could
+not add its buffers without breaking setup. Four chain heads and three input buffers took other twins instead (run
+58), which leaves the tile's sign-off 0.9 ps of hold at FF, from ``scan_in[3]``. Flat timing gives the block 10.7 ps of
+hold at FF on the final layouts, since the top delivers the scan inputs 10.7 ps or more after the tiles' mean clock.
+
+Clock
+~~~~~
+
+Both trees are built as released. Flat timing of the grade's final layouts gives the clock at the top's 4,134
+registers at 216.7 to 268.0 ps at SS and at the tiles' 4,800 registers at 212.7 to 259.2 ps, the tiles' 7.1 ps earlier
+on average: S2 closes with the tiles' registers at the top's mean within a few ps, and no skew was spent on it. The
+top's S1 logic stays at the spine's west end by S0.
+
+Drop
+~~~~
+
+On the same grid the grade's virus power is 46.99 mW by the power script (release 1.3: 41.02), 1.15 times. The tile
+drops 0.219% (VDD) and 0.215% (VSS) at 3.190 mW, 37% of its share of 0.6%, and the top 1.296% and 1.483%, 72% and
+82% of its 1.8%, both below the 89% at which a level gets straps and vias at its hot spot, so the grid is release
+1.3's. The top's worst points lie over the west tiles (34.8, 84.1 and 34.8, 14.9 um), where release 1.3 has them. The tile's
+worst point is a leaf clock buffer at (8.4, 11.6 um), as in release 1.3's sign-off; the local rise in the aligner
+band that the plan expects was not measured apart from the tile's worst point.

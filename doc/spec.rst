@@ -132,6 +132,40 @@ arise.
 Every flop is a scan flop. Chains are stitched by placement with at most 256 flops each, four in each tile and 24 in
 the top. Every clock gate's test enable is tied to ``scan_en``.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two grades of the same function, outline and pins. The 900 MHz product is release 1.3 on release
+1.2's base layers, as specified above. The 1 GHz grade (release 1.4) is a second implementation, base layers
+included, of release 1.3's function for cores that run ``clk`` at 1.000 ns; it drops into the core's floorplan in
+place of the 900 MHz block.
+
+=====================================  ==============================  ==============================
+item                                   900 MHz product                 1 GHz grade
+=====================================  ==============================  ==============================
+``clk`` in func                        1.111 ns                        1.000 ns
+``scan_clk`` in shift                  10 ns                           10 ns
+uncertainty, corners, derates          30 ps, 8 ps; SS and FF; 5%      the same
+port delays of the top                 500, 610, 445, 390 ps           the same, in absolute terms
+sources                                release 1.2's RTL, with the     release 1.2's RTL with the
+                                       LOCK rule in spare cells        LOCK change's patch applied
+                                                                       before synthesis
+configurations                         ``dec_tile``, ``dec_top`` and   ``dec_tile_1ghz``,
+                                       the change's                    ``dec_top_1ghz``
+die, tile outline, bumps, grid, pins   as locked                       the same (checked by
+                                                                       ``make grade-pins``)
+tile port budgets                      floorplan document, Port        floorplan document, The 1 GHz
+                                       budgets                         grade
+spare cells                            added on the routed levels      placed with the design, ahead
+                                                                       of repair, same plan
+=====================================  ==============================  ==============================
+
+The port delays stand for the neighbours' registers and wires, which do not get faster with this block, so the top's
+port budgets keep their values in picoseconds, and the time left inside the block shrinks by 111 ps at every port.
+Everything seen at the ports (Ports, the interface document) is the same in both grades, cycle for cycle: six cycles
+from window to record and eight records a cycle. The grade's constraints are in ``constraints/1ghz``, its layouts in
+``build/1ghz``, and its views in ``build/handoff/1ghz``.
+
 Predecoder interface
 --------------------
 
