@@ -10,7 +10,9 @@ added view isolation at tiles with no instruction: P1 to P4 are the cases that i
 a read of the changed specification and RTL against that plan, and G1 to G3 from a read of release 1.0 as
 delivered. Release 1.2 added spare cells and the metal-only ECO stage: H1 and H2 came from a read of release 1.1, and
 S1 to S5 from a review of the plan for release 1.2. Release 1.3 adds the LOCK rule as the first metal-only change:
-J1 came from a read of release 1.2, and L1 to L3 from a review of the plan for release 1.3.
+J1 came from a read of release 1.2, and L1 to L3 from a review of the plan for release 1.3. Release 1.4 adds a 1 GHz
+grade: M1 to M5 came from a review of its plan. The grade needed no RTL change for timing (no traced path showed that
+the layout could not close it), so no RTL change of the grade was read or entered here.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +228,28 @@ J1 came from a read of release 1.2, and L1 to L3 from a review of the plan for r
      - ``make signoff``, ``make handoff`` and CI signed off, handed off and tested release 1.2's base, and a change's checks measured neither power, the SLVT share, the four-state runs nor the floorplan items, so the release would ship without the rule and its bands would have no measurement.
      - ``make signoff`` builds the base and then the released change, and signs off the change's configurations with every own script on the changed layouts. ``make handoff`` writes the change's views. CI tests the patched copy as well. Release 1.2's sign-off stays as ``make signoff-base``.
      - The release runs of release 1.3 (``runs/README.rst``).
+   * - M1
+     - high
+     - The routed tile is at 53.3% against 52% within 2 points, about 10 um2 of cell area, while one buffer on each of the 624 view bits in the tile adds 44 to 55 um2 (3 to 4 points), and hold cells and the spares' 12 um2 draw on the same area.
+     - The tile gains by SLVT swaps of equal footprint and by placement; view buffering is the top's; the tile's repair and hold cells fit the area left; the grade's spares are placed with the design, ahead of repair.
+     - The floorplan check's utilization item on the grade's tile: 53.27% with its 104 spares (runs 58 and 60, ``runs/grade_1ghz.rst``), and in ``make signoff`` (run 62).
+   * - M2
+     - medium
+     - The plan gave one drop estimate (2.2% at 1.25 times, the sum of both levels), which tests neither level's share.
+     - Per-level estimates at 1.13 times release 1.3's power, a local rise in the aligner band, and straps at any level above 89% of its share.
+     - The grade's ``ir`` check (runs 60 and 61): tile 0.215% and 0.210% of 0.6% (36%), top 1.286% and 1.474% of 1.8% (82%), so no level got straps; ``make power-report``: 1.877% and 2.105% at 1.25 times. The aligner band's own rise was not measured apart from the tile's worst point.
+   * - M3
+     - medium
+     - Clock skew cannot buy back S2's 95 ps: a later tile clock takes the same amount from every top-to-tile hold path at FF, and a later S6 takes it from the output ports.
+     - S2 closes at zero skew between levels; hold cells for top-to-tile paths go in the top.
+     - Flat timing of the grade's final layouts at FF (+10.7 ps, both modes), the tiles' registers 7.1 ps before the top's on average at SS, and the tile budgets at SS and FF (``make tile-budgets``). The tile's own scan inputs, whose hold budget is 0, are met by twins of equal footprint in the tile (run 58).
+   * - M4
+     - medium
+     - Placing the top's S1 registers by their tiles moves the spine run to the far tiles from S2 into S1, which already misses by about 67 ps.
+     - The item is dropped; S1 stays at the spine's west end.
+     - The gap table (run 49: S1 136 ends at -60.1 ps, no flat S2 miss) and the grade's sign-off (run 61: top setup +12.5 ps).
+   * - M5
+     - medium
+     - M5 runs north-south, so moving the broadcast to M5 and M6 adds no east-west track, and M4 and M6 are 69 to 93% used over the first tile columns.
+     - The layer item is dropped; S2's gain comes from SLVT and top-side sizing.
+     - Global routing of the grade's top with no overflow (runs 55, 57 and 59) and the routing check (run 61).

@@ -158,7 +158,7 @@ own scripts on the changed layouts and the patched sources: the hand-off set, th
 items (the spares that the change uses are left out of the unused-spare items), the scan shift through every chain of
 both levels, the four-state runs of the patched RTL and of both changed netlists, the isolation check on the patched
 sources, power and drop of both levels, the SLVT share, flat timing, the tile budgets, the hand-off check, the power
-report and the mask list. The hand-off set of the released change is the project's own (``build/handoff``); any other
+report and the mask list. The hand-off set of the released change is the 900 MHz product's (``build/handoff/900mhz``); any other
 change writes its set into ``build/eco/NAME/handoff``. ``make eco-net-slack`` gives the setup at SS and the hold at FF
 through every net that the tile's change routed, on the base tile and on the changed one.
 

@@ -294,7 +294,7 @@ ps), because the top delivers them far earlier than release 1.0's run 8 did. The
 leaves the chain heads about 10 ps at SS, and with a hold budget of 0 (900 MHz: -20 ps) the tile's hold repair could
 not add its buffers without breaking setup. Four chain heads and three input buffers took other twins instead (run
 58), which leaves the tile's sign-off 0.9 ps of hold at FF, from ``scan_in[3]``. Flat timing gives the block 10.7 ps of
-hold at FF on the final layouts, since the top delivers the scan inputs 10.7 ps or more after the tiles' mean clock.
+hold at FF on the final layouts, and the top delivers the scan inputs 10.7 ps or more after the tiles' mean clock.
 
 Clock
 ~~~~~

@@ -16,10 +16,28 @@ added 1,872 isolation gates in front of the view pins of tiles 5 to 7, and relea
 each tile and 494 at the top. The die is
 therefore 275.832 x 98.820 um with 12 bumps, not the plan's 430 x 128 um.
 
+Grades
+------
+
+The block comes in two grades (specification, Speed grades). Pick the grade by the core clock: the 900 MHz product
+(release 1.3, at 1.111 ns) or the 1 GHz grade (release 1.4, at 1.000 ns). Both hold the same function, ports and
+protocol, the same six cycles from window to record, and the same die, bumps, supply pads and pins: ``make
+grade-pins`` holds both levels' abstracts of the 1 GHz grade to release 1.3's (outline, and every pin's name,
+direction, layers and shapes), so the grade drops into the core's floorplan in place of the 900 MHz block with no
+change of routing to it. The port delays that each grade is signed off with are the same in picoseconds (500 ps for
+window, marks and type, 610 ps for ``uop_ready``, 445 ps for records out and 390 ps for ``pd_ready``), so a core at
+1 GHz gives the block's neighbours the same time as at 900 MHz and the block the rest.
+
+What differs is inside: the 1 GHz grade's own layouts at both levels, with 19.4% SLVT cells in the tile and 4.0% in
+the top's own cells against 2.5% and 3.8% (``make slvt-share``); its power, 46.99 mW in the virus and 0.498 mW idle
+against 41.02 and 0.362 mW (``make power-top``); and its drop, 1.877% on VDD and 2.105% on VSS at 1.25 times against
+1.722% and 1.925% (``make power-report``). Use each grade's own views, since its timing models and power differ.
+
 Views
 -----
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` builds every view of both grades from a clean checkout, the 900 MHz product's into
+``build/handoff/900mhz/`` and the 1 GHz grade's into ``build/handoff/1ghz/``, with the same file names in each.
 
 ====================  =============================================  =============================================
 view                  top                                            tile
@@ -32,7 +50,7 @@ parasitics            ``dec_top.spef``                               ``dec_tile.
 constraints           ``dec_top_{SS,TT,FF}.{func,shift}.sdc``        ``dec_tile_{SS,TT,FF}.{func,shift}.sdc``
 ====================  =============================================  =============================================
 
-ASAP7 has one set of extraction rules, so one SPEF serves every corner. ``make handoff-check`` holds the set to the
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. ``make handoff-check`` holds each grade's set to the
 RTL's ports (2,054 bits at the top, 814 at the tile), the LEF's pins and directions, the top's supply pins (below)
 in the LEF, the GDS labels and the netlist, the supply ports of both netlists and of the top's tile instances, and
 the FF view's clock-to-output below the SS view's, and times the models and constraints as the next two sections describe.
@@ -276,7 +294,8 @@ Power
 The block idles most cycles behind the op cache. With the clock running and ``pd_valid`` low, each tile's root gate
 closes once its pipeline drains.
 
-``make power-report`` collects the hand-off's power and drop figures into ``build/handoff/power/``, each with the run,
+``make power-report`` collects the hand-off's power and drop figures into ``build/handoff/900mhz/power/`` (the 1 GHz
+grade's into ``build/handoff/1ghz/power/``, by ``make grade-checks``), each with the run,
 commit, corner, activity and window that it comes from, together with maps of the static drop on VDD and VSS of each
 level at sign-off power. ``make power-report-runs`` copies the report and the maps to ``runs/power_ir.txt`` and
 ``runs/ir_*.png``, and the report's head names the commit and the runs. For the package's power budget the measured
@@ -321,3 +340,11 @@ These are known and not closed in release 1.1. None fails a limit.
 * The spine's M4 and M6 tracks are 69 to 93% used over the first two tile columns, above the plan's half.
 * Tiles 0 to 4 see every window at their view pins, also while their slot is empty. Only tiles 5 to 7 are isolated
   (specification, View isolation).
+
+In the 1 GHz grade (release 1.4):
+
+* The tile's hold slack at FF is +0.9 ps on ``scan_in[3]`` in its own sign-off, against a scan input budget of 0,
+  and its setup slack +4.9 ps on the view. In the routed block the top delivers the scan inputs 10.7 ps or more after
+  the tiles' mean clock at FF, and flat timing holds every path by 10.7 ps or more.
+* The grade's top has 4.0% SLVT cells and its tile 19.4%, against 3.8% and 2.5% in the 900 MHz product, so its idle
+  power is higher (0.498 against 0.362 mW), still 1.06% of its virus power.

@@ -2,19 +2,91 @@ Releases
 ========
 
 Crediton-DEC is the prefix-merge and operand-field extraction stage of an 8-wide x86 decoder, delivered to chip
-integration as the hard block ``dec_top`` with its eight ``dec_tile`` instances, in ASAP7 at 900 MHz. A release is
+integration as the hard block ``dec_top`` with its eight ``dec_tile`` instances, in ASAP7 at 900 MHz and, from
+release 1.4, in a 1 GHz grade of the same function, outline and pins. A release is
 named by the commit that its release runs were made on, from a clean clone. The commit that follows it adds only
 documents and the report files of those runs.
 
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
+1.4      24a777f       the next on main    62 ``make signoff`` (both products), 63 and 64 ``--release`` of the 1 GHz
+                                           grade, ``make handoff`` and its check, 65 ``make signoff-base``
 1.3      28221d9       the next on main    45 ``make signoff``, 46 and 47 ``--release``, ``make handoff`` and its
                                            check, 48 ``make signoff-base``
 1.2      bdbf5a5       the next on main    37 ``make signoff``, 38 and 39 ``--release``, 40 and 41 ``make eco``
 1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 1 GHz grade of release 1.3's function for cores that run ``clk`` at 1.000 ns (specification,
+Speed grades). It is a new implementation, base layers included: release 1.2's RTL with the LOCK change's patch
+applied in a copy before synthesis, so the LOCK rule is logic in the base layers and takes no spare. It keeps release
+1.3's die, tile outline, bump map, grid, utilization and every pin of both levels, so it drops into the core's
+floorplan in place of the 900 MHz block. The 900 MHz product stays as released: ``rtl/``, ``tb/``, the model, the
+cases and the 900 MHz flow rebuild release 1.3's base and change byte for byte (run 62).
+
+What changed
+~~~~~~~~~~~~
+
+* The grade's configurations ``dec_tile_1ghz`` and ``dec_top_1ghz`` with their locked limits, its constraints in
+  ``constraints/1ghz`` (the clock at 1.000 ns, the top's port delays as released, the tile's budgets derived again
+  from the grade's first routed top), its source copy and design files in ``build/1ghz/src`` (+period_ns=1.0 on every
+  bench run), and its build in ``build/1ghz``.
+* Layout: the released flow with the grade's variables; spare groups placed with the design, ahead of repair; the
+  top's repair after placement sizing every cell with the logic kept; threshold voltage recovery and hold by twins of
+  equal footprint on both routed levels; the top's final stage routing the nets of the router's last markers again
+  (floorplan document, The 1 GHz grade). No RTL change was needed for timing.
+* Release targets: ``make grade`` builds the grade at both levels and signs it off with every own script;
+  ``make signoff`` signs off both products, release 1.3 as before and then the grade; ``make handoff`` writes both
+  sets of views, into ``build/handoff/900mhz`` and ``build/handoff/1ghz``, and ``make handoff-check`` checks both.
+  CI adds the grade's sources, lock, design and bench checks and its early check.
+* Checks: ``make gap-table`` (release 1.3's layouts at 1.000 ns, failing endpoints by class) and ``make grade-pins``
+  (both levels' abstracts against release 1.3's); the power scripts take the grade's period.
+* Findings (design review, M1 to M5).
+
+The gap, and each class closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.000 ns release 1.3's layouts miss in the tile's S2 class (121 ends, -99.0 ps, against its budgets), S3 to S5
+inside the tile (80 ends, -74.3 ps), the tile's scan ports (8 ends, -95.0 ps), S1 in the top (136 ends, -60.1 ps) and
+the top's ports (12 ends, -46.6 ps, ``uop_ready`` into the output stages' clock gates); flat, -74.4 ps, with no path
+across the boundary failing and no hold miss (run 49). On the grade's final layouts every class is closed; the run
+record (``runs/grade_1ghz.rst``) gives each closure run with its cause, fix and figures.
+
+Acceptance
+~~~~~~~~~~
+
+=============================================  ======================  ==================================  ======
+figure                                         release 1.3 (900 MHz)   1 GHz grade                         run
+=============================================  ======================  ==================================  ======
+sign-off                                       tile PASS, top OPEN on  RELEASE_SIGNOFF                     62-64
+                                               tool rows
+setup at SS, tile / top / flat                 +16.2 / +43.9 / +36.6   +4.9 / +12.5 / +15.6 ps at          62
+                                               ps at 1.111 ns          1.000 ns
+hold at FF, both modes, tile / top / flat      +1.35 / +5.4 / +10.7    +0.9 / +10.6 / +10.7 ps             62
+                                               ps
+hold at SS, tile / top / flat                  --                      +17.2 / +34.7 / +34.5 ps            62
+tile port budgets in the routed block          within budget           within the grade's at SS and FF     62
+IR drop at 1.25 times, tile / top, VDD         0.315% / 1.408%         0.269% / 1.608% (sum 1.877%)        62
+IR drop at 1.25 times, tile / top, VSS         0.293% / 1.633%         0.263% / 1.843% (sum 2.105%)        62
+idle power                                     0.88% of virus          1.06% (0.498 of 46.99 mW)           62
+SLVT share, tile / top / block                 2.46 / 3.81 / 3.05%     19.37 / 4.00 / 12.51%               62
+tile utilization, channels                     53.3%, 9.99 um          53.27%, 9.99 um                     62
+top pins and outline                           --                      equal to 1.3's at both levels       62
+die areas, cells                               as locked               as locked; tile 4,011, top 18,213   62
+                                                                       synthesized cells
+throughput, latency                            8.000, 6                8.000, 6 at 1.000 ns                62
+scan shift, mutants, coverage                  every chain; tile       every chain; tile 30/30, top        62
+                                               30/30, top 29/30;       29/30; 100/100%
+                                               100/100%
+release 1.3 and 1.2                            --                      base and change DEF and GDS equal   62, 65
+                                                                       to run 45's; ``make signoff-base``
+                                                                       PASS
+=============================================  ======================  ==================================  ======
 
 Release 1.3
 -----------

@@ -77,12 +77,32 @@ without fill. The records below the table explain the runs that decided somethin
            base, clean clone
 48  top    make signoff-base, release 1.2    sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
            base, clean clone
+49  tile   release 1.3 at 1.000 ns, gap      timing (g)           -99.0   -14n   +1.7 (FF)   --        --      5,371, 694.5     59.562 x 25.110
+49  top    release 1.3 at 1.000 ns, gap      timing (g)           -60.1   -4.1n  +9.7 (FF)   --        --      33,708, 4,060    275.832 x 98.820
+50  tile   1 GHz grade, budgets from run 49  routed, final        +11.4   0      -44.1 (f)   0         0 (r)   -- (f)           59.562 x 25.110
+51  top    on run 50's tile                  placement stopped    +51.8   0      --          --        --      --               275.832 x 98.820
+52  tile   repair of failing paths only      routed, final        +10.4   0      -44.3 (f)   0         0 (r)   -- (f)           59.562 x 25.110
+53  top    place repair of failing paths,    routed               -30.1   -1.2n  +8.7 (f)    0         0 (r)   31,874 (f)       275.832 x 98.820
+           logic kept
+54  tile   50, threshold voltage recovery    routed, final        +11.4   0      -44.1 (f)   0         0 (r)   5,481 (f)        59.562 x 25.110
+55  top    place repair of every cell,       routed, final        +10.9   0      +10.6 (f)   0         0 (r)   34,375 (f)       275.832 x 98.820
+           logic kept; recovery
+56  tile   budgets from run 55               routed, final        +3.4    0      -3.7 (f)    0         0 (r)   5,416 (f)        59.562 x 25.110
+57  top    on run 56's tile                  routed, final        +15.0   0      +9.8 (f)    0         0 (r)   -- (f)           275.832 x 98.820
+58  tile   hold by twins of equal footprint  routed, final        +3.4    0      +1.0 (f)    0         0 (r)   5,416 (f)        59.562 x 25.110
+59  top    on run 58's tile, marked nets     routed, final        +15.1   0      +11.2 (f)   0         1 (r)   34,938 (f)       275.832 x 98.820
+           routed again
+60  tile   1 GHz grade, whole run            sign-off PASS        +4.9    0      +0.9 (FF)   --        0       5,416, 694.2     59.562 x 25.110
+61  top    1 GHz grade, whole run            sign-off FAIL (c)    +12.5   0      +10.6 (FF)  --        0       34,938, 4,234.7  275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
 next run before its figures were copied, (t) sign-off with ``--only timing``, (p) sign-off with ``--only drc``,
 (f) the flow's own figure (for the top, cells without the tiles, taps and end caps), (b) sign-off with ``--only bench``,
-which must fail, (o) failed only on the frozen check and the goals on its figures, which stand open as tool rows.
+which must fail, (o) failed only on the frozen check and the goals on its figures, which stand open as tool rows. (g)
+``make gap-table`` on release 1.3's final layouts with the clock at 1.000 ns, timed in OpenSTA. (c) failed only on the
+faults, whose command read a copy of the sources without its large case files; with the command fixed the faults
+passed 4 of 4 (``--only faults``). (n) total negative slack in ns.
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
@@ -158,6 +178,10 @@ Records
   1.2.
 * ``spare_insertion.rst``: runs 34 and 35, the spare groups on the routed levels, their attempts and figures.
 * ``eco_rehearsal.rst``: runs 40 and 41, the rehearsal of a metal-only change through both levels.
+* ``grade_1ghz.rst``: runs 49 to 61, the 1 GHz grade: the gap table of release 1.3's layouts at 1.000 ns, each
+  closure run with its class, cause, fix and figures, and the classes closed.
+* ``1ghz/``: the 1 GHz grade's power tables (``power_workloads.txt``), drop maps, power report (``power_ir.txt``) and
+  pictures of its routed levels, from ``make grade-checks``, ``make grade-report-runs`` and ``make grade-pictures``.
 * ``lock_undefined.rst``: runs 42 to 44, release 1.3's LOCK rule as a metal-only change: its cases on release 1.2's
   RTL, the tile's change and the top on it, the mask list and the figures before and after.
 * ``power_workloads.txt``: tile power of all eight instances in both workload runs, and the idle ratio.

@@ -66,54 +66,51 @@ period, and meets everywhere.
 Closure runs
 ------------
 
-=====  =====  ==============  ==========================================  ==========================================
-run    level  class           cause                                        fix, and the result
-=====  =====  ==============  ==========================================  ==========================================
-50     tile   S2, S3-S5       budgets of 680 to 905 ps leave 95 to 99 ps  budgets again by the released method from
-                              too little at 1.000 ns                      run 49's flat block; the flow at 1.000 ns:
-                                                                          setup +11.4 ps, but hold -44.1 ps at the
-                                                                          scan inputs, SLVT 22.4%, 53.7%
-51     top    S1, ports       -102.7 ps after placement                    the stock repair after placement reached
-                                                                          +51.8 ps, but rebuilt cones of logic and
-                                                                          took the isolation gates apart; stopped in
-                                                                          placement
+=====  =====  ==============  ==========================================  ==============================================
+run    level  class           cause                                       fix, and the result
+=====  =====  ==============  ==========================================  ==============================================
+50     tile   S2, S3-S5       budgets of 680 to 905 ps leave 95 to 99 ps  budgets again by the released method from run
+                              too little at 1.000 ns                      49's flat block; the flow at 1.000 ns: setup
+                                                                          +11.4 ps, but hold -44.1 ps at the scan
+                                                                          inputs, SLVT 22.4%, utilization 53.7%
+51     top    S1, ports       -102.7 ps after placement                   the stock repair after placement reached +51.8
+                                                                          ps, but rebuilt cones of logic and took the
+                                                                          isolation gates apart; stopped in placement
 52     tile   SLVT            run 50's repair swaps many cells to SLVT    repair of failing paths only: 32.8% SLVT,
                                                                           since synthesis's SLVT and the SLVT port
                                                                           buffers stay; not kept
-53     top    S1              repair of failing paths with the logic kept  routed -30.1 ps: 28 levels, all SLVT
-                                                                          already, from an SDFHx1 RVT register
-                                                                          (156 ps to QN) whose clock comes 48 ps after
-                                                                          the capturing one's; SLVT flops alone would
-                                                                          give -18.9 ps
-54     tile   SLVT            run 50's repair, SLVT with slack to spare   threshold voltage recovery on the routed
-                                                                          tile (15 ps margin): 16.1% SLVT, +11.4 ps
-55     top    S1, ports       run 53 could not size the paths that met    repair after placement sizes every cell,
-                                                                          logic kept; recovery: placed +27.0, after
-                                                                          the tree +0.7, global route +8.7 (no
-                                                                          overflow), routed +10.9 ps, hold +10.6 ps;
-                                                                          flat +11.1 and +10.2 ps; SLVT 3.5%
-56     tile   S2, ports       budgets from run 55's routed top            setup +3.4 ps (the view, 700 ps), hold
-                                                                          -3.7 ps at the scan inputs, whose hold
-                                                                          repair was taken back for setup; sign-off
-                                                                          timing +4.9 and -3.8 ps
-57     top    all             run 56's tile                               routed +17.2, final +15.0, hold +9.8 ps;
-                                                                          flat +15.6 and +8.2 ps; every tile pin
-                                                                          inside the budgets
-58     tile   hold            the chain heads' SI hold at FF against a    the register and cells of each failing
-                              budget of 0, with 8 to 15 ps of setup        end's path take other twins of the same
-                                                                          footprint: four chain heads RVT to LVT,
-                                                                          three input buffers to RVT; hold +1.0 ps,
-                                                                          setup unchanged
-59     top    routing         one short on M2 between two nets by u_tile_5 the final stage routes the nets of the
-                                                                          router's markers again with every other net
+53     top    S1              repair of failing paths with the logic      routed -30.1 ps: 28 levels, all SLVT already,
+                              kept                                        from an SDFHx1 RVT register (156 ps to QN)
+                                                                          whose clock comes 48 ps after the capturing
+                                                                          one's; SLVT flops alone would give -18.9 ps
+54     tile   SLVT            run 50's repair leaves SLVT with slack to   threshold voltage recovery on the routed tile
+                              spare                                       (15 ps margin): 16.1% SLVT, +11.4 ps
+55     top    S1, ports       run 53 could not size the paths that met    repair after placement sizes every cell, logic
+                                                                          kept; recovery: placed +27.0, after the tree
+                                                                          +0.7, global route +8.7 (no overflow), routed
+                                                                          +10.9 ps, hold +10.6 ps; flat +11.1 and +10.2
+                                                                          ps; SLVT 3.5%
+56     tile   S2, ports       budgets from run 55's routed top            setup +3.4 ps (the view, 700 ps), hold -3.7 ps
+                                                                          at the scan inputs, whose hold repair was
+                                                                          taken back for setup; sign-off timing +4.9 and
+                                                                          -3.8 ps
+57     top    all             run 56's tile                               routed +17.2, final +15.0, hold +9.8 ps; flat
+                                                                          +15.6 and +8.2 ps; every tile pin inside the
+                                                                          budgets
+58     tile   hold            the chain heads' SI hold at FF against a    the register and cells of each failing end's
+                              budget of 0, with 8 to 15 ps of setup       path take other twins of the same footprint:
+                                                                          four chain heads RVT to LVT, three input
+                                                                          buffers to RVT; hold +1.0 ps, setup unchanged
+59     top    routing         one short on M2 between two nets beside     the final stage routes the nets of the
+                              u_tile_5                                    router's markers again with every other net
                                                                           held: clean; recovery: setup +15.1 ps, hold
                                                                           +11.2 ps, SLVT 4.0%
-60     tile   sign-off        --                                           SIGNOFF PASS, 27 checks: setup +4.9 ps,
-                                                                          hold +0.9 ps (FF, ``scan_in[3]``)
-61     top    sign-off        the faults' command read an earlier copy    29 checks passed, faults failed on a case
-                              of the sources whose large case files the   file missing from the copy; the command now
-                              fault's copy of the project does not hold   makes a fresh copy (faults then 4 of 4)
-=====  =====  ==============  ==========================================  ==========================================
+60     tile   sign-off        --                                          SIGNOFF PASS, 27 checks: setup +4.9 ps, hold
+                                                                          +0.9 ps (FF, ``scan_in[3]``)
+61     top    sign-off        the faults' command read an earlier copy    29 checks passed, faults failed on a case file
+                              of the sources, whose large case files the  missing from the copy; the command now makes a
+                              fault's copy of the project does not hold   fresh copy (faults then 4 of 4)
+=====  =====  ==============  ==========================================  ==============================================
 
 Every class is closed at the grade's final layouts (runs 58 and 59, signed off in 60 and 61):
 
