@@ -63,8 +63,8 @@ Acceptance
 =============================================  ======================  ==================================  ======
 figure                                         release 1.3 (900 MHz)   1 GHz grade                         run
 =============================================  ======================  ==================================  ======
-sign-off                                       tile PASS, top OPEN on  RELEASE_SIGNOFF                     62-64
-                                               tool rows
+sign-off                                       tile PASS, top OPEN on  PASS at both levels, and under      62-64
+                                               tool rows               ``--release``
 setup at SS, tile / top / flat                 +16.2 / +43.9 / +36.6   +4.9 / +12.5 / +15.6 ps at          62
                                                ps at 1.111 ns          1.000 ns
 hold at FF, both modes, tile / top / flat      +1.35 / +5.4 / +10.7    +0.9 / +10.6 / +10.7 ps             62
@@ -87,6 +87,65 @@ release 1.3 and 1.2                            --                      base and 
                                                                        to run 45's; ``make signoff-base``
                                                                        PASS
 =============================================  ======================  ==================================  ======
+
+Release runs
+~~~~~~~~~~~~
+
+From a clean clone of 24a777f, on 8 threads:
+
+* ``make signoff`` (run 62), 127 minutes. Release 1.3's base and change at both levels came out with the DEF and GDS
+  of run 45 byte for byte (base tile 33d4193c and 142059ab, base top e50c1698 and ab65aa52, changed tile 63405698
+  and 98b8dea8, changed top e50c1698 and d5302e59, the first eight hex digits of each SHA-256), and the grade's with
+  those of the working build's runs 58 to 61 (tile 6a4e44ae and 3d7ee1c1, top a9b03bb5 and 66a23cde). Its sign-off
+  lines:
+
+  - ``SIGNOFF PASS dec_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels``
+  - ``SIGNOFF OPEN dec_top-lock_undefined (not signed off): 29 passed; open: frozen, goals; not applicable: antenna,
+    rebuilt, faults``
+  - ``SIGNOFF PASS dec_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+  - ``SIGNOFF PASS dec_top_1ghz: 31 passed; not applicable: frozen, antenna, rebuilt``
+
+  Every own script passed on both products (floorplan and spare items, scan shift, four-state runs, isolation check,
+  power and drop, SLVT share, flat timing, tile budgets, hand-off set and check, power report; for release 1.3 the
+  mask list and ``make eco-top-unchanged``; for the grade ``make grade-pins``), and no committed file changed.
+* ``signoff run signoff/dec_tile_1ghz.toml --release`` (run 63): ``SIGNOFF PASS dec_tile_1ghz: 28 passed; not
+  applicable: frozen, macros, antenna, rebuilt, levels, faults``
+* ``signoff run signoff/dec_top_1ghz.toml --release`` (run 64): ``SIGNOFF PASS dec_top_1ghz: 31 passed; not
+  applicable: frozen, antenna, rebuilt``
+* ``make handoff handoff-check``: HANDOFF TIMING PASS and HANDOFF PASS for each grade's set, in
+  ``build/handoff/900mhz`` and ``build/handoff/1ghz``
+* ``make signoff-base`` (run 65), release 1.2's own sign-off, 55 minutes: ``SIGNOFF PASS dec_tile: 28 passed; not
+  applicable: frozen, macros, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS dec_top: 31 passed; not
+  applicable: frozen, antenna, rebuilt``; every own script of the base passed, ``make spare-compare`` and the power
+  report among them, and no committed file changed
+* ``.ci/run`` in a second clean clone of 24a777f with an empty home: 18 passed, 0 failed, 480 s in its steps
+
+SLVT and the drop
+~~~~~~~~~~~~~~~~~
+
+SLVT stands only on cells where the recovery's 15 ps setup margin binds (a slower twin would leave less): 1,049 of
+the tile's 5,416 cells (19.37%) and 1,397 of the top's 34,938 (4.00%), 12.51% of the block (``make slvt-share``). In
+the tile, of the 430 SLVT cells with more than the margin, 227 took RVT or LVT twins and 203 kept SLVT, and the other
+SLVT cells had less than the margin from the start; in the top, 2,281 of 3,678 took slower twins and 1,397 kept SLVT,
+while the top's worst setup slack went from +24.6 to +15.1 ps (the recovery's reports of runs 58 and 59). The tile's worst paths run from the view and
+slot pins through the byte select, and the top's from S1's slot assignment and the ``uop_ready`` inputs; which unit
+each SLVT cell belongs to was not tabulated. The drop at sign-off power is 0.215% (VDD) and 0.210% (VSS) in the
+tile, at leaf clock buffers, 36% of its 0.6%, and 1.286% and 1.474% in the top, over the west tiles, 71% and 82% of
+its 1.8%. Neither level is above 89% of its share, so the grid is release 1.3's. At 1.25 times: tile 0.269% and
+0.263%, top 1.608% and 1.843%, 1.877% and 2.105% together (``make power-report``).
+
+Open in release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+* The 900 MHz top's frozen check and the goals on its figures (``tool:`` rows), as in release 1.3.
+* The tile's scan inputs hold by 0.9 ps at FF in its own sign-off, against a budget of 0 and a setup budget that leaves
+  the chain heads about 8 to 15 ps; the last 3.7 ps came from twins of equal footprint.
+* The tile budgets were derived once, from the grade's first routed top; taken again from the final top by the same
+  method they would be later than the tile was built for (README, Open).
+* The tile's control mutants: 3 of 20 caught only by the tile's own bench.
+* The aligner band's own drop was not measured apart from the tile's worst point.
+* Every open item of releases 1.1 to 1.3 that concerns the design as a whole (the top's LEF obstructions, the 139 top
+  DRC windows not drawn, no LVS deck, no capture-after-shift mode, slot 4 not isolated, the spine's track use).
 
 Release 1.3
 -----------

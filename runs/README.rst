@@ -94,6 +94,18 @@ without fill. The records below the table explain the runs that decided somethin
            routed again
 60  tile   1 GHz grade, whole run            sign-off PASS        +4.9    0      +0.9 (FF)   --        0       5,416, 694.2     59.562 x 25.110
 61  top    1 GHz grade, whole run            sign-off FAIL (c)    +12.5   0      +10.6 (FF)  --        0       34,938, 4,234.7  275.832 x 98.820
+62  tile   make signoff, clean clone: LOCK   sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           change on release 1.2's base
+62  top    the same, no change of its own    sign-off OPEN        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+62  tile   make signoff, clean clone: 1 GHz  sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
+           grade
+62  top    the same                          sign-off PASS        +12.5   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+63  tile   1 GHz grade, release bars         sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
+64  top    1 GHz grade, release bars         sign-off PASS        +12.5   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+65  tile   make signoff-base, release 1.2    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           base, clean clone
+65  top    make signoff-base, release 1.2    sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           base, clean clone
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -162,6 +174,14 @@ and no committed file changed. Runs 46 and 47 are ``signoff run --release`` of t
 release 1.2's own sign-off (``make signoff-base``) on the same clone. These are the runs of release 1.3
 (``doc/release.rst``).
 
+Runs 49 to 61 build the 1 GHz grade in the working build (``grade_1ghz.rst``). Run 62 is ``make signoff`` from a
+clean clone of commit 24a777f, 127 minutes on 8 threads: release 1.2's base and release 1.3's change first, whose
+DEFs and GDS equal run 45's byte for byte, then the 1 GHz grade, whose DEFs and GDS equal those of runs 58 and 59. The
+tiles gave SIGNOFF PASS, the 900 MHz top SIGNOFF OPEN on its two tool rows and the grade's top SIGNOFF PASS; every own
+script passed on both products and no committed file changed. Runs 63 and 64 are ``signoff run --release`` of the
+grade's configurations, and run 65 release 1.2's own sign-off on the same clone. These are the runs of release 1.4
+(``doc/release.rst``).
+
 Records
 -------
 
@@ -191,7 +211,9 @@ Records
   report (``make power-report``) and its drop maps at sign-off power, from runs 16 and 17 and the power scripts on
   the same layouts.
 * ``dec_tile_signoff.txt``, ``dec_top_signoff.txt``: excerpts of the reports of runs 34 and 35.
+* ``1ghz/dec_tile_1ghz_signoff.txt``, ``1ghz/dec_top_1ghz_signoff.txt``: excerpts of the reports of the grade's
+  sign-off in run 62 (``tests/signoff_excerpt.py``).
 * ``lock_undefined_tile_signoff.txt``, ``lock_undefined_top_signoff.txt``: excerpts of the reports of the change's
   sign-off in run 45.
 * ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 34 and 35 for the base and the tile's
-  change, and from run 44 for the top's change under its own name.
+  change, from run 44 for the top's change under its own name, and from runs 60 and 61 for the 1 GHz grade.

@@ -119,7 +119,7 @@ level  class   gap (run 49)              final
 =====  ======  ========================  =====================================================================
 tile   S2      121 ends, -99.0 ps        0 ends; setup +4.9 ps at sign-off (``win_bytes[147]``, 700 ps budget)
 tile   S3-S5   80 ends, -74.3 ps         0 ends
-tile   ports   8 ends, -95.0 ps          0 ends; ``scan_out`` +40.4 ps, scan inputs +8.3 ps setup, +0.9 ps hold
+tile   ports   8 ends, -95.0 ps          0 ends; ``scan_out`` +40.4 ps setup, scan inputs +0.9 ps hold at FF
 top    S1      136 ends, -60.1 ps        0 ends; top setup +12.5 ps at sign-off (``uop_ready[4]``)
 top    ports   12 ends, -46.6 ps         0 ends; the worst path of the top is a port's
 flat   all     -74.4 ps                  setup +15.6 ps, hold +10.7 ps at FF, both modes
