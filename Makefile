@@ -10,9 +10,11 @@ include tools/tools.mk
 
 all: tile
 
-# the release: release 1.2's base layers with the metal-only change in
-# eco/$(RELEASE_ECO)
+# the release: release 1.2's base layers with the metal-only tile change in
+# eco/$(RELEASE_ECO), from whose sources the 1 GHz grade is also built, and the
+# metal-only top change in eco/$(RELEASE_TOP_ECO) on both products
 RELEASE_ECO := lock_undefined
+RELEASE_TOP_ECO := reset_config
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -243,21 +245,33 @@ FORCE:
 -include flow/eco.mk
 -include flow/handoff.mk
 -include flow/grade.mk
+-include flow/top_eco.mk
 
 # the landing check that CI runs
 .PHONY: ci
 ci:
 	tests/ci.sh
 
-.PHONY: signoff signoff-base
-# make signoff signs off both products: it builds every level of the base from
-# its sources to the layout stream, then the released change at both levels,
-# signs off the change's configurations in turn and runs the project's own
-# scripts on the changed layouts, ending with the power report (the 900 MHz
-# product, release 1.3); then it builds the 1 GHz grade at both levels and does
-# the same for it (make grade); a failure of any stops it
+.PHONY: signoff signoff-base signoff-1.3 signoff-1.4
+# make signoff signs off what the release ships, a failure of any step
+# stopping it: the base built from its sources, the tile change and its
+# sign-off, the 900 MHz product's top with the top change, then the 1 GHz
+# grade's tile and its sign-off and the grade's top with the top change; each
+# changed top with every own script
 signoff: tile top
+	$(MAKE) eco-source eco-tile eco-top ECO=$(RELEASE_ECO)
+	signoff run eco/$(RELEASE_ECO)/dec_tile.toml -j $(THREADS) --out build/eco/$(RELEASE_ECO)/signoff/dec_tile
+	$(MAKE) top-eco-product PRODUCT=900mhz
+	$(MAKE) grade-tile grade-top
+	signoff run signoff/dec_tile_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF)/dec_tile_$(GRADE)
+	$(MAKE) top-eco-product PRODUCT=1ghz $(GRADE_VARIABLES)
+
+# release 1.3 (the base and the tile change, with every own script) and
+# release 1.4 (the 1 GHz grade) as they were released
+signoff-1.3: tile top
 	$(MAKE) eco ECO=$(RELEASE_ECO)
+
+signoff-1.4:
 	$(MAKE) grade
 
 # release 1.2's own sign-off, on the base layouts, with its hand-off set in

@@ -111,11 +111,10 @@ eco-signoff: eco-source eco-tile eco-top
 # hand-off set, floorplan and spare items, scan shift on the chains as changed,
 # four-state runs, the isolation check, power and drop, SLVT share, flat timing,
 # the tile budgets, the hand-off check and the power report. The released
-# change's hand-off set is the 900 MHz product's (build/handoff/900mhz); any other change
-# writes its own. The layout's own variables (TILE, TOP, TOP_TILE_*) stay as
-# they are, so that nothing of the base is built again.
+# The layout's own variables (TILE, TOP, TOP_TILE_*) stay as they are, so that
+# nothing of the base is built again.
 ECO_ROOT = $(if $(ECO_PATCH),$(ECO_SRC)/)
-ECO_HANDOFF = $(if $(filter $(RELEASE_ECO),$(ECO)),build/handoff/900mhz,$(ECO_DIR)/handoff)
+ECO_HANDOFF = $(ECO_DIR)/handoff
 ECO_CHECK_VARIABLES = HANDOFF=$(ECO_HANDOFF) HANDOFF_TILE=$(ECO_TILE) HANDOFF_TOP=$(ECO_TOP) \
     HANDOFF_RTL=$(ECO_ROOT)rtl CHECKS=$(ECO_DIR)/checks CHECK_SPARES=yes CHECK_HANDOFF=$(ECO_HANDOFF) \
     CHECK_TILE_DEF=$(ECO_TILE)/final.def CHECK_TOP_DEF=$(ECO_TOP)/final.def CHECK_TOP_TILE_LEF=$(ECO_TILE)/dec_tile.lef \

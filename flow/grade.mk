@@ -115,7 +115,7 @@ grade-signoff: grade-tile grade-top
 # power and drop, SLVT share, flat timing at 1.000 ns, the tile budgets, the
 # hand-off check and the power report. The power runs use the testbench's
 # period setting; the grade's tables and drop maps are kept in runs/1ghz.
-GRADE_HANDOFF := build/handoff/$(GRADE)
+GRADE_HANDOFF := $(GRADE_DIR)/handoff
 GRADE_RECORD := runs/$(GRADE)
 GRADE_CHECK_VARIABLES = CONSTRAINTS=$(GRADE_SDC) \
     HANDOFF=$(GRADE_HANDOFF) HANDOFF_TILE=$(GRADE_TILE) HANDOFF_TOP=$(GRADE_TOP) HANDOFF_RTL=$(GRADE_SRC)/rtl \

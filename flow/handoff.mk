@@ -1,7 +1,8 @@
 .PHONY: handoff handoff-set views-top models-tile plain-sdc handoff-check handoff-check-set handoff-timing-check
 
-# each grade's set in a folder named by the grade
-HANDOFF := build/handoff/900mhz
+# the shipped products' sets are in build/handoff/900mhz and build/handoff/1ghz
+# (top-eco-handoff); this default is release 1.3's
+HANDOFF := build/eco/$(RELEASE_ECO)/handoff
 HANDOFF_THREADS ?= 4
 # the levels' final layouts: those of the released change
 HANDOFF_TILE ?= $(ECO_TILE)
@@ -105,12 +106,11 @@ $(HANDOFF)/$(word 1,$(1)): $(wordlist 2,3,$(1))
 endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
-# both grades' sets: the 900 MHz product's (release 1.3) and the 1 GHz grade's;
-# files of an earlier set that a set no longer holds are taken out, and the
-# power report's folder stays
-handoff: eco-copy eco-tile eco-top grade-tile grade-top
-	$(MAKE) handoff-set
-	$(MAKE) grade-handoff
+# both products' sets, each with the top change; files of an earlier set that
+# a set no longer holds are taken out, and the power report's folder stays
+handoff:
+	$(MAKE) top-eco-handoff PRODUCT=900mhz
+	$(MAKE) top-eco-handoff PRODUCT=1ghz $(GRADE_VARIABLES)
 
 handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
@@ -121,10 +121,10 @@ handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 # by corner
 HANDOFF_CHECK_TIMEOUT ?= 900
 HANDOFF_RTL ?= $(ECO_ROOT)rtl
-# both grades' sets; handoff-check-set checks the one that the variables name
+# both products' sets; handoff-check-set checks the one that the variables name
 handoff-check:
-	$(MAKE) handoff-check-set
-	$(MAKE) handoff-check-set $(GRADE_CHECK_VARIABLES)
+	$(MAKE) top-eco-handoff-check PRODUCT=900mhz
+	$(MAKE) top-eco-handoff-check PRODUCT=1ghz $(GRADE_VARIABLES)
 
 handoff-check-set:
 	@mkdir -p $(TOP_VIEWS)

@@ -1,9 +1,13 @@
-# worst setup or hold slack of the paths through each named net of the tile,
+# worst setup or hold slack of the paths through each named net of a level,
 # one corner a session, on the routed netlist and its parasitics
 set corner $::env(NET_SLACK_CORNER)
 foreach lib $::env(NET_SLACK_LIBS) { read_liberty $lib }
 read_verilog $::env(NET_SLACK_NETLIST)
-link_design dec_tile
+if {[info exists ::env(NET_SLACK_TOP)]} {
+    link_design $::env(NET_SLACK_TOP)
+} else {
+    link_design dec_tile
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(NET_SLACK_SDC)
