@@ -261,10 +261,10 @@ ci:
 signoff: tile top
 	$(MAKE) eco-source eco-tile eco-top ECO=$(RELEASE_ECO)
 	signoff run eco/$(RELEASE_ECO)/dec_tile.toml -j $(THREADS) --out build/eco/$(RELEASE_ECO)/signoff/dec_tile
-	$(MAKE) top-eco-product PRODUCT=900mhz
+	$(MAKE) top-eco-900mhz-product
 	$(MAKE) grade-tile grade-top
 	signoff run signoff/dec_tile_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF)/dec_tile_$(GRADE)
-	$(MAKE) top-eco-product PRODUCT=1ghz $(GRADE_VARIABLES)
+	$(MAKE) top-eco-1ghz-product
 
 # release 1.3 (the base and the tile change, with every own script) and
 # release 1.4 (the 1 GHz grade) as they were released

@@ -108,9 +108,7 @@ $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entr
 
 # both products' sets, each with the top change; files of an earlier set that
 # a set no longer holds are taken out, and the power report's folder stays
-handoff:
-	$(MAKE) top-eco-handoff PRODUCT=900mhz
-	$(MAKE) top-eco-handoff PRODUCT=1ghz $(GRADE_VARIABLES)
+handoff: top-eco-900mhz-handoff top-eco-1ghz-handoff
 
 handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
@@ -122,9 +120,7 @@ handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 HANDOFF_CHECK_TIMEOUT ?= 900
 HANDOFF_RTL ?= $(ECO_ROOT)rtl
 # both products' sets; handoff-check-set checks the one that the variables name
-handoff-check:
-	$(MAKE) top-eco-handoff-check PRODUCT=900mhz
-	$(MAKE) top-eco-handoff-check PRODUCT=1ghz $(GRADE_VARIABLES)
+handoff-check: top-eco-900mhz-handoff-check top-eco-1ghz-handoff-check
 
 handoff-check-set:
 	@mkdir -p $(TOP_VIEWS)

@@ -74,7 +74,7 @@ $(TOP_ECO_SRC)/patched: $(TOP_ECO_PATCH) $(PRODUCT_SRC_READY_$(PRODUCT)) eco/$(R
 	grep -q '"$(TOP_ECO_SRC)/tests/cases/"' $(TOP_ECO_SRC)/tb/dec_tb.sv
 	patch -p1 -d $(TOP_ECO_SRC) < $(TOP_ECO_PATCH)
 	python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_SRC) --patch $(TOP_ECO_PATCH) \
-	    --holds eco/$(RELEASE_ECO)/rtl.patch --kept $(TILE_RTL) -- $(ECO_COPIED)
+	    --holds eco/$(RELEASE_ECO)/rtl.patch --kept $(addprefix rtl/,$(notdir $(TILE_RTL))) -- $(ECO_COPIED)
 	python3 $(TOP_ECO_SRC)/tests/gen_cases.py --out $(TOP_ECO_SRC)/tests/cases > $(TOP_ECO_SRC)/gen_cases.log
 	python3 tests/eco_cases_check.py $(TOP_ECO_BASE_SRC)/tests/cases $(TOP_ECO_SRC)/tests/cases \
 	    --new-runs $(TOP_ECO_NEW_RUNS)
@@ -91,7 +91,7 @@ $(TOP_ECO_SYNTH)/dec_top.v: $(TOP_ECO_SRC)/patched $(TOP_ECO_BASE_TOP)/synth/dec
 	@mkdir -p $(@D)
 	$(call run_logged,$(@D)/synth.log,env SYNTH_TOP=dec_top SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
 	    SYNTH_LIBS="$(SLOW_LIBS) $(TOP_ECO_BASE_TOP)/synth/dec_tile.lib" \
-	    SYNTH_SOURCES="$(addprefix $(TOP_ECO_SRC)/,$(TOP_RTL))" SYNTH_SDC=$(TOP_ECO_SDC) $(SYNTH))
+	    SYNTH_SOURCES="$(addprefix $(TOP_ECO_SRC)/rtl/,$(notdir $(TOP_RTL)))" SYNTH_SDC=$(TOP_ECO_SDC) $(SYNTH))
 
 # the change on the product's routed top, with the product's tile views, and
 # the stream merged again with the product's tile stream
@@ -227,9 +227,9 @@ top-eco-stack-bad:
 	mkdir -p $(TOP_ECO_BAD)/base $(TOP_ECO_BAD)/copy
 	cp -r $(ECO_COPIED) $(TOP_ECO_BAD)/base
 	cp -r $(ECO_COPIED) $(TOP_ECO_BAD)/copy
-	patch -p1 -d $(TOP_ECO_BAD)/copy < $(TOP_ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(TOP_ECO_BAD)/copy < $(TOP_ECO_PATCH)
 	@status=0; python3 tests/eco_stack_check.py --base $(TOP_ECO_BAD)/base --copy $(TOP_ECO_BAD)/copy \
-	    --patch $(TOP_ECO_PATCH) --holds eco/$(RELEASE_ECO)/rtl.patch --kept $(TILE_RTL) -- $(ECO_COPIED) \
+	    --patch $(TOP_ECO_PATCH) --holds eco/$(RELEASE_ECO)/rtl.patch --kept $(addprefix rtl/,$(notdir $(TILE_RTL))) -- $(ECO_COPIED) \
 	    > $(TOP_ECO_BAD)/check.log 2>&1 \
 	    || status=$$?; cat $(TOP_ECO_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q "does not hold the RTL" $(TOP_ECO_BAD)/check.log; then \
@@ -239,10 +239,10 @@ top-eco-stack-bad:
 top-eco-handoff-check:
 	$(MAKE) handoff-check-set $(TOP_ECO_CHECK_VARIABLES)
 
-# one step for one product, with that product's variables, such as
+# one step for one product, with that product's constraints, such as
 # make top-eco-1ghz-layout or make top-eco-900mhz-base-cases
 top-eco-900mhz-%:
 	$(MAKE) top-eco-$* PRODUCT=900mhz
 
 top-eco-1ghz-%:
-	$(MAKE) top-eco-$* PRODUCT=1ghz $(GRADE_VARIABLES)
+	$(MAKE) top-eco-$* PRODUCT=1ghz CONSTRAINTS=$(GRADE_SDC)

@@ -87,6 +87,23 @@ step "1 GHz grade: early sign-off (tile, placed)" \
     signoff_only build/ci/grade_early.log signoff/dec_tile_1ghz.toml --early build/1ghz/tile/3_place.def \
     --out build/signoff/ci_grade_early -j "$jobs"
 
+# the released top change on both products: each product's patched copy, with
+# its stack and case checks and every case file generated there again, the
+# model self-checks, the stack check seen to fail without the LOCK term, and
+# the design and bench checks of each product's configuration
+top_change=$(make -s --eval 'release-top-eco: ; @echo $(RELEASE_TOP_ECO)' release-top-eco)
+for product in 900mhz 1ghz; do
+    config=$([ $product = 900mhz ] && echo dec_top || echo dec_top_1ghz)
+    step "top change $top_change, $product: patched sources, stack and case checks, model self-checks" \
+        bash -c "make top-eco-copy TOP_ECO=$top_change PRODUCT=$product \
+            && python3 build/eco/$top_change/$product/src/tests/test_model.py"
+    step "top change $top_change, $product: sign-off lock, design, bench" \
+        signoff_only build/ci/top_eco_$product.log "eco/$top_change/$config.toml" --only lock,design,bench \
+        --out build/signoff/ci_top_eco_$product -j "$jobs"
+done
+step "top change $top_change: stack check fails without the LOCK term" \
+    make top-eco-stack-bad TOP_ECO=$top_change
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
