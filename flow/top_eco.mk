@@ -5,7 +5,7 @@
 # each product's tile, its views and its sign-off are the released ones. Each
 # product builds in build/eco/NAME/PRODUCT.
 .PHONY: top-eco top-eco-product top-eco-copy top-eco-synth top-eco-layout top-eco-signoff top-eco-checks \
-    top-eco-handoff top-eco-base-cases top-eco-masks top-eco-net-slack top-eco-stack-bad \
+    top-eco-handoff top-eco-base-cases top-eco-masks top-eco-net-slack top-eco-stack-bad top-eco-base-cases-null \
     top-eco-handoff-check top-eco-gatesim
 
 TOP_ECO ?= $(RELEASE_TOP_ECO)
@@ -202,14 +202,15 @@ top-eco-net-slack: $(TOP_ECO_TOP)/final.odb
 # own sources: every run without new cases must pass there, and every mismatch
 # in the others must be a record decoded after a reset and before the first
 # packet that follows it.
-TOP_ECO_BASE_RTL := $(TOP_ECO_DIR)/base_rtl
+TOP_ECO_BASE_RTL ?= $(TOP_ECO_DIR)/base_rtl
+TOP_ECO_CASES_RTL ?= $(TOP_ECO_BASE_SRC)
 top-eco-base-cases: top-eco-copy
 	@mkdir -p $(TOP_ECO_BASE_RTL)
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	    d["files"] = [f.replace(sys.argv[2] + "/", sys.argv[3] + "/") for f in d["files"]]; \
 	    d["bench"]["plusargs"] = [p + " +max_errors=100000 +verilator+error+limit+100000" for p in d["bench"]["plusargs"]]; \
 	    json.dump(d, open(sys.argv[4], "w"), indent=2)' $(TOP_ECO_SRC)/design.json $(TOP_ECO_SRC) \
-	    $(TOP_ECO_BASE_SRC) $(TOP_ECO_BASE_RTL)/design.json
+	    $(TOP_ECO_CASES_RTL) $(TOP_ECO_BASE_RTL)/design.json
 	sed 's|"$(TOP_ECO_SRC)/design.json"|"$(TOP_ECO_BASE_RTL)/design.json"|' $(TOP_ECO_CONFIG) > $(TOP_ECO_BASE_RTL)/config.toml
 	grep -q '"$(TOP_ECO_BASE_RTL)/design.json"' $(TOP_ECO_BASE_RTL)/config.toml
 	-signoff run $(TOP_ECO_BASE_RTL)/config.toml --only bench -j $(THREADS) --out $(TOP_ECO_BASE_RTL)/signoff \
@@ -218,6 +219,15 @@ top-eco-base-cases: top-eco-copy
 	@status=0; python3 tests/eco_base_cases.py $(TOP_ECO_BASE_RTL)/signoff/bench $(TOP_ECO_SRC) \
 	    --new-runs $(TOP_ECO_NEW_RUNS) > $(TOP_ECO_BASE_RTL)/runs.txt 2>&1 || status=$$?; \
 	cat $(TOP_ECO_BASE_RTL)/runs.txt; exit $$status
+
+# the base-case check seen to fail: the change's own patched RTL in place of
+# the base's, on which no run fails
+top-eco-base-cases-null:
+	@status=0; $(MAKE) top-eco-base-cases TOP_ECO_CASES_RTL=$(TOP_ECO_SRC) TOP_ECO_BASE_RTL=$(TOP_ECO_DIR)/base_rtl_null \
+	    > $(TOP_ECO_DIR)/base_rtl_null.log 2>&1 || status=$$?; tail -16 $(TOP_ECO_DIR)/base_rtl_null.log; \
+	if [ $$status -ne 0 ] && grep -q "holds new cases, and passes on the base" $(TOP_ECO_DIR)/base_rtl_null/runs.txt; then \
+	    echo "the base-case check fails on the change's own RTL, as it must"; \
+	else echo "FAIL: the base-case check did not fail on the change's own RTL"; exit 1; fi
 
 # the stack check seen to fail: the change's patch on release 1.2's sources,
 # which lack the LOCK term
