@@ -83,6 +83,27 @@ dec_top-lock_undefined,setup_slack_ns,0.043914
 dec_top-lock_undefined,synth_cells,18038
 dec_top-lock_undefined,timed_endpoints,33761
 dec_top-lock_undefined,wire_length_um,489269
+dec_top-reset_config,bench_cycles,844
+dec_top-reset_config,bench_evex15_end_ns,440
+dec_top-reset_config,bench_evex15_records_per_cycle,4.266
+dec_top-reset_config,bench_evex15_start_ns,32
+dec_top-reset_config,bench_idle_end_ns,1399
+dec_top-reset_config,bench_idle_start_ns,67
+dec_top-reset_config,bench_records_per_cycle,8
+dec_top-reset_config,bench_virus_end_ns,883
+dec_top-reset_config,bench_virus_start_ns,32
+dec_top-reset_config,cell_area_um2,4059.86
+dec_top-reset_config,core_area_um2,26453.1
+dec_top-reset_config,die_area_um2,27257.7
+dec_top-reset_config,excepted_endpoints,0
+dec_top-reset_config,exceptions,1
+dec_top-reset_config,hold_slack_ns,0.005753
+dec_top-reset_config,period_ns,1.111
+dec_top-reset_config,power_mw,41.523
+dec_top-reset_config,setup_slack_ns,0.043912
+dec_top-reset_config,synth_cells,18029
+dec_top-reset_config,timed_endpoints,33761
+dec_top-reset_config,wire_length_um,489327
 dec_top_1ghz,bench_cycles,843
 dec_top_1ghz,bench_evex15_end_ns,395
 dec_top_1ghz,bench_evex15_records_per_cycle,4.266
@@ -104,3 +125,24 @@ dec_top_1ghz,setup_slack_ns,0.012529
 dec_top_1ghz,synth_cells,18213
 dec_top_1ghz,timed_endpoints,33761
 dec_top_1ghz,wire_length_um,505161
+dec_top_1ghz-reset_config,bench_cycles,844
+dec_top_1ghz-reset_config,bench_evex15_end_ns,396
+dec_top_1ghz-reset_config,bench_evex15_records_per_cycle,4.266
+dec_top_1ghz-reset_config,bench_evex15_start_ns,29
+dec_top_1ghz-reset_config,bench_idle_end_ns,1259
+dec_top_1ghz-reset_config,bench_idle_start_ns,60
+dec_top_1ghz-reset_config,bench_records_per_cycle,8
+dec_top_1ghz-reset_config,bench_virus_end_ns,795
+dec_top_1ghz-reset_config,bench_virus_start_ns,29
+dec_top_1ghz-reset_config,cell_area_um2,4234.75
+dec_top_1ghz-reset_config,core_area_um2,26453.1
+dec_top_1ghz-reset_config,die_area_um2,27257.7
+dec_top_1ghz-reset_config,excepted_endpoints,0
+dec_top_1ghz-reset_config,exceptions,1
+dec_top_1ghz-reset_config,hold_slack_ns,0.010642
+dec_top_1ghz-reset_config,period_ns,1
+dec_top_1ghz-reset_config,power_mw,47.5643
+dec_top_1ghz-reset_config,setup_slack_ns,0.012873
+dec_top_1ghz-reset_config,synth_cells,18959
+dec_top_1ghz-reset_config,timed_endpoints,33761
+dec_top_1ghz-reset_config,wire_length_um,505213
