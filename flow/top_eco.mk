@@ -69,6 +69,7 @@ $(TOP_ECO_SRC)/patched: $(TOP_ECO_PATCH) $(PRODUCT_SRC_READY_$(PRODUCT)) eco/$(R
 	mkdir -p $(TOP_ECO_SRC)
 	cp -r $(addprefix $(TOP_ECO_BASE_SRC)/,$(ECO_COPIED)) $(TOP_ECO_SRC)
 	rm -f $(TOP_ECO_SRC)/tests/cases/*.hex
+	find $(TOP_ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	sed -i 's|$(TOP_ECO_BASE_SRC)/|$(TOP_ECO_SRC)/|g' $(TOP_ECO_SRC)/design.json $(TOP_ECO_SRC)/designs/*.json \
 	    $(TOP_ECO_SRC)/tb/dec_tb.sv
 	grep -q '"$(TOP_ECO_SRC)/tests/cases/"' $(TOP_ECO_SRC)/tb/dec_tb.sv

@@ -37,9 +37,12 @@ def tree(root, entries):
             continue
         if not os.path.isdir(path):
             raise ValueError(f"{path} is missing")
-        for folder, _, files in os.walk(path):
+        for folder, folders, files in os.walk(path):
+            # byte code that Python writes beside a module it imports
+            folders[:] = [name for name in folders if name != "__pycache__"]
             for name in files:
-                found.add(os.path.relpath(os.path.join(folder, name), root))
+                if not name.endswith(".pyc"):
+                    found.add(os.path.relpath(os.path.join(folder, name), root))
     return found
 
 
