@@ -12,7 +12,8 @@ delivered. Release 1.2 added spare cells and the metal-only ECO stage: H1 and H2
 S1 to S5 from a review of the plan for release 1.2. Release 1.3 adds the LOCK rule as the first metal-only change:
 J1 came from a read of release 1.2, and L1 to L3 from a review of the plan for release 1.3. Release 1.4 adds a 1 GHz
 grade: M1 to M5 came from a review of its plan. The grade needed no RTL change for timing (no traced path showed that
-the layout could not close it), so no RTL change of the grade was read or entered here.
+the layout could not close it), so no RTL change of the grade was read or entered here. Release 1.5 resets the
+configuration to 000 as a metal-only change in the top of both products: N1 to N4 came from a review of its plan.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,23 @@ the layout could not close it), so no RTL change of the grade was read or entere
      - M5 runs north-south, so moving the broadcast to M5 and M6 adds no east-west track, and M4 and M6 are 69 to 93% used over the first tile columns.
      - The layer item is dropped; S2's gain comes from SLVT and top-side sizing.
      - Global routing of the grade's top with no overflow (runs 55, 57 and 59) and the routing check (run 61).
+   * - N1
+     - high
+     - The ECO stage copied release 1.2's ``rtl/`` and applied only the change's own patch, and its tile stage rebuilt from release 1.2's final tile. A ``reset_config`` change built as the earlier ones were would ship without the LOCK rule (F0 01 C0 with ``exc`` 0) while equivalence, the bench and the frozen check all passed. Both products would also share one build folder, and the grade's source rule would synthesize the grade again.
+     - The top stage stacks the change on each product's released sources and layouts (the LOCK copy and tile with release 1.2's top for the 900 MHz product, the grade's copy, tile and top for the grade), runs no tile stage and builds each product in a folder of its own. ``RELEASE_ECO`` stays the grade's source patch, and the top change is named by ``RELEASE_TOP_ECO``.
+     - The stack check of ``make top-eco-copy`` (``tests/eco_stack_check.py``), which fails unless the copy holds the LOCK term and equals its base outside the patch, and ``make top-eco-stack-bad``, in which it fails on release 1.2's sources; the LOCK cases in the change's bench; the DEF and GDS of runs 45 and 62 rebuilt byte for byte by the release's ``make signoff`` (run 69).
+   * - N2
+     - medium
+     - The base-case check swapped in release 1.2's RTL, where the LOCK expectations already fail seven runs, so it passed with a patch that changes nothing. Two of the listed cases, a packet of 101 or of 000 ahead of the bytes, decode alike on both RTLs.
+     - The check runs the copy's cases on release 1.3's function of each product (the LOCK copy, the grade's source copy). It passes only when every run without new cases passes there and every mismatch in the other runs is a record decoded after a reset and before the first packet. The packet cases are kept as controls.
+     - ``make top-eco-base-cases`` for each product, and ``make top-eco-base-cases-null``, in which the check fails on the change's own RTL.
+   * - N3
+     - medium
+     - The case generator's packet call draws 66 values from the run's seeded generator, so a leading packet moves every later byte of the virus, 15-byte, random and reset runs. The power band, the mutant score and coverage would then compare different workloads.
+     - The packets and the directed cases draw nothing from a run's generator. A check fails unless every run without new cases keeps release 1.3's expected records byte for byte and differs in stimulus only by the packet lines.
+     - The case check (``tests/eco_cases_check.py``), run by ``make top-eco-copy`` for each product.
+   * - N4
+     - low
+     - ``CFG_RESET`` is in ``dec_pkg.sv``, the first file of the tile's source list, so a new value there would leave the released tile sign-offs describing sources that had changed.
+     - The new reset value is a local parameter of ``dec_window_in.sv``. Every file of the tile's source list stays byte for byte, and ``CFG_RESET`` has no reader in the change's copy (specification, Configuration packets).
+     - The stack check, which fails on a patch that touches a file of the tile's source list; each product's tile signed off again by its released configuration (``dec_tile-lock_undefined``, ``dec_tile_1ghz``) in ``make signoff``.

@@ -158,9 +158,9 @@ own scripts on the changed layouts and the patched sources: the hand-off set, th
 items (the spares that the change uses are left out of the unused-spare items), the scan shift through every chain of
 both levels, the four-state runs of the patched RTL and of both changed netlists, the isolation check on the patched
 sources, power and drop of both levels, the SLVT share, flat timing, the tile budgets, the hand-off check, the power
-report and the mask list. The hand-off set of the released change is the 900 MHz product's (``build/handoff/900mhz``); any other
-change writes its set into ``build/eco/NAME/handoff``. ``make eco-net-slack`` gives the setup at SS and the hold at FF
-through every net that the tile's change routed, on the base tile and on the changed one.
+report and the mask list. The change's hand-off set is written into ``build/eco/NAME/handoff``.
+``make eco-net-slack`` gives the setup at SS and the hold at FF through every net that the tile's change routed, on
+the base tile and on the changed one.
 
 Mask list
 ---------
@@ -173,10 +173,25 @@ when a layer outside the change's declared ones (M1 to M4 and V1 to V3) differs.
 Releases
 --------
 
-The release is the base layers of release 1.2 with the change named by ``RELEASE_ECO`` in the Makefile
-(``lock_undefined`` for release 1.3). ``make signoff`` builds both levels of the base from their sources, then the
-change, and runs ``make eco`` on it. ``make handoff`` writes the change's hand-off set. Release 1.2's own sign-off on
-the base layouts stays as ``make signoff-base``, with its hand-off set in ``build/handoff-base``.
+The 900 MHz product is release 1.2's base layers with the tile change named by ``RELEASE_ECO`` in the Makefile
+(``lock_undefined``, release 1.3). The 1 GHz grade (release 1.4) is built again, base layers included, from that
+change's patched sources. Release 1.5 adds the top change named by ``RELEASE_TOP_ECO`` (``reset_config``) to both
+products, and its hand-off sets are the ones shipped.
+
+=======================  ======================================================================================
+target                   builds and signs off
+=======================  ======================================================================================
+``make signoff``         release 1.5: the base from its sources, the LOCK change's tile and its sign-off, the
+                         900 MHz top with ``reset_config``, then the grade's tile and its sign-off and the grade's
+                         top with ``reset_config``, each changed top with every own script
+``make signoff-1.3``     release 1.3: the base and ``make eco`` on ``lock_undefined``, with its hand-off set in
+                         ``build/eco/lock_undefined/handoff``
+``make signoff-1.4``     release 1.4: the grade at both levels, with its hand-off set in ``build/1ghz/handoff``
+``make signoff-base``    release 1.2 on the base layouts, with its hand-off set in ``build/handoff-base``
+``make handoff``         both products' sets with ``reset_config``, in ``build/handoff/900mhz`` and
+                         ``build/handoff/1ghz``
+``make handoff-check``   both of those sets
+=======================  ======================================================================================
 
 Rehearsal
 ---------
@@ -221,3 +236,136 @@ spare                function                              inputs
 
 Each tapped net has over 490 ps of setup slack at SS, so no buffer takes a tap. The top's change file is empty, and
 its stage reads the changed tile's views and merges the changed tile's stream into all eight instances.
+
+The reset configuration (release 1.5)
+-------------------------------------
+
+``eco/reset_config`` is release 1.5's change, made in the top of both products. Reset sets ``config_q`` in
+``dec_window_in`` to 000 (compatibility mode with REX2 and EVEX disabled) in place of 101 (specification,
+Configuration packets). Ports, pins, cycles, the packet format and the handling of packets stay as released.
+``config_q`` is the only register that resets the configuration, since the slots' ``slot_cfg`` registers load from it
+and are not reset.
+
+``config_q`` sits in S0 at the spine's west end and is reset through its D logic by the registered reset
+``rst_n_q``. Bit 1 resets to 0 already, so only bits 0 and 2 change. The new next state of each is the old next state
+ANDed with ``rst_n_q``. In both products the flops of bits 0 and 2 store the bit true, and the reset register gives
+only QN, so the branches of its tree next to ``config_q`` carry ``rst_n_q`` inverted. Each bit therefore takes one
+INV and one NOR2 of one spare group near ``config_q``: the INV inverts the bit's old D net, and the NOR2 of that and
+the inverted reset drives the flop's D pin. The change taps a branch of the reset tree with slack, not the register,
+and adds no register, port or tile pin.
+
+The change routes on M1 to M4 and their vias with every other net held. With the top's whole routing range the router
+took the long nets of bit 2 up to M6 and moved the upper wire of a tapped branch that reaches a tile pin, so the top
+stage of this change (``flow/top/eco_layers.tcl``) holds the global and the detailed router to M4 for the change's
+nets, and every net that the change touches must have its pins and wire at or below M4. Every branch of the 900 MHz
+top's reset tree near ``config_q`` carries wire on M5 to M7, so that product taps the inverted reset at the output of
+the reset register's hold buffer on the scan path (``net16177``), whose wire lies on M2 and M3. The grade taps
+``net275``, the leaf of its reset tree that already feeds the reset terms of ``config_q``.
+
+The patch changes ``dec_window_in.sv``, where the new value is a local parameter, the model's reset configuration,
+the case generator and the model's self-checks. ``dec_pkg.sv`` and every other file of the tile's source list stay
+byte for byte as in releases 1.3 and 1.4, so the released tile sign-offs still describe their sources, and
+``CFG_RESET`` in the package has no reader in the change's copy.
+
+Stacking
+~~~~~~~~
+
+The released function is release 1.2's RTL with the LOCK patch, so the change stacks on each product's released
+sources and layouts and never on release 1.2's. Made as the earlier changes were, by ``make eco`` on release 1.2's
+sources and tile, it would ship without the LOCK rule while equivalence, the bench and the frozen check all passed.
+The top stage (``flow/top_eco.mk``) therefore copies the product's own sources, applies the change's patch to the
+copy, synthesizes the top from it at the product's constraints and applies the product's change file to the
+product's routed top with the product's tile views. No tile stage runs. The stream is merged again with the
+product's tile stream, so both orientations of the tiles stay as released. ``RELEASE_ECO`` stays ``lock_undefined``,
+from which the grade's sources are made.
+
+================  ================================================  ================================================
+item              900 MHz product                                   1 GHz grade
+================  ================================================  ================================================
+released as       release 1.3                                       release 1.4
+sources copied    the LOCK change's patched copy                    the grade's source copy (``build/1ghz/src``)
+                  (``build/eco/lock_undefined/src``)
+tile              the LOCK change's tile, signed off again by       the grade's tile, signed off again by
+                  ``dec_tile-lock_undefined``                       ``dec_tile_1ghz``
+routed top        release 1.2's top (``build/top``), which          release 1.4's top (``build/1ghz/top``)
+                  release 1.3 ships with an empty top change
+released stream   ``build/eco/lock_undefined/top``                  ``build/1ghz/top``
+change file       ``dec_top.eco``                                   ``dec_top_1ghz.eco``
+configuration     ``dec_top-reset_config`` (``dec_top.toml``)       ``dec_top_1ghz-reset_config``
+                                                                    (``dec_top_1ghz.toml``)
+build folder      ``build/eco/reset_config/900mhz``                 ``build/eco/reset_config/1ghz``
+hand-off set      ``build/handoff/900mhz``                          ``build/handoff/1ghz``
+================  ================================================  ================================================
+
+Each configuration includes its product's locked limits and setup, names the patched copy's design file and the
+top synthesized from it, so that equivalence proves the changed netlist against the patched RTL, and takes the
+product's tile as its macro with the report of that tile's own sign-off. Its ``[frozen]`` table holds the top DEF
+that the product released (release 1.2's top DEF for the 900 MHz product): base layers, pins, outline, and every
+layer from V4 up. Its goals allow no cell added, removed, moved or resized, and bound the nets rerouted by a figure
+set from the change file before the run.
+
+Checks
+~~~~~~
+
+``make top-eco-copy`` runs the stack check (``tests/eco_stack_check.py``) on the patched copy. It fails unless the
+copy holds the RTL of the LOCK change's patch and every file outside the change's patch equals the base copy's,
+the generated case files aside. ``make top-eco-stack-bad`` applies the change to release 1.2's sources, which lack
+the LOCK term, and passes only when the stack check fails there.
+
+Many released runs send windows before their first packet and expect 64-bit decoding. In the copy the case generator
+puts a packet of 101 ahead of the first window of every such run and after every reset within a run. The packet is
+built without noise, so it draws nothing from the run's random generator, and every later byte, length and mark is
+as released. The virus and 15-byte runs therefore keep their activity. Every case file is generated again from the
+patched model, and the case check (``tests/eco_cases_check.py``) fails unless every run without new cases keeps the
+base's expected records byte for byte and differs in stimulus only by the added packet lines.
+
+The directed cases draw nothing from a run's generator either, and join existing runs, since the design file has
+the testbench's maximum of runs. They follow power-up reset and a reset within a run, before any packet: 48 followed
+by an opcode (DEC, not REX.W), 62 with both top bits of the next byte set (#UD) and without (BOUND), C4 and C5 in
+both forms, D5 (AAD), A0 with a 4-byte moffs, 67 with a memory operand, and a reset while a window with an open
+carried instruction is in S1. A packet of 101 followed by the same bytes, and a packet of 000, are controls that
+decode alike on both RTLs.
+
+``make top-eco-base-cases`` runs the copy's testbench and cases on release 1.3's function, which is the product's
+base copy (the LOCK copy for the 900 MHz product, the grade's source copy for the grade) and not release 1.2's RTL,
+where the LOCK cases fail already. It passes only when every run without new cases passes there and every mismatch
+in the other runs is a record decoded after a reset and before the first packet that follows it.
+
+Each configuration plants four faults in the new logic of the patched copy, each of which the bench must catch
+(``eco/reset_config/faults``): bit 0's reset gate dropped, bit 2's reset gate dropped, the two gates on the wrong
+bits, and the reset polarity inverted.
+
+``make top-eco-product PRODUCT=900mhz`` (or ``PRODUCT=1ghz``) signs off the product's top and runs every own script
+on its changed layouts with the product's constraints and period: the hand-off set, the floorplan check with its
+spare items, the scan shift, the four-state runs, the isolation check, power and drop, the SLVT share, flat timing,
+the tile budgets, the hand-off check, the power report, the testbench on the changed final netlists, the setup and
+hold through every net that the change routed, and the mask lists. The tile's mask list compares the tile in the
+changed stream with the product's tile stream, where no layer may differ. The top's compares the changed stream
+with the product's released one, where only M1 to M4 and V1 to V3 may differ.
+
+The stage changed the make files of the ECO and of the grade, so ``make signoff``, which builds release 1.3's base
+and tile change and release 1.4's grade on its way, must give the DEF and GDS of runs 45 and 62 byte for byte.
+``make signoff-1.3`` and ``make signoff-1.4`` keep the earlier releases' own sign-offs.
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+The flops are ``u_window_in.config_q[0]`` and ``u_window_in.config_q[2]`` in both products.
+
+=============================  ========================================  ========================================
+item                           900 MHz product                           1 GHz grade
+=============================  ========================================  ========================================
+old D net, bit 0               ``_17917_``                               ``_18052_``
+old D net, bit 2               ``_17919_``                               ``_18054_``
+spare group                    2, beside ``config_q``                    2, beside ``config_q``
+INV and NOR2, bit 0            ``spare_2_inv_0``, ``spare_2_nor2_0``     ``spare_2_inv_0``, ``spare_2_nor2_0``
+INV and NOR2, bit 2            ``spare_2_inv_1``, ``spare_2_nor2_1``     ``spare_2_inv_1``, ``spare_2_nor2_1``
+inverted reset tapped          ``net16177``, the reset register's hold   ``net275``, the leaf that feeds the
+                               buffer on the scan path                   reset terms of ``config_q``
+new nets                       ``config0_next_n``, ``config0_next``,     the same names
+                               ``config2_next_n``, ``config2_next``
+nets routed                    8: the four new nets, both old D nets,    8, as for the 900 MHz product
+                               the tap and the group's tie net
+                               ``spare_2_low``
+=============================  ========================================  ========================================
+

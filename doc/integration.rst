@@ -238,6 +238,12 @@ Reset and scan
 have at most 256 flops each. ``scan_in[4k+c]`` and ``scan_out[4k+c]`` are chain c of tile k, and bits 55 to 32 are the
 top's own chains. Every clock gate is open while ``scan_en`` is 1.
 
+Reset sets the decode configuration to compatibility mode with REX2 and EVEX disabled (000), the state in which a
+processor leaves power-up, reset and INIT. Release 1.5 changes this reset value from 101 (64-bit mode, REX2
+disabled, EVEX enabled) in both products. After every reset the front end must send a configuration packet before
+any code that must decode in another configuration, as it does at every mode change. Windows sent before that packet
+are decoded as compatibility-mode code (interface specification, section Reset).
+
 Spare cells
 -----------
 
@@ -256,6 +262,10 @@ both levels are release 1.2's. In the records, ``exc`` is now 1 (#UD) for LOCK o
 with ModRM.mod = 3, unless #GP or assist applies. LOCK with a memory operand on an opcode outside the lockable list is
 still passed with ``exc`` 0, and the micro-op decoders must raise #UD for it from ``lock``, ``map``, ``opcode`` and
 ``modrm`` (specification, Exceptions).
+
+Release 1.5 is another, made in the top alone on both products (``reset_config``). It uses four spare cells of one
+top group and changes no tile, so the tile views of each product are those of its release (ECO document, section
+The reset configuration).
 
 Scan enable
 -----------

@@ -40,7 +40,7 @@ register             reset value      meaning at the ports
 S0 occupancy         empty            ``pd_ready`` is 1 while S0 is empty
 S0 type              (none)           a configuration packet in S0 leaves at the next edge
 S1 further pass      none             1 holds a window in S0 while its predecessor makes further passes
-configuration        101 (binary)     64-bit mode, REX2 disabled, EVEX enabled; ``mode64`` in each record
+configuration        000 (binary)     compatibility mode, REX2 and EVEX disabled; ``mode64`` in each record
 carried instruction  none             an open carried instruction becomes slot 0 of the next window
 group parity         0                ``group`` bit of the next non-empty group
 ``iso[k]``, k 5-7    1                not seen at the ports; tile k's view pins are 0 while it is 1
@@ -112,6 +112,30 @@ Reset takes effect at edge t, the first edge that samples ``rst_n`` low. From ed
 ``pd_ready`` and every ``uop_valid`` are 0, and everything in flight is discarded. Reset ends at edge r, the first
 edge that samples ``rst_n`` high again. The block then holds the reset values in the table above, and ``pd_ready`` is
 1 in the cycle after r. A one-cycle pulse (``rst_n`` low at edge t alone) gives r = t + 1.
+
+Reset sets the configuration to compatibility mode with REX2 and EVEX disabled (000), as a processor leaves
+power-up, reset and INIT (specification, Configuration packets). Release 1.5 is the first release with this value,
+and releases up to 1.4 reset it to 101 (64-bit mode, REX2 disabled, EVEX enabled). The slots' ``slot_cfg`` pins
+carry 000 for every instruction of a window that transfers after reset and before the first configuration packet,
+and their records have ``mode64`` and ``riprel`` at 0. Such a window is decoded as compatibility-mode code, which
+gives the records below for the bytes whose decoding depends on the configuration.
+
+==========================================  ===========================================================================
+bytes                                       record
+==========================================  ===========================================================================
+40 to 4F                                    INC or DEC, a one-byte opcode of map 0 without ModRM and not a REX
+                                            prefix (``opcode`` 40 to 4F, ``enc`` 0)
+62, next byte with bits 7 and 6 both 1      EVEX (``enc`` 5), ``exc`` 1 (#UD) because EVEX is disabled
+62, any other next byte                     BOUND, opcode 62 of map 0 with a ModRM byte (``enc`` 0)
+C4 or C5, next byte with bits 7 and 6       three-byte or two-byte VEX (``enc`` 4 or 3)
+both 1
+C4 or C5, any other next byte               LES or LDS, opcode C4 or C5 of map 0 with a ModRM byte (``enc`` 0)
+D5                                          AAD, opcode D5 of map 0 with a one-byte immediate (``exc`` 0), not REX2
+A0 to A3                                    a 32-bit address (moffs) as the displacement of 4 bytes (``dsize`` 3)
+67 with a memory operand                    16-bit addressing, with no SIB byte and a displacement of 2 bytes for
+                                            mod 0 with rm 6, 1 byte for mod 1 and 2 bytes for mod 2
+67 with A0 to A3                            a 16-bit moffs of 2 bytes (``dsize`` 2)
+==========================================  ===========================================================================
 
 Scan
 ----

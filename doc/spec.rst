@@ -288,8 +288,19 @@ configuration bit      packet bit               function
 ``slot_cfg[2]``        ``pd_bytes[2]``          EVEX enable
 =====================  =======================  ======================================================
 
-The other bits of a packet are ignored. Reset sets the configuration to 64-bit mode with REX2 disabled and EVEX
-enabled (``slot_cfg`` = 101 in binary).
+The other bits of a packet are ignored. Reset sets the configuration to compatibility mode with REX2 and EVEX
+disabled (``slot_cfg`` = 000 in binary). A processor leaves power-up, reset and INIT outside IA-32e mode and with
+XCR0 at 1, so neither the AVX-512 state that EVEX needs nor the APX state that REX2 needs is enabled then (Intel 64
+and IA-32 Architectures Software Developer's Manual, Volume 3A, Processor Management and Initialization, the table
+of processor states following power-up, reset or INIT). The block has no 16-bit mode. The front end sends a
+configuration packet before any code that must decode in another configuration, as it does at every mode change.
+
+Release 1.5 is the first release with this reset configuration, and releases up to 1.4 reset to 64-bit mode with
+REX2 disabled and EVEX enabled (101). Release 1.5 makes it as a metal-only change in the top of both products
+(Spare cells and metal-only changes), so ``rtl/`` and ``model/`` still hold 101 and the new value is in the patch
+of the change ``reset_config``. There the reset value is a local parameter of ``dec_window_in``, and ``CFG_RESET``
+in ``dec_pkg`` has no reader from release 1.5 on. ``dec_pkg`` and every other file of the tile's source list stay
+as released.
 
 Micro-op decoder interface
 --------------------------
