@@ -6,7 +6,7 @@
 # product builds in build/eco/NAME/PRODUCT.
 .PHONY: top-eco top-eco-product top-eco-copy top-eco-synth top-eco-layout top-eco-signoff top-eco-checks \
     top-eco-handoff top-eco-base-cases top-eco-masks top-eco-net-slack top-eco-stack-bad top-eco-base-cases-null \
-    top-eco-handoff-check top-eco-gatesim
+    top-eco-handoff-check top-eco-gatesim top-eco-picture
 
 TOP_ECO ?= $(RELEASE_TOP_ECO)
 PRODUCT ?= 900mhz
@@ -257,3 +257,22 @@ top-eco-900mhz-%:
 
 top-eco-1ghz-%:
 	$(MAKE) top-eco-$* PRODUCT=1ghz CONSTRAINTS=$(GRADE_SDC)
+
+# a picture of the change: its nets alone over the cells, on M2 to M4, in the
+# area of the cells that it joins and the tap's driver
+PRODUCT_TAP_DRIVER_900mhz := hold16276
+PRODUCT_TAP_DRIVER_1ghz := rebuffer275
+TOP_ECO_PICTURE := runs/$(TOP_ECO)/change_$(PRODUCT).png
+top-eco-picture: $(TOP_ECO_PICTURE)
+
+$(TOP_ECO_PICTURE): $(TOP_ECO_TOP)/final.odb flow/top/change_def.py flow/top/change_image.tcl
+	@mkdir -p $(@D) $(TOP_ECO_DIR)/picture
+	python3 flow/top/change_def.py $(TOP_ECO_TOP)/final.def $(TOP_ECO_DIR)/picture/change.def \
+	    $$(awk '/^nets routed/ {listed = 1; next} /^nets whose/ {listed = 0} listed {print $$1}' $(TOP_ECO_TOP)/eco.rpt)
+	env QT_QPA_PLATFORM=offscreen TOP_LEFS="$(LEFS)" TILE_LEF=$(TOP_ECO_TILE)/dec_tile.lef \
+	    IMAGE_DEF=$(TOP_ECO_DIR)/picture/change.def IMAGE_PNG=$(TOP_ECO_DIR)/picture/change.png \
+	    IMAGE_CELLS="$$(awk '$$1 == "use" {print $$2} $$1 == "connect" {sub(/\/[^\/]+$$/, "", $$2); print $$2}' \
+	        $(TOP_ECO_CHANGE) | sort -u) $(PRODUCT_TAP_DRIVER_$(PRODUCT))" \
+	    openroad -exit -no_init flow/top/change_image.tcl > $(TOP_ECO_DIR)/picture/change.log 2>&1 \
+	    || { tail -5 $(TOP_ECO_DIR)/picture/change.log; exit 1; }
+	convert $(TOP_ECO_DIR)/picture/change.png -resize 1000x -colors 64 $@
