@@ -20,7 +20,8 @@ Grades
 ------
 
 The block comes in two grades (specification, Speed grades). Pick the grade by the core clock: the 900 MHz product
-(release 1.3, at 1.111 ns) or the 1 GHz grade (release 1.4, at 1.000 ns). Both hold the same function, ports and
+(at 1.111 ns, released in 1.3) or the 1 GHz grade (at 1.000 ns, released in 1.4). From release 1.5 both carry the
+reset configuration of 000 (Reset and scan), and their sets are ``build/handoff/900mhz`` and ``build/handoff/1ghz``. Both hold the same function, ports and
 protocol, the same six cycles from window to record, and the same die, bumps, supply pads and pins: ``make
 grade-pins`` holds both levels' abstracts of the 1 GHz grade to release 1.3's (outline, and every pin's name,
 direction, layers and shapes), so the grade drops into the core's floorplan in place of the 900 MHz block with no

@@ -138,7 +138,8 @@ Speed grades
 The block comes in two grades of the same function, outline and pins. The 900 MHz product is release 1.3 on release
 1.2's base layers, as specified above. The 1 GHz grade (release 1.4) is a second implementation, base layers
 included, of release 1.3's function for cores that run ``clk`` at 1.000 ns; it drops into the core's floorplan in
-place of the 900 MHz block.
+place of the 900 MHz block. Release 1.5 changes the reset configuration of both, as a metal-only change in
+the top (Configuration packets).
 
 =====================================  ==============================  ==============================
 item                                   900 MHz product                 1 GHz grade
