@@ -21,8 +21,7 @@ Grades
 
 The block comes in two grades (specification, Speed grades). Pick the grade by the core clock: the 900 MHz product
 (at 1.111 ns, released in 1.3) or the 1 GHz grade (at 1.000 ns, released in 1.4). From release 1.5 both carry the
-reset configuration of 000 (Reset and scan), and their sets are ``build/handoff/900mhz`` and ``build/handoff/1ghz``. Both hold the same function, ports and
-protocol, the same six cycles from window to record, and the same die, bumps, supply pads and pins: ``make
+reset configuration of 000 (Reset and scan). Both hold the same function, ports and protocol, the same six cycles from window to record, and the same die, bumps, supply pads and pins: ``make
 grade-pins`` holds both levels' abstracts of the 1 GHz grade to release 1.3's (outline, and every pin's name,
 direction, layers and shapes), so the grade drops into the core's floorplan in place of the 900 MHz block with no
 change of routing to it. The port delays that each grade is signed off with are the same in picoseconds (500 ps for
@@ -37,8 +36,10 @@ against 41.02 and 0.362 mW (``make power-top``); and its drop, 1.877% on VDD and
 Views
 -----
 
-``make handoff`` builds every view of both grades from a clean checkout, the 900 MHz product's into
-``build/handoff/900mhz/`` and the 1 GHz grade's into ``build/handoff/1ghz/``, with the same file names in each.
+``make handoff`` builds every view of both grades, each with release 1.5's top change, after ``make signoff`` has
+built the layouts: the 900 MHz product's into ``build/handoff/900mhz/`` and the 1 GHz grade's into
+``build/handoff/1ghz/``, with the same file names in each. Release 1.3's and 1.4's own sets are written by their
+sign-offs into ``build/eco/lock_undefined/handoff/`` and ``build/1ghz/handoff/``.
 
 ====================  =============================================  =============================================
 view                  top                                            tile
@@ -305,9 +306,9 @@ Power
 The block idles most cycles behind the op cache. With the clock running and ``pd_valid`` low, each tile's root gate
 closes once its pipeline drains.
 
-``make power-report`` collects the hand-off's power and drop figures into ``build/handoff/900mhz/power/`` (the 1 GHz
-grade's into ``build/handoff/1ghz/power/``, by ``make grade-checks``), each with the run,
-commit, corner, activity and window that it comes from, together with maps of the static drop on VDD and VSS of each
+``make power-report``, run by each product's own checks in ``make signoff``, collects the hand-off's power and drop
+figures into ``build/handoff/900mhz/power/`` (the 1 GHz grade's into ``build/handoff/1ghz/power/``), each with the
+run, commit, corner, activity and window that it comes from, together with maps of the static drop on VDD and VSS of each
 level at sign-off power. ``make power-report-runs`` copies the report and the maps to ``runs/power_ir.txt`` and
 ``runs/ir_*.png``, and the report's head names the commit and the runs. For the package's power budget the measured
 runs of ``make power-top`` apply: the virus run for full load and the idle run for idle. The top's sign-off power is
