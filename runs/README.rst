@@ -106,6 +106,29 @@ without fill. The records below the table explain the runs that decided somethin
            base, clean clone
 65  top    make signoff-base, release 1.2    sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
            base, clean clone
+66  top    900 MHz with reset_config,        sign-off FAIL (d)    +43.9   0      +5.8 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           whole run
+67  top    1 GHz grade with reset_config,    sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           record written
+68  top    900 MHz with reset_config,        sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           record written
+69  tile   make signoff, clean clone: LOCK   sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           tile as released
+69  top    the same, 900 MHz with            sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           reset_config
+69  tile   the same, 1 GHz tile as released  sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
+69  top    the same, 1 GHz with              sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           reset_config
+70  tile   LOCK tile, release bars           sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+71  top    900 MHz with reset_config,        sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           release bars
+72  tile   1 GHz tile, release bars          sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
+73  top    1 GHz with reset_config,          sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           release bars
+74  tile   make signoff-base, release 1.2    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           base, clean clone
+74  top    make signoff-base, release 1.2    sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           base, clean clone
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -114,7 +137,8 @@ next run before its figures were copied, (t) sign-off with ``--only timing``, (p
 which must fail, (o) failed only on the frozen check and the goals on its figures, which stand open as tool rows. (g)
 ``make gap-table`` on release 1.3's final layouts with the clock at 1.000 ns, timed in OpenSTA. (c) failed only on the
 faults, whose command read a copy of the sources without its large case files; with the command fixed the faults
-passed 4 of 4 (``--only faults``). (n) total negative slack in ns.
+passed 4 of 4 (``--only faults``). (n) total negative slack in ns. (d) failed only on the record check, for want of
+a row of its own in ``signoff.csv``; run 68 wrote it.
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
@@ -182,6 +206,14 @@ script passed on both products and no committed file changed. Runs 63 and 64 are
 grade's configurations, and run 65 release 1.2's own sign-off on the same clone. These are the runs of release 1.4
 (``doc/release.rst``).
 
+Runs 66 to 68 sign off release 1.5's top change, ``reset_config``, on both products in the working build
+(``reset_config.rst``): run 66 the 900 MHz top, which passed every check but the record, and runs 67 and 68 both
+tops with ``--record``. Run 69 is ``make signoff`` from a clean clone of commit a2ffadd: release 1.2's base, release
+1.3's tile change and release 1.4's grade rebuilt on the way, with the DEFs and GDS of runs 45 and 62 byte for byte,
+each product's tile signed off again by its released configuration, and both changed tops signed off, with every own
+script on both products. Runs 70 to 73 are ``signoff run --release`` of those four configurations, and run 74
+release 1.2's own sign-off on the same clone. These are the runs of release 1.5 (``doc/release.rst``).
+
 Records
 -------
 
@@ -215,5 +247,10 @@ Records
   sign-off in run 62 (``tests/signoff_excerpt.py``).
 * ``lock_undefined_tile_signoff.txt``, ``lock_undefined_top_signoff.txt``: excerpts of the reports of the change's
   sign-off in run 45.
+* ``reset_config.rst``: runs 66 to 68, release 1.5's top change on both products: routing within M4, the taps, the
+  nets routed, the function checks and the planted faults.
+* ``reset_config/``: excerpts of the reports of both changed tops' sign-off in run 69, the power reports, the mask
+  lists and the nets' slack of both products.
 * ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 34 and 35 for the base and the tile's
-  change, from run 44 for the top's change under its own name, and from runs 60 and 61 for the 1 GHz grade.
+  change, from run 44 for the top's change under its own name, from runs 60 and 61 for the 1 GHz grade, and from
+  runs 67 and 68 for both products' tops with ``reset_config``.
