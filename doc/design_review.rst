@@ -273,4 +273,4 @@ configuration to 000 as a metal-only change in the top of both products: N1 to N
      - low
      - ``CFG_RESET`` is in ``dec_pkg.sv``, the first file of the tile's source list, so a new value there would leave the released tile sign-offs describing sources that had changed.
      - The new reset value is a local parameter of ``dec_window_in.sv``. Every file of the tile's source list stays byte for byte, and ``CFG_RESET`` has no reader in the change's copy (specification, Configuration packets).
-     - The stack check, which fails on a patch that touches a file of the tile's source list; each product's tile signed off again by its released configuration (``dec_tile-lock_undefined``, ``dec_tile_1ghz``) in ``make signoff``.
+     - The stack check, which fails on a patch that touches a file of the tile's source list; each product's tile signed off again by its released configuration (``eco/lock_undefined/dec_tile.toml``, ``dec_tile_1ghz``) in ``make signoff``.

@@ -286,7 +286,7 @@ released as       release 1.3                                       release 1.4
 sources copied    the LOCK change's patched copy                    the grade's source copy (``build/1ghz/src``)
                   (``build/eco/lock_undefined/src``)
 tile              the LOCK change's tile, signed off again by       the grade's tile, signed off again by
-                  ``dec_tile-lock_undefined``                       ``dec_tile_1ghz``
+                  ``eco/lock_undefined/dec_tile.toml``              ``dec_tile_1ghz``
 routed top        release 1.2's top (``build/top``), which          release 1.4's top (``build/1ghz/top``)
                   release 1.3 ships with an empty top change
 released stream   ``build/eco/lock_undefined/top``                  ``build/1ghz/top``
