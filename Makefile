@@ -275,9 +275,11 @@ signoff-1.4:
 	$(MAKE) grade
 
 # release 1.2's own sign-off, on the base layouts, with its hand-off set in
-# build/handoff-base
+# build/handoff-base, checked against release 1.2's own sources (rtl/), not
+# against the LOCK change's copy that make signoff writes
 BASE_HANDOFF := build/handoff-base
-BASE_CHECK_VARIABLES = HANDOFF=$(BASE_HANDOFF) HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP) CHECK_HANDOFF=$(BASE_HANDOFF) \
+BASE_CHECK_VARIABLES = HANDOFF=$(BASE_HANDOFF) HANDOFF_TILE=$(TILE) HANDOFF_TOP=$(TOP) HANDOFF_RTL=rtl \
+    CHECK_HANDOFF=$(BASE_HANDOFF) \
     CHECK_TILE_DEF=build/tile/final.def CHECK_TOP_DEF=build/top/final.def CHECK_SPARES=yes \
     SCAN_TILE_STAGE=final SCAN_TOP=build/top/final \
     XPROP_TILE_NETLIST=build/tile/final.v XPROP_TOP_NETLIST=build/top/final.v POWER_REPORT=$(BASE_HANDOFF)/power \
