@@ -10,6 +10,9 @@ documents and the report files of those runs.
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
+1.5      a2ffadd       the next on main    69 ``make signoff`` (both products with the top change), 70 to 73
+                                           ``--release`` of both tops and both tiles, ``make handoff`` and its
+                                           check, 74 and 76 ``make signoff-base``, 75 ``make signoff`` again
 1.4      24a777f       the next on main    62 ``make signoff`` (both products), 63 and 64 ``--release`` of the 1 GHz
                                            grade, ``make handoff`` and its check, 65 ``make signoff-base``
 1.3      28221d9       the next on main    45 ``make signoff``, 46 and 47 ``--release``, ``make handoff`` and its
@@ -18,6 +21,187 @@ release  commit        documents commit    release runs (table of runs in ``runs
 1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
+
+Release 1.5
+-----------
+
+Release 1.5 resets the decode configuration to 000, compatibility mode with REX2 and EVEX disabled, in place of 101
+(64-bit mode, REX2 disabled, EVEX enabled), because a processor leaves power-up, reset and INIT outside IA-32e mode
+and with neither the AVX-512 state that EVEX needs nor the APX state that REX2 needs enabled (specification,
+Configuration packets). It is made as a metal-only change in the top of both products, named ``reset_config``:
+the 900 MHz product (release 1.3, release 1.2's base with the LOCK tile change) and the 1 GHz grade (release 1.4).
+Ports, pins, cycles, the packet format and the handling of packets stay as released, and no tile changes. The front
+end sends a configuration packet before any code that must decode otherwise (integration notes, Reset and scan).
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/reset_config``: the patch (the reset value as a local parameter of ``dec_window_in``, the model's reset
+  configuration, the case generator and the model's self-checks), a change file and a configuration for each
+  product's top (``dec_top-reset_config``, ``dec_top_1ghz-reset_config``), and four planted faults for each.
+* ``flow/top_eco.mk``: the top change stacked on each product's released sources and layouts, with no tile stage and
+  a build folder per product (``build/eco/reset_config/900mhz``, ``build/eco/reset_config/1ghz``), and
+  ``flow/top/eco_layers.tcl``, the change's top stage, which holds both routers to M4 for the change's nets.
+* Checks: the stack check (``tests/eco_stack_check.py``), the case check (``tests/eco_cases_check.py``), the
+  base-case check on release 1.3's function (``tests/eco_base_cases.py``), the testbench on the changed final
+  netlists, setup and hold through the change's nets, and the mask lists of both levels.
+* Release targets: ``make signoff`` signs off what release 1.5 ships; ``make signoff-1.3`` and ``make signoff-1.4``
+  keep the earlier releases' own sign-offs and ``make signoff-base`` release 1.2's. ``make handoff`` writes both
+  products' views with the change into ``build/handoff/900mhz`` and ``build/handoff/1ghz``; release 1.3's and 1.4's
+  own sets moved to ``build/eco/lock_undefined/handoff`` and ``build/1ghz/handoff``. CI adds both products' copies,
+  their model self-checks, the lock, design and bench checks of both configurations and the stack check seen to
+  fail.
+* Findings (design review, N1 to N4).
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+Each product takes four spares of group 2, beside ``config_q``: ``spare_2_inv_0`` and ``spare_2_nor2_0`` for bit 0,
+``spare_2_inv_1`` and ``spare_2_nor2_1`` for bit 2. Each INV inverts its bit's old D net, and each NOR2 of that and
+the inverted reset drives the flop's D pin. The inverted reset is tapped at ``net16177`` in the 900 MHz top, the
+output of the reset register's hold buffer on the scan path, and at ``net275`` in the grade, the leaf of its reset
+tree that already feeds the reset terms of ``config_q``; every branch of the 900 MHz top's tree near ``config_q``
+carries wire on M5 to M7, which the change may not move. Each change routes 8 nets, the bound in its configuration:
+the four new ones (``config0_next_n``, ``config0_next``, ``config2_next_n``, ``config2_next``), both old D nets
+(``_17917_`` and ``_17919_`` at 900 MHz, ``_18052_`` and ``_18054_`` in the grade), the tap and the group's tie net
+``spare_2_low`` (ECO document, The reset configuration).
+
+Mask lists
+~~~~~~~~~~
+
+From ``make top-eco-masks`` of each product in run 69, each changed top stream against the product's released one
+(release 1.3's top stream at 900 MHz, release 1.4's in the grade) over the whole hierarchy:
+
+=========  =================================  ==================================  =====================================
+product    masks that differ                  shapes changed, geometry equal      tile cell (``dec_tile``)
+=========  =================================  ==================================  =====================================
+900 MHz    M2, V1, V2, M3, V3, M4             M1                                  no mask differs from its stream
+1 GHz      M2, V1, V2, M3, V3, M4             M1                                  no mask differs from its stream
+=========  =================================  ==================================  =====================================
+
+Every difference lies in the cell ``dec_top``. The tile as merged into each changed stream has no mask that differs
+from the product's tile stream.
+
+Acceptance
+~~~~~~~~~~
+
+Figures of run 69 and of the own scripts in it, for each product with the change against its release.
+
+=============================================  ======================================  ======================================
+figure                                         900 MHz (release 1.3 in brackets)       1 GHz grade (release 1.4 in brackets)
+=============================================  ======================================  ======================================
+sign-off of the top with the change            PASS, frozen and goals included, and    PASS, frozen and goals included, and
+                                               under ``--release`` (runs 69, 71)       under ``--release`` (runs 69, 73)
+sign-off of the tile as released               PASS, and under ``--release`` (69, 70)  PASS, and under ``--release`` (69, 72)
+cases on release 1.3's function                11 runs pass; ``config`` fails on 36    the same
+                                               records, all out of reset
+cases on the patched copy and the changed      12 of 12 runs pass (sign-off's bench,   12 of 12 runs pass
+final netlists                                 ``make top-eco-gatesim``)
+planted faults                                 4 of 4 caught                           4 of 4 caught
+LOCK cases (``prefix``, ``straddle``)          #UD as released, expected records       the same
+                                               byte for byte
+setup at SS, top / flat                        +43.9 (+43.9) / +36.6 (+36.6) ps        +12.9 (+12.5) / +15.6 (+15.6) ps
+hold at FF, both modes, top / flat             +5.8 (+5.4) / +10.7 (+10.7) ps          +10.6 (+10.6) / +10.7 (+10.7) ps
+hold at SS, both modes, top / flat             +28.9 / +33.0 ps                         +34.7 (+34.7) / +34.5 (+34.5) ps
+tile, setup at SS / hold at FF                 +16.2 / +1.4 ps, as released            +4.9 / +0.9 ps, as released
+tile budgets in the routed block               within, at SS and FF                    within the grade's, at SS and FF
+block power in the virus                       41.021 mW (41.021)                      46.987 mW (46.986)
+IR at 1.25 times, tile / top, VDD              0.315% / 1.408% (as released)           0.269% / 1.608% (as released)
+IR at 1.25 times, tile / top, VSS              0.293% / 1.633% (as released)           0.263% / 1.843% (as released)
+idle                                           0.88% (0.88%)                           1.06% (1.06%)
+SLVT share, tile / top / block                 2.46 / 3.81 / 3.05% (as released)       19.37 / 4.00 / 12.51% (as released)
+scan shift, four-state runs, isolation         every chain, PASS, PASS                 every chain, PASS, PASS
+mutants, tile / top                            30/30 and 20/20 / 29/30 and 20/20       30/30 and 20/20 / 29/30 and 20/20
+coverage of lines and branches                 100%, 100% at both levels               100%, 100% at both levels
+mask list, top / tile                          M2 V1 V2 M3 V3 M4 / none                M2 V1 V2 M3 V3 M4 / none
+releases kept                                  run 45's DEF and GDS rebuilt byte for   run 62's DEF and GDS rebuilt byte for
+                                               byte; ``make signoff-base`` PASS (76)   byte
+=============================================  ======================================  ======================================
+
+The top's setup moved by less than 0.4 ps and its hold at FF did not fall; the change's own paths have 180 ps or more
+of setup at SS and 58 ps or more of hold at FF (``make top-eco-net-slack``), so the new cells set no worst path. The
+900 MHz tap's other load, the scan input of ``u_broadcast.view_q[399]``, holds by 27.1 ps at FF.
+
+Release runs
+~~~~~~~~~~~~
+
+From a clean clone of a2ffadd, on 8 threads:
+
+* ``make signoff`` (run 69), 122 minutes. Release 1.2's base, release 1.3's tile change and release 1.4's grade
+  came out with the DEF and GDS of runs 45 and 62 byte for byte (base tile 33d4193c and 142059ab, base top e50c1698
+  and ab65aa52, LOCK tile 63405698 and 98b8dea8, LOCK top stream d5302e59, grade tile 6a4e44ae and 3d7ee1c1, grade
+  top a9b03bb5 and 66a23cde, the first eight hex digits of each SHA-256), and the changed tops with those of the
+  working runs 67 and 68 (900 MHz e9effe4d and 2e3c32e2, 1 GHz 3c46a3ef and 77577408). Its sign-off lines:
+
+  - ``SIGNOFF PASS dec_tile: 30 passed; not applicable: macros, antenna, rebuilt, levels`` (the LOCK tile,
+    ``eco/lock_undefined/dec_tile.toml``)
+  - ``SIGNOFF PASS dec_top-reset_config: 32 passed; not applicable: antenna, rebuilt``
+  - ``SIGNOFF PASS dec_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
+  - ``SIGNOFF PASS dec_top_1ghz-reset_config: 32 passed; not applicable: antenna, rebuilt``
+
+  Every own script passed on both products (hand-off set and check, floorplan and spare items, scan shift,
+  four-state runs, isolation check, power and drop, SLVT share, flat timing, tile budgets, power report, mask lists,
+  setup and hold through the change's nets, the bench on the changed netlists), and no committed file changed.
+* ``signoff run --release`` of the four configurations (runs 70 to 73):
+
+  - run 70, ``eco/lock_undefined/dec_tile.toml``: ``SIGNOFF PASS dec_tile: 30 passed; not applicable: macros, antenna,
+    rebuilt, levels``
+  - run 71, ``eco/reset_config/dec_top.toml``: ``SIGNOFF PASS dec_top-reset_config: 32 passed; not applicable:
+    antenna, rebuilt``
+  - run 72, ``signoff/dec_tile_1ghz.toml``: ``SIGNOFF PASS dec_tile_1ghz: 28 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, faults``
+  - run 73, ``eco/reset_config/dec_top_1ghz.toml``: ``SIGNOFF PASS dec_top_1ghz-reset_config: 32 passed; not
+    applicable: antenna, rebuilt``
+
+* ``make handoff handoff-check``: HANDOFF TIMING PASS and HANDOFF PASS for both products' sets with the change, in
+  ``build/handoff/900mhz`` and ``build/handoff/1ghz``
+* ``make signoff-base``, release 1.2's own sign-off. The clone of runs 69 to 73 was lost with its machine before
+  this target had run on it, so it ran in a new clean clone of a2ffadd:
+
+  - run 74, ``make signoff-base`` alone in the empty clone, 84 minutes: ``SIGNOFF PASS dec_tile: 28 passed; not
+    applicable: frozen, macros, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS dec_top: 31 passed; not
+    applicable: frozen, antenna, rebuilt``, with the base's DEFs and GDS as in run 69 and every own script before
+    the hand-off check passed; then the hand-off check of release 1.2's set failed with ``HANDOFF FAIL``, since its
+    sources defaulted to release 1.3's LOCK copy (``build/eco/lock_undefined/src/rtl``), which only ``make signoff``
+    writes. The target has read that copy since release 1.3, and runs 48 and 65 passed because each ran on the
+    clone of its release's ``make signoff``.
+  - run 75, ``make signoff`` on that clone: ``SIGNOFF PASS dec_tile: 30 passed; not applicable: macros, antenna,
+    rebuilt, levels``, ``SIGNOFF PASS dec_top-reset_config: 32 passed; not applicable: antenna, rebuilt``,
+    ``SIGNOFF PASS dec_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and
+    ``SIGNOFF PASS dec_top_1ghz-reset_config: 32 passed; not applicable: antenna, rebuilt``, with every DEF and GDS
+    of run 69 byte for byte (the fifteen hashes above). Every own script of the 900 MHz product passed, and those
+    of the grade up to its tile budgets. It was stopped there after 176 minutes, to leave time for run 76 on the
+    same clone: the grade's hand-off check, power report, mask lists, slack through the change's nets, bench on
+    the changed netlists and base-case check did not run in it (they passed in run 69).
+  - run 76, ``make signoff-base`` after it on the same clone, as runs 48 and 65 ran, 37 minutes: ``SIGNOFF PASS
+    dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS
+    dec_top: 31 passed; not applicable: frozen, antenna, rebuilt``; the hand-off check gave ``HANDOFF TIMING PASS``
+    and ``HANDOFF PASS``, the floorplan, scan, four-state, spare, power, drop and SLVT scripts passed again, and the
+    flat timing and tile budgets, whose inputs had not changed since run 74, were not redone (they passed there);
+    exit 0, and no committed file changed
+  - run 74's hand-off set, checked by hand against release 1.2's own sources
+    (``tests/handoff_check.py build/handoff-base --rtl rtl``): ``HANDOFF PASS``
+
+  Commit d4f2035 on main, after the release, makes the target check release 1.2's set against release 1.2's own
+  sources; ``make signoff-base`` has not run with it from an empty clone.
+* ``.ci/run`` in a second clean clone of a2ffadd with an empty home: 23 passed, 0 failed, in 8.6 minutes
+
+Open in release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+* The 900 MHz top taps the inverted reset at the output of the reset register's hold buffer on the scan path,
+  because every branch of its reset tree near ``config_q`` carries wire above M4. A later layout of the base need
+  not keep that buffer.
+* The planted fault that drops bit 2's reset gate is caught by four records of the ``config`` run alone.
+* Each bench run starts one cycle later, behind its quiet packet, so the power windows move by one cycle.
+* Release 1.3's own top configuration keeps its frozen and goals ``tool:`` rows; tried again, the sign-off command
+  still stops with "frozen.start is the final layout itself".
+* The grade's patched top synthesizes to 18,959 cells at 8 threads against the grade's 18,213 at 6; it is only the
+  reference of equivalence.
+* In the release commit, ``make signoff-base`` needs the LOCK copy of the sources that ``make signoff`` writes, and
+  checks release 1.2's hand-off set against release 1.3's sources (run 74). Commit d4f2035 on main changes that
+  for the next release; it has not run from an empty clone.
+* Every open item of releases 1.1 to 1.4 that concerns the design as a whole stands (README, Open).
 
 Release 1.4
 -----------

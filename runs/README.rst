@@ -125,10 +125,20 @@ without fill. The records below the table explain the runs that decided somethin
 72  tile   1 GHz tile, release bars          sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
 73  top    1 GHz with reset_config,          sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
            release bars
-74  tile   make signoff-base, release 1.2    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
-           base, clean clone
-74  top    make signoff-base, release 1.2    sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
-           base, clean clone
+74  tile   make signoff-base alone, empty    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           clone
+74  top    the same, release 1.2 base        sign-off PASS,       +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+                                             script FAIL (h)
+75  tile   make signoff on run 74's clone:   sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           LOCK tile as released
+75  top    the same, 900 MHz with            sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           reset_config
+75  tile   the same, 1 GHz tile as released  sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
+75  top    the same, 1 GHz with              sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           reset_config
+76  tile   make signoff-base on the same     sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           clone
+76  top    the same, release 1.2 base        sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -138,7 +148,9 @@ which must fail, (o) failed only on the frozen check and the goals on its figure
 ``make gap-table`` on release 1.3's final layouts with the clock at 1.000 ns, timed in OpenSTA. (c) failed only on the
 faults, whose command read a copy of the sources without its large case files; with the command fixed the faults
 passed 4 of 4 (``--only faults``). (n) total negative slack in ns. (d) failed only on the record check, for want of
-a row of its own in ``signoff.csv``; run 68 wrote it.
+a row of its own in ``signoff.csv``; run 68 wrote it. (h) both sign-off runs and every own script before the
+hand-off check passed; the check stopped on release 1.3's LOCK copy of the sources, which its sources defaulted to
+and which only ``make signoff`` writes (``doc/release.rst``, Release 1.5).
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
@@ -211,8 +223,13 @@ Runs 66 to 68 sign off release 1.5's top change, ``reset_config``, on both produ
 tops with ``--record``. Run 69 is ``make signoff`` from a clean clone of commit a2ffadd: release 1.2's base, release
 1.3's tile change and release 1.4's grade rebuilt on the way, with the DEFs and GDS of runs 45 and 62 byte for byte,
 each product's tile signed off again by its released configuration, and both changed tops signed off, with every own
-script on both products. Runs 70 to 73 are ``signoff run --release`` of those four configurations, and run 74
-release 1.2's own sign-off on the same clone. These are the runs of release 1.5 (``doc/release.rst``).
+script on both products. Runs 70 to 73 are ``signoff run --release`` of those four configurations. That clone was
+lost with its machine before release 1.2's own sign-off had run on it. Run 74 is ``make signoff-base`` alone in a new
+clean clone of a2ffadd: both sign-off runs passed, and it stopped at the hand-off check of release 1.2's set (h).
+Run 75 is ``make signoff`` on that clone, whose DEFs and GDS equal run 69's byte for byte, stopped in the grade's
+own scripts after its tile budgets, and run 76 release 1.2's own sign-off after it on the same clone, as runs 48 and
+65 were. These are the runs of release 1.5
+(``doc/release.rst``).
 
 Records
 -------
