@@ -5,7 +5,8 @@
 # each product's tile, its views and its sign-off are the released ones. Each
 # product builds in build/eco/NAME/PRODUCT.
 .PHONY: top-eco top-eco-product top-eco-copy top-eco-synth top-eco-layout top-eco-signoff top-eco-checks \
-    top-eco-handoff top-eco-base-cases top-eco-masks top-eco-net-slack top-eco-stack-bad top-eco-base-cases-null \
+    top-eco-handoff top-eco-base-cases top-eco-masks top-eco-net-slack top-eco-stack-bad top-eco-stack-outside \
+    top-eco-base-cases-null \
     top-eco-handoff-check top-eco-gatesim top-eco-picture
 
 TOP_ECO ?= $(RELEASE_TOP_ECO)
@@ -60,8 +61,15 @@ top-eco: top-eco-900mhz-product top-eco-1ghz-product
 top-eco-product: top-eco-signoff top-eco-checks
 
 # sources: a copy of the product's own, patched, with every case file generated
-# again from the patched model
+# again from the patched model. The copy's configuration files and bench name
+# the copy's own folders (TOP_ECO_REWRITTEN); every other file keeps the base's
+# text, paths that a document quotes included.
 top-eco-copy: $(TOP_ECO_SRC)/patched
+
+TOP_ECO_REWRITTEN := design.json designs/*.json tb/dec_tb.sv
+TOP_ECO_STACK_ARGS = --patch $(TOP_ECO_PATCH) --holds eco/$(RELEASE_ECO)/rtl.patch \
+    --kept $(addprefix rtl/,$(notdir $(TILE_RTL))) --rewritten $(foreach name,$(TOP_ECO_REWRITTEN),'$(name)') \
+    -- $(ECO_COPIED)
 
 $(TOP_ECO_SRC)/patched: $(TOP_ECO_PATCH) $(PRODUCT_SRC_READY_$(PRODUCT)) eco/$(RELEASE_ECO)/rtl.patch \
     tests/eco_stack_check.py tests/eco_cases_check.py
@@ -70,12 +78,10 @@ $(TOP_ECO_SRC)/patched: $(TOP_ECO_PATCH) $(PRODUCT_SRC_READY_$(PRODUCT)) eco/$(R
 	cp -r $(addprefix $(TOP_ECO_BASE_SRC)/,$(ECO_COPIED)) $(TOP_ECO_SRC)
 	rm -f $(TOP_ECO_SRC)/tests/cases/*.hex
 	find $(TOP_ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	sed -i 's|$(TOP_ECO_BASE_SRC)/|$(TOP_ECO_SRC)/|g' $(TOP_ECO_SRC)/design.json $(TOP_ECO_SRC)/designs/*.json \
-	    $(TOP_ECO_SRC)/tb/dec_tb.sv
+	sed -i 's|$(TOP_ECO_BASE_SRC)/|$(TOP_ECO_SRC)/|g' $(addprefix $(TOP_ECO_SRC)/,$(TOP_ECO_REWRITTEN))
 	grep -q '"$(TOP_ECO_SRC)/tests/cases/"' $(TOP_ECO_SRC)/tb/dec_tb.sv
 	patch -p1 -d $(TOP_ECO_SRC) < $(TOP_ECO_PATCH)
-	python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_SRC) --patch $(TOP_ECO_PATCH) \
-	    --holds eco/$(RELEASE_ECO)/rtl.patch --kept $(addprefix rtl/,$(notdir $(TILE_RTL))) -- $(ECO_COPIED)
+	python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_SRC) $(TOP_ECO_STACK_ARGS)
 	python3 $(TOP_ECO_SRC)/tests/gen_cases.py --out $(TOP_ECO_SRC)/tests/cases > $(TOP_ECO_SRC)/gen_cases.log
 	python3 tests/eco_cases_check.py $(TOP_ECO_BASE_SRC)/tests/cases $(TOP_ECO_SRC)/tests/cases \
 	    --new-runs $(TOP_ECO_NEW_RUNS)
@@ -240,12 +246,36 @@ top-eco-stack-bad:
 	cp -r $(ECO_COPIED) $(TOP_ECO_BAD)/copy
 	patch -p1 --no-backup-if-mismatch -d $(TOP_ECO_BAD)/copy < $(TOP_ECO_PATCH)
 	@status=0; python3 tests/eco_stack_check.py --base $(TOP_ECO_BAD)/base --copy $(TOP_ECO_BAD)/copy \
-	    --patch $(TOP_ECO_PATCH) --holds eco/$(RELEASE_ECO)/rtl.patch --kept $(addprefix rtl/,$(notdir $(TILE_RTL))) -- $(ECO_COPIED) \
-	    > $(TOP_ECO_BAD)/check.log 2>&1 \
+	    $(TOP_ECO_STACK_ARGS) > $(TOP_ECO_BAD)/check.log 2>&1 \
 	    || status=$$?; cat $(TOP_ECO_BAD)/check.log; \
 	if [ $$status -eq 1 ] && grep -q "does not hold the RTL" $(TOP_ECO_BAD)/check.log; then \
 	    echo "the stack check fails on a copy without the LOCK term, as it must"; \
 	else echo "FAIL: the stack check did not fail on a copy without the LOCK term"; exit 1; fi
+
+# the stack check on a second copy made as top-eco-copy makes it: it passes,
+# quoted paths in the documents included, and then fails once for each edit
+# outside the patch, one in a document and one in a rewritten file (a line
+# added to each)
+TOP_ECO_OUTSIDE := $(TOP_ECO_DIR)/stack_outside
+top-eco-stack-outside: $(PRODUCT_SRC_READY_$(PRODUCT))
+	rm -rf $(TOP_ECO_OUTSIDE)
+	mkdir -p $(TOP_ECO_OUTSIDE)
+	cp -r $(addprefix $(TOP_ECO_BASE_SRC)/,$(ECO_COPIED)) $(TOP_ECO_OUTSIDE)
+	find $(TOP_ECO_OUTSIDE) -name __pycache__ -prune -exec rm -rf {} +
+	sed -i 's|$(TOP_ECO_BASE_SRC)/|$(TOP_ECO_OUTSIDE)/|g' $(addprefix $(TOP_ECO_OUTSIDE)/,$(TOP_ECO_REWRITTEN))
+	patch -p1 -s -d $(TOP_ECO_OUTSIDE) < $(TOP_ECO_PATCH)
+	python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_OUTSIDE) $(TOP_ECO_STACK_ARGS)
+	@for name in doc/release.rst tb/dec_tb.sv; do \
+	    cp $(TOP_ECO_OUTSIDE)/$$name $(TOP_ECO_OUTSIDE).kept; \
+	    echo "// added outside the patch" >> $(TOP_ECO_OUTSIDE)/$$name; \
+	    status=0; python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_OUTSIDE) \
+	        $(TOP_ECO_STACK_ARGS) > $(TOP_ECO_OUTSIDE).log 2>&1 || status=$$?; \
+	    mv $(TOP_ECO_OUTSIDE).kept $(TOP_ECO_OUTSIDE)/$$name; cat $(TOP_ECO_OUTSIDE).log; \
+	    if [ $$status -eq 1 ] && grep -qx "FAIL $$name differs from the base outside the patch" \
+	        $(TOP_ECO_OUTSIDE).log && [ $$(grep -c '^FAIL' $(TOP_ECO_OUTSIDE).log) -eq 1 ]; then \
+	        echo "the stack check fails on a line added to $$name, as it must"; \
+	    else echo "FAIL: the stack check did not fail on a line added to $$name alone"; exit 1; fi; \
+	done
 
 top-eco-handoff-check:
 	$(MAKE) handoff-check-set $(TOP_ECO_CHECK_VARIABLES)

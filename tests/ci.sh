@@ -89,8 +89,9 @@ step "1 GHz grade: early sign-off (tile, placed)" \
 
 # the released top change on both products: each product's patched copy, with
 # its stack and case checks and every case file generated there again, the
-# model self-checks, the stack check seen to fail without the LOCK term, and
-# the design and bench checks of each product's configuration
+# model self-checks, the stack check seen to fail without the LOCK term and on
+# a line added outside the patch, and the design and bench checks of each
+# product's configuration
 top_change=$(make -s --eval 'release-top-eco: ; @echo $(RELEASE_TOP_ECO)' release-top-eco)
 for product in 900mhz 1ghz; do
     config=$([ $product = 900mhz ] && echo dec_top || echo dec_top_1ghz)
@@ -103,6 +104,8 @@ for product in 900mhz 1ghz; do
 done
 step "top change $top_change: stack check fails without the LOCK term" \
     make top-eco-stack-bad TOP_ECO=$top_change
+step "top change $top_change: stack check passes on a second copy and fails on a line added outside the patch" \
+    make top-eco-stack-outside TOP_ECO=$top_change
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

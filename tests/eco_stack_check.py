@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import filecmp
+import fnmatch
 import os
 import re
 import subprocess
@@ -52,6 +53,11 @@ def read(path, base, copy):
     return data.replace(base.encode() + b"/", copy.encode() + b"/")
 
 
+def raw(path):
+    with open(path, "rb") as handle:
+        return handle.read()
+
+
 def patch(arguments, folder):
     return subprocess.run(["patch", "--dry-run", "--force", "-R", "-p1", "-d", folder] + arguments,
                           capture_output=True, text=True)
@@ -64,6 +70,9 @@ def main():
     parser.add_argument("--patch", required=True, help="the change's patch")
     parser.add_argument("--holds", required=True, help="the base's own patch, whose RTL the copy must hold")
     parser.add_argument("--kept", nargs="*", default=[], help="files that the patch must leave as they are")
+    parser.add_argument("--rewritten", nargs="*", default=[],
+                        help="files (patterns) in which the copy step wrote the copy's path for the base's; "
+                             "every other file outside the patch must equal the base's byte for byte")
     parser.add_argument("entries", nargs="+", help="files and folders copied from the base")
     arguments = parser.parse_args()
     base = os.path.normpath(arguments.base)
@@ -88,14 +97,25 @@ def main():
     base_files = {name for name in base_files if not generated.match(name)}
     copy_files = {name for name in copy_files if not generated.match(name)}
 
-    # every file outside the patch equal to the base's, paths into the copy aside
+    # every file outside the patch equal to the base's; in the files that the
+    # copy step rewrites, the base's paths read as the copy's. Other files keep
+    # the base's text as it is, a path that they quote included.
     for name in sorted(base_files - copy_files):
         failures.append(f"{name} is in the base but not in the copy")
     for name in sorted(copy_files - base_files - set(changed)):
         failures.append(f"{name} is in the copy but neither in the base nor in the patch")
     outside = sorted((base_files & copy_files) - set(changed))
+    rewritten = [name for name in outside
+                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.rewritten)]
+    for pattern in arguments.rewritten:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in outside):
+            failures.append(f"no file outside the patch matches the rewritten pattern {pattern}")
     for name in outside:
-        if read(os.path.join(base, name), base, copy) != read(os.path.join(copy, name), copy, copy):
+        if name in rewritten:
+            expected = read(os.path.join(base, name), base, copy)
+        else:
+            expected = raw(os.path.join(base, name))
+        if expected != raw(os.path.join(copy, name)):
             failures.append(f"{name} differs from the base outside the patch")
 
     # the patched files are the base's with the patch and nothing else
@@ -106,7 +126,7 @@ def main():
                 continue
             os.makedirs(os.path.dirname(os.path.join(scratch, name)), exist_ok=True)
             with open(os.path.join(scratch, name), "wb") as handle:
-                handle.write(read(os.path.join(copy, name), copy, copy))
+                handle.write(raw(os.path.join(copy, name)))
         undone = subprocess.run(["patch", "--force", "-R", "-p1", "-s", "-d", scratch, "-i",
                                  os.path.abspath(arguments.patch)], capture_output=True, text=True)
         if undone.returncode:
@@ -129,7 +149,8 @@ def main():
         if held.returncode:
             failures.append(f"the copy does not hold the RTL of {arguments.holds}: {held.stdout.strip()}")
 
-    print(f"base {base}, copy {copy}: {len(outside)} files outside the patch, {len(changed)} patched")
+    print(f"base {base}, copy {copy}: {len(outside)} files outside the patch ({len(rewritten)} with the copy's "
+          f"paths), {len(changed)} patched")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
