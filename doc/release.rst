@@ -183,8 +183,34 @@ From a clean clone of a2ffadd, on 8 threads:
     (``tests/handoff_check.py build/handoff-base --rtl rtl``): ``HANDOFF PASS``
 
   Commit d4f2035 on main, after the release, makes the target check release 1.2's set against release 1.2's own
-  sources; ``make signoff-base`` has not run with it from an empty clone.
+  sources (run 78 below).
 * ``.ci/run`` in a second clean clone of a2ffadd with an empty home: 23 passed, 0 failed, in 8.6 minutes
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+The commit of the release notes, b6a0d9d, failed the landing check (``.ci/run``: 21 passed, 2 failed). Its notes
+quote the path of release 1.3's LOCK copy of the sources, and the stack check of a top change
+(``tests/eco_stack_check.py``) wrote the copy's path for the base's into every file of the base before comparing,
+so the 900 MHz copy's ``doc/release.rst`` no longer equalled the base's; the copy step stopped, and the 900 MHz
+bench then found no case files. Release 1.5's commit is not affected: no document in it quotes that path, and its
+copies passed the check in runs 69 and 75. Commit 0725c85 writes the copy's path only into the files that the copy
+step rewrites (``design.json``, ``designs/*.json``, the bench) and holds every other file outside the patch to the
+base's bytes. A new landing step makes a second copy as the copy step does, sees the check pass on it, and sees it
+fail once on a line added to ``doc/release.rst`` and once on a line added to the bench, with that file's line alone.
+
+Runs on main after the release, on 8 threads:
+
+* run 77, ``signoff run eco/lock_undefined/dec_top.toml --only frozen,goals`` (sign-off command 1.6d) on the clone of
+  runs 74 to 76: the frozen check still stops with "frozen.start is the final layout itself", so release 1.3's own
+  top configuration keeps its two ``tool:`` rows.
+* ``.ci/run`` in a clean clone of 0725c85 with an empty home: 24 passed, 0 failed.
+* run 78, ``make signoff-base`` alone in an empty clean clone of 0725c85, 95 minutes, exit 0: ``SIGNOFF PASS
+  dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS dec_top:
+  31 passed; not applicable: frozen, antenna, rebuilt``, with the base's DEFs and GDS of run 69 byte for byte; every
+  own script passed, the flat timing and tile budgets included (``BUDGETS PASS`` slow and fast), and the hand-off
+  check of release 1.2's set against release 1.2's sources gave ``HANDOFF TIMING PASS`` and ``HANDOFF PASS``. This
+  closes the item of run 74 on main.
 
 Open in release 1.5
 ~~~~~~~~~~~~~~~~~~~
@@ -194,13 +220,15 @@ Open in release 1.5
   not keep that buffer.
 * The planted fault that drops bit 2's reset gate is caught by four records of the ``config`` run alone.
 * Each bench run starts one cycle later, behind its quiet packet, so the power windows move by one cycle.
-* Release 1.3's own top configuration keeps its frozen and goals ``tool:`` rows; tried again, the sign-off command
-  still stops with "frozen.start is the final layout itself".
+* Release 1.3's own top configuration keeps its frozen and goals ``tool:`` rows; tried again (runs 77 and before),
+  the sign-off command still stops with "frozen.start is the final layout itself".
 * The grade's patched top synthesizes to 18,959 cells at 8 threads against the grade's 18,213 at 6; it is only the
   reference of equivalence.
 * In the release commit, ``make signoff-base`` needs the LOCK copy of the sources that ``make signoff`` writes, and
   checks release 1.2's hand-off set against release 1.3's sources (run 74). Commit d4f2035 on main changes that
-  for the next release; it has not run from an empty clone.
+  for the next release; with it the target passed alone in an empty clone (run 78).
+* In the release commit, the stack check of a top change fails any copied file that quotes the base's path, which
+  a file of a later release's documents may do (After the release). Commit 0725c85 on main mends that.
 * Every open item of releases 1.1 to 1.4 that concerns the design as a whole stands (README, Open).
 
 Release 1.4

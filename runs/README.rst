@@ -139,6 +139,11 @@ without fill. The records below the table explain the runs that decided somethin
 76  tile   make signoff-base on the same     sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
            clone
 76  top    the same, release 1.2 base        sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+77  top    release 1.3's own top, frozen     frozen OPEN (o)      --      --     --          --        --      --               275.832 x 98.820
+           and goals again, command 1.6d
+78  tile   make signoff-base alone, empty    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           clone of 0725c85
+78  top    the same, release 1.2 base        sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -230,6 +235,11 @@ Run 75 is ``make signoff`` on that clone, whose DEFs and GDS equal run 69's byte
 own scripts after its tile budgets, and run 76 release 1.2's own sign-off after it on the same clone, as runs 48 and
 65 were. These are the runs of release 1.5
 (``doc/release.rst``).
+
+Runs 77 and 78 are on main after the release (``doc/release.rst``, After the release). Run 77 tries release 1.3's
+own top configuration's two ``tool:`` rows again with ``--only frozen,goals``; the frozen check still stops, and the
+goals' figures are unmeasured. Run 78 is ``make signoff-base`` alone in an empty clean clone of commit 0725c85,
+which carries the fix of run 74's hand-off check: exit 0, with the base's DEFs and GDS of run 69 byte for byte.
 
 Records
 -------
