@@ -12,7 +12,8 @@ release  commit        documents commit    release runs (table of runs in ``runs
 =======  ============  ==================  ========================================================================
 1.5      a2ffadd       the next on main    69 ``make signoff`` (both products with the top change), 70 to 73
                                            ``--release`` of both tops and both tiles, ``make handoff`` and its
-                                           check, 74 and 76 ``make signoff-base``, 75 ``make signoff`` again
+                                           check, 74 and 76 ``make signoff-base``, 75 ``make signoff`` again;
+                                           after it on main, 77 to 79 (Release 1.5, After the release)
 1.4      24a777f       the next on main    62 ``make signoff`` (both products), 63 and 64 ``--release`` of the 1 GHz
                                            grade, ``make handoff`` and its check, 65 ``make signoff-base``
 1.3      28221d9       the next on main    45 ``make signoff``, 46 and 47 ``--release``, ``make handoff`` and its
@@ -211,6 +212,18 @@ Runs on main after the release, on 8 threads:
   own script passed, the flat timing and tile budgets included (``BUDGETS PASS`` slow and fast), and the hand-off
   check of release 1.2's set against release 1.2's sources gave ``HANDOFF TIMING PASS`` and ``HANDOFF PASS``. This
   closes the item of run 74 on main.
+* run 79, ``make signoff`` after it on the same clone: ``SIGNOFF PASS dec_tile: 30 passed; not applicable: macros,
+  antenna, rebuilt, levels``, ``SIGNOFF PASS dec_top-reset_config: 32 passed; not applicable: antenna, rebuilt``,
+  ``SIGNOFF PASS dec_tile_1ghz: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and
+  ``SIGNOFF PASS dec_top_1ghz-reset_config: 32 passed; not applicable: antenna, rebuilt``, with all fifteen DEF and
+  GDS hashes of run 69 byte for byte. The mended stack check passed on both products' copies (``STACK CHECK PASS``),
+  and every own script of the 900 MHz product passed, hand-off check, power report, mask lists, slack through the
+  change's nets and the bench on the changed netlists included, and so did every own script of the grade's
+  product, its tile budgets (``BUDGETS PASS`` slow and fast), ``HANDOFF TIMING PASS``, ``HANDOFF PASS``, ``POWER
+  REPORT PASS``, both ``MASK LIST PASS`` lines and all twelve runs of the bench on its changed netlists among them;
+  194 minutes, exit 0, and no committed file changed. The change's nets keep setup of 181.9 ps or more at SS and
+  hold of 70.0 ps or more at FF in the grade, as in run 69.
+* ``.ci/run`` in a clean clone of e270343 (the notes of runs 77 and 78) with an empty home: 24 passed, 0 failed.
 
 Open in release 1.5
 ~~~~~~~~~~~~~~~~~~~

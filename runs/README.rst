@@ -144,6 +144,13 @@ without fill. The records below the table explain the runs that decided somethin
 78  tile   make signoff-base alone, empty    sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
            clone of 0725c85
 78  top    the same, release 1.2 base        sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+79  tile   make signoff on run 78's clone:   sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           LOCK tile as released
+79  top    the same, 900 MHz with            sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,060    275.832 x 98.820
+           reset_config
+79  tile   the same, 1 GHz tile as released  sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
+79  top    the same, 1 GHz with              sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           reset_config
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -236,10 +243,12 @@ own scripts after its tile budgets, and run 76 release 1.2's own sign-off after 
 65 were. These are the runs of release 1.5
 (``doc/release.rst``).
 
-Runs 77 and 78 are on main after the release (``doc/release.rst``, After the release). Run 77 tries release 1.3's
+Runs 77 to 79 are on main after the release (``doc/release.rst``, After the release). Run 77 tries release 1.3's
 own top configuration's two ``tool:`` rows again with ``--only frozen,goals``; the frozen check still stops, and the
 goals' figures are unmeasured. Run 78 is ``make signoff-base`` alone in an empty clean clone of commit 0725c85,
 which carries the fix of run 74's hand-off check: exit 0, with the base's DEFs and GDS of run 69 byte for byte.
+Run 79 is ``make signoff`` on the same clone, with the mended stack check, and every DEF and GDS of run 69 byte for
+byte: the four SIGNOFF PASS lines and every own script of both products passed, exit 0, 194 minutes.
 
 Records
 -------
