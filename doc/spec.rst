@@ -135,11 +135,13 @@ the top. Every clock gate's test enable is tied to ``scan_en``.
 Speed grades
 ~~~~~~~~~~~~
 
-The block comes in two grades of the same function, outline and pins. The 900 MHz product is release 1.3 on release
-1.2's base layers, as specified above. The 1 GHz grade (release 1.4) is a second implementation, base layers
-included, of release 1.3's function for cores that run ``clk`` at 1.000 ns; it drops into the core's floorplan in
-place of the 900 MHz block. Release 1.5 changes the reset configuration of both, as a metal-only change in
-the top (Configuration packets).
+The block comes in two grades of the same function, outline and pins. The 900 MHz product is built on release 1.2's
+base layers, as specified above. The 1 GHz grade (release 1.4) is a second implementation, base layers included,
+for cores that run ``clk`` at 1.000 ns; it drops into the core's floorplan in place of the 900 MHz block. Release
+1.5 changes the reset configuration of both, as a metal-only change in the top (Configuration packets). Release 1.6
+corrects four decode rules of the tile (Register extension bits, Exceptions, Sizes, ModRM and SIB) in a new layout
+of each product's tile, on the released tile outline and pins, and makes release 1.5's top change again on each
+product's top with that tile.
 
 =====================================  ==============================  ==============================
 item                                   900 MHz product                 1 GHz grade
@@ -148,11 +150,18 @@ item                                   900 MHz product                 1 GHz gra
 ``scan_clk`` in shift                  10 ns                           10 ns
 uncertainty, corners, derates          30 ps, 8 ps; SS and FF; 5%      the same
 port delays of the top                 500, 610, 445, 390 ps           the same, in absolute terms
-sources                                release 1.2's RTL, with the     release 1.2's RTL with the
-                                       LOCK rule in spare cells        LOCK change's patch applied
-                                                                       before synthesis
-configurations                         ``dec_tile``, ``dec_top`` and   ``dec_tile_1ghz``,
-                                       the change's                    ``dec_top_1ghz``
+sources                                release 1.2's RTL with the      the same
+                                       patches of the LOCK change,
+                                       the decode rules and the
+                                       reset configuration
+tile layout                            release 1.2's flow, laid out    the grade's flow, laid out
+                                       again in release 1.6            again in release 1.6
+top layout                             release 1.2's, with release     release 1.4's, with release
+                                       1.5's metal-only change         1.5's metal-only change
+configurations (``eco/decode_rules``)  ``dec_tile-decode_rules``,      ``dec_tile_1ghz-decode_rules``,
+                                       ``dec_top-decode_rules``        ``dec_top_1ghz-decode_rules``
+limits                                 ``dec_tile``, ``dec_top``       ``dec_tile_1ghz``,
+                                                                       ``dec_top_1ghz``
 die, tile outline, bumps, grid, pins   as locked                       the same (checked by
                                                                        ``make grade-pins``)
 tile port budgets                      floorplan document, Port        floorplan document, The 1 GHz
@@ -164,8 +173,9 @@ spare cells                            added on the routed levels      placed wi
 The port delays stand for the neighbours' registers and wires, which do not get faster with this block, so the top's
 port budgets keep their values in picoseconds, and the time left inside the block shrinks by 111 ps at every port.
 Everything seen at the ports (Ports, the interface document) is the same in both grades, cycle for cycle: six cycles
-from window to record and eight records a cycle. The grade's constraints are in ``constraints/1ghz``, its layouts in
-``build/1ghz``, and its views in ``build/handoff/1ghz``.
+from window to record and eight records a cycle. The grade's constraints are in ``constraints/1ghz``, the layouts of
+release 1.6 in ``build/eco/decode_rules/900mhz`` and ``build/eco/decode_rules/1ghz``, and the views in
+``build/handoff/900mhz`` and ``build/handoff/1ghz``.
 
 Predecoder interface
 --------------------
@@ -452,6 +462,12 @@ b3         B           B3          B (C4 only)  B                0
 b4         0           B4          0            X when mod = 3   0
 =========  ==========  ==========  ===========  ===============  ================================
 
+Registers 8 to 31 exist only in 64-bit mode. In compatibility mode b3, r4 and bit 3 of ``vvvv`` are 0, whatever
+VEX and EVEX store in B, R' and vvvv (Intel 64 and IA-32 Architectures Software Developer's Manual, Volume 2A,
+VEX byte 1: B is ignored in 32-bit mode). R and X are stored as 1 there, or the bytes are LES, LDS or BOUND, so r3
+and x3 are 0 as well. V' is kept in compatibility mode, where a set bit 4 of ``vvvv`` or ``index`` names no register
+and the micro-op decoders raise #UD for an instruction that uses that operand.
+
 Exceptions
 ~~~~~~~~~~
 
@@ -461,8 +477,14 @@ Exceptions
 * a REX byte that counts before REX2;
 * D5 in 64-bit mode with REX2 disabled;
 * EVEX with EVEX disabled;
-* a three-byte VEX map other than 1, 2 or 3, or an EVEX map other than 1, 2, 3, 5 or 6;
+* a three-byte VEX mmmmm other than 1, 2 or 3 (all five bits; ``map`` is still mmmmm[2:0]), or an EVEX map other
+  than 1, 2, 3, 5 or 6;
+* EVEX whose fixed payload bits are wrong: bit 3 of n1 (P0[3]) at 1 or bit 2 of n2 (P1[2]) at 0;
 * F0 (LOCK) among the merged prefixes of an instruction that has no ModRM byte, or whose ModRM.mod is 3.
+
+The EVEX payload's fixed bits follow the Software Developer's Manual, Volume 2A, Opcode Independent #UD. APX
+extends EVEX with B4 and X4 in those two bits, and the block does not decode that form (EVEX map 4 raises #UD as
+well), so they raise #UD in every configuration with EVEX enabled.
 
 The last rule is the part of the LOCK rule that the block decides (Intel 64 and IA-32 Architectures Software
 Developer's Manual, Volume 2, LOCK). Every lockable form has a memory operand in its ModRM byte, so LOCK on a short
@@ -488,7 +510,11 @@ Sizes
 ~~~~~
 
 The address size is 64 bits in 64-bit mode and 32 bits in compatibility mode, and 67 selects 32 or 16 bits. The
-operand size for immediates is 64 bits when W is 1 in 64-bit mode, else 16 bits with 66 (``opsize``), else 32 bits.
+operand size for immediates is 64 bits when W is 1 in 64-bit mode, else 16 bits when ``opsize`` is 1 (66, or
+pp = 01), else 32 bits. The near relative branches E8 and E9 in map 0 and 80 to 8F in map 1 are the exception in
+64-bit mode: their iz is 4 bytes whatever ``opsize`` holds, since their displacement stays 32 bits there
+(Software Developer's Manual, Volume 1, Branch Functions in 64-Bit Mode). In compatibility mode 66 gives them a
+2-byte displacement like any other iz.
 
 =======  ==========================================
 code     immediate size
@@ -554,6 +580,10 @@ With a ModRM byte, mod, reg and rm are its bits 7:6, 5:3 and 2:0.
 * 32 and 64-bit addresses: a SIB byte for mod 0 to 2 with rm 4. Displacement of 4 bytes for mod 0 with rm 5, or mod 0
   with a SIB whose base is 5, 1 byte for mod 1 and 4 bytes for mod 2.
 * Mod 3 has neither SIB nor displacement.
+* Map 1 opcodes 20 to 23 (MOV to and from control and debug registers) in the legacy, REX and REX2 encodings take
+  the mod 3 form whatever mod holds, since their ModRM.rm names a general register only (Software Developer's
+  Manual, Volume 2D, addressing method R). ``modrm`` keeps the byte as it stands, and the LOCK rule still reads its
+  bits 7 and 6.
 
 ``riprel`` is 1 in 64-bit mode for mod 0 with rm 5. ``modrm`` is a[``opc_off`` + 1] and ``sib`` is
 a[``opc_off`` + 2] when present, else 0.
