@@ -10,11 +10,13 @@ include tools/tools.mk
 
 all: tile
 
-# the release: release 1.2's base layers with the metal-only tile change in
-# eco/$(RELEASE_ECO), from whose sources the 1 GHz grade is also built, and the
-# metal-only top change in eco/$(RELEASE_TOP_ECO) on both products
+# the release: release 1.2's base layers, the LOCK change of eco/$(RELEASE_ECO)
+# in the sources of both products, the decode rules of eco/$(RELEASE_RULES) in
+# a new layout of both products' tiles, and the metal-only top change of
+# eco/$(RELEASE_TOP_ECO) on both products' tops
 RELEASE_ECO := lock_undefined
 RELEASE_TOP_ECO := reset_config
+RELEASE_RULES := decode_rules
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -246,6 +248,7 @@ FORCE:
 -include flow/handoff.mk
 -include flow/grade.mk
 -include flow/top_eco.mk
+-include flow/rules.mk
 
 # the landing check that CI runs
 .PHONY: ci
@@ -254,17 +257,16 @@ ci:
 
 .PHONY: signoff signoff-base signoff-1.3 signoff-1.4
 # make signoff signs off what the release ships, a failure of any step
-# stopping it: the base built from its sources, the tile change and its
-# sign-off, the 900 MHz product's top with the top change, then the 1 GHz
-# grade's tile and its sign-off and the grade's top with the top change; each
-# changed top with every own script
+# stopping it: the base built from its sources, the LOCK change's copy of the
+# sources, release 1.4's layouts (the grade's top is the base of its top
+# change), then for each product the decode rules' copy, the new tile and its
+# sign-off, and the top change on the product's top with that tile, signed off
+# with every own script
 signoff: tile top
-	$(MAKE) eco-source eco-tile eco-top ECO=$(RELEASE_ECO)
-	signoff run eco/$(RELEASE_ECO)/dec_tile.toml -j $(THREADS) --out build/eco/$(RELEASE_ECO)/signoff/dec_tile
-	$(MAKE) top-eco-900mhz-product
+	$(MAKE) eco-copy ECO=$(RELEASE_ECO)
 	$(MAKE) grade-tile grade-top
-	signoff run signoff/dec_tile_$(GRADE).toml -j $(THREADS) --out $(GRADE_SIGNOFF)/dec_tile_$(GRADE)
-	$(MAKE) top-eco-1ghz-product
+	$(MAKE) rules-900mhz-product RULES=$(RELEASE_RULES)
+	$(MAKE) rules-1ghz-product RULES=$(RELEASE_RULES)
 
 # release 1.3 (the base and the tile change, with every own script) and
 # release 1.4 (the 1 GHz grade) as they were released

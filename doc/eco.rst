@@ -173,25 +173,31 @@ when a layer outside the change's declared ones (M1 to M4 and V1 to V3) differs.
 Releases
 --------
 
-The 900 MHz product is release 1.2's base layers with the tile change named by ``RELEASE_ECO`` in the Makefile
-(``lock_undefined``, release 1.3). The 1 GHz grade (release 1.4) is built again, base layers included, from that
-change's patched sources. Release 1.5 adds the top change named by ``RELEASE_TOP_ECO`` (``reset_config``) to both
-products, and its hand-off sets are the ones shipped.
+Release 1.6 is release 1.2's base layers and sources with three stacked changes. The LOCK change
+(``lock_undefined``, named by ``RELEASE_ECO``) gives both products' sources. The decode rules (``decode_rules``,
+``RELEASE_RULES``) are laid out anew in each product's tile. The reset configuration (``reset_config``,
+``RELEASE_TOP_ECO``) is made again as a metal-only change on each product's top, with that product's new tile.
 
 =======================  ======================================================================================
 target                   builds and signs off
 =======================  ======================================================================================
-``make signoff``         release 1.5: the base from its sources, the LOCK change's tile and its sign-off, the
-                         900 MHz top with ``reset_config``, then the grade's tile and its sign-off and the grade's
-                         top with ``reset_config``, each changed top with every own script
+``make signoff``         release 1.6: the base from its sources, the LOCK change's copy, release 1.4's layouts,
+                         then for each product the rules' copy, the new tile and its sign-off, and the top change
+                         with that tile, signed off with every own script
 ``make signoff-1.3``     release 1.3: the base and ``make eco`` on ``lock_undefined``, with its hand-off set in
                          ``build/eco/lock_undefined/handoff``
 ``make signoff-1.4``     release 1.4: the grade at both levels, with its hand-off set in ``build/1ghz/handoff``
 ``make signoff-base``    release 1.2 on the base layouts, with its hand-off set in ``build/handoff-base``
-``make handoff``         both products' sets with ``reset_config``, in ``build/handoff/900mhz`` and
-                         ``build/handoff/1ghz``
+``make handoff``         both products' sets of release 1.6, in ``build/handoff/900mhz`` and ``build/handoff/1ghz``
 ``make handoff-check``   both of those sets
 =======================  ======================================================================================
+
+Release 1.5 (both tops changed, the tiles of releases 1.3 and 1.4) is built and signed off by ``make signoff`` at
+commit a2ffadd. The LOCK change's tile change file and its configurations (``eco/lock_undefined/dec_tile.eco``,
+``dec_top.eco``, ``dec_tile.toml`` and ``dec_top.toml``) and the top change's configurations of release 1.5
+(``eco/reset_config/dec_top.toml`` and ``dec_top_1ghz.toml``) are not used by release 1.6, whose tiles are new
+layouts. They stay in the tree for ``make signoff-1.3`` and for the record, outside ``make signoff`` and the
+landing check.
 
 Rehearsal
 ---------
@@ -369,3 +375,77 @@ nets routed                    8: the four new nets, both old D nets,    8, as f
                                ``spare_2_low``
 =============================  ========================================  ========================================
 
+The decode rules (release 1.6)
+------------------------------
+
+``eco/decode_rules`` corrects four rules of the tile's decode (specification, Register extension bits, Exceptions,
+Sizes, and ModRM and SIB):
+
+* in compatibility mode b3, r4 and bit 3 of ``vvvv`` are 0 (``dec_prefix_scan``);
+* EVEX with P0[3] at 1 or P1[2] at 0 raises #UD (``dec_prefix_scan``);
+* in 64-bit mode the near relative branches E8, E9 and 0F 80 to 0F 8F take a 4-byte iz whatever ``opsize`` holds
+  (``dec_format``);
+* 0F 20 to 0F 23 in the legacy, REX and REX2 encodings take the mod 3 form (``dec_format``).
+
+Its patch holds the RTL, the model's rules, the model's self-checks and the case generator's directed cases. It
+touches neither the top's RTL nor the testbench.
+
+Why a new layout
+~~~~~~~~~~~~~~~~
+
+The rules were first weighed as a metal-only change. They need about 28 two-input gates, with opcode decodes of up
+to ten literals, against ten logic gates in a spare group, so three groups would have to serve one corner of the
+tile through long branches. In the grade's tile the #UD term joins ``prefix.ud`` (``u_prefix_scan.prefix[1]``),
+whose D pin had 32.5 ps of setup slack at SS, and the format rules reach ``layout.tail_mask[0]`` with 39.2 ps
+(grade tile of release 1.4, its final netlist and parasitics with its functional constraints). The spares are RVT
+cells of the smallest drive, and two of them with their branches take about that much. Each product's tile is
+therefore laid out again from the patched copy by its own released flow, on its released floorplan. The abstract
+must equal the released one byte for byte (the stage compares them), so each product's top, which the change does
+not touch, keeps its layout.
+
+Stacking
+~~~~~~~~
+
+The rules' patch goes on each product's own sources: the LOCK change's copy for the 900 MHz product and the grade's
+copy for the grade. The top change's patch then goes on the rules' copy, as release 1.5 put it on the product's
+sources. The two patches touch different RTL files, and applied in either order they give the same tree. The copy
+step (``make rules-copy``) runs the stack check with the LOCK patch as the one the copy must hold and the top's RTL
+and the testbench as files the patch must leave as they are. The case generator cuts its instructions by the
+model's sizes, so most runs change; the case check holds the power workloads (virus, evex15 and idle) to the
+base's stimulus and records byte for byte.
+
+===================  =======================================  =======================================
+item                 900 MHz product                          1 GHz grade
+===================  =======================================  =======================================
+sources copied       ``build/eco/lock_undefined/src``         ``build/1ghz/src``
+rules' copy          ``build/eco/decode_rules/900mhz/src``    ``build/eco/decode_rules/1ghz/src``
+tile flow            release 1.2's, spares after the route    the grade's, spares with the design
+tile                 ``build/eco/decode_rules/900mhz/tile``   ``build/eco/decode_rules/1ghz/tile``
+tile configuration   ``dec_tile-decode_rules``                ``dec_tile_1ghz-decode_rules``
+                     (``eco/decode_rules/dec_tile.toml``)     (``eco/decode_rules/dec_tile_1ghz.toml``)
+top's base           release 1.2's top (``build/top``)        release 1.4's top (``build/1ghz/top``)
+top change           ``eco/reset_config/dec_top.eco``         ``eco/reset_config/dec_top_1ghz.eco``
+top folder           ``build/eco/decode_rules/900mhz/``       ``build/eco/decode_rules/1ghz/top_change``
+                     ``top_change``
+top configuration    ``dec_top-decode_rules``                 ``dec_top_1ghz-decode_rules``
+hand-off set         ``build/handoff/900mhz``                 ``build/handoff/1ghz``
+===================  =======================================  =======================================
+
+The top stage is release 1.5's (``flow/top_eco.mk``), run with the product's variables pointed at the rules' copy
+and the new tile (``RULES_TOP_VARIABLES`` in ``flow/rules.mk``). It signs off the top and runs every own script.
+Its mask list compares the top's own cells with the product's base top, the tile cell emptied in both streams, since
+the tile is a new layout: every tile mask is new.
+
+Checks
+~~~~~~
+
+``make rules-rule-cases`` runs the rules' copy's bench and cases on release 1.5's tile function (the product's own
+sources) and passes only when every record of the directed cases fails there (``tests/rule_cases_check.py``). The
+directed cases cover the four rules, each in every slot, at the end of the ``prefix`` run, after a
+packet of the configuration that each needs: 8 for the register bits, 4 for the branches, 4 for the control
+register moves (each followed by a 4-byte instruction in the same window) and 6 for the EVEX fixed bits.
+``make rules-rule-cases-null`` runs the same on the rules' own copy, where the check must fail.
+
+Each tile configuration plants one fault in each rule, which the bench must catch (``eco/decode_rules/faults``):
+b3 kept in compatibility mode, the 0F 8x branches left out, the SIB presence read from the stored mod, and the
+EVEX P1[2] term dropped. Each top configuration plants release 1.5's four faults in its own copy.

@@ -91,6 +91,26 @@ window bytes 50 to 63, the 17-byte form among them. In the released runs, 1,913 
 mod = 3 change from no exception to #UD; the 178 over-long ones stay #GP. ``make eco-base-cases`` runs the change's
 testbench and cases on release 1.2's RTL, where seven runs must fail.
 
+Cases of the decode rules
+-------------------------
+
+Release 1.6's patch (``decode_rules``) adds the four rules of the specification's Register extension bits,
+Exceptions, Sizes, and ModRM and SIB. Its directed cases close the prefix run: each case alone in its window after a
+packet of the configuration that it needs, once in each of the eight slots with one-byte NOPs (90) in the slots
+below it. There are 8 cases of the register bits in compatibility mode (VEX B and vvvv bit 3 in packet 000, EVEX R',
+B and vvvv bit 3 in packet 100), 4 near branches with 66 in 64-bit mode (E8, E9, 0F 84 in packet 001, 0F 8F in 111),
+4 moves to and from CR and DR with mod 0, 1 and 2 (packet 001, each followed by a 4-byte instruction whose bytes must
+not become its tail), and 6 EVEX forms with P0[3] set or P1[2] clear (packets 101, 111 and 100), 176 records in all.
+The case generator cuts every random instruction by the patched model's sizes, so the runs that draw 66 E8 or a
+memory-form 0F 20 change from that instruction on; the virus, evex15 and idle runs hold no such instruction and keep
+their stimulus and records byte for byte, which the copy step checks. Decoded by the patched model, release 1.5's own
+stimulus already holds 3,414 of its 56,044 records that the rules change, 1,732 of them in the formats run and 1,203
+in the random run.
+
+``make rules-rule-cases`` runs the patched copy's testbench and cases on release 1.5's tile function and passes only
+when each of the 176 directed records fails there (``tests/rule_cases_check.py``); ``make rules-rule-cases-null``
+sees the same check fail on the patched RTL, where every record passes.
+
 Tile bench
 ----------
 
@@ -116,6 +136,8 @@ make target              script                             what it holds
                                                             tie nets and open outputs, each type within reach of every cell,
                                                             the unused spare flops as the only flops off the chains, and the
                                                             spares in the abstract, GDS and hand-off netlist
+``rules-rule-cases``     ``tests/rule_cases_check.py``      every directed record of the decode rules fails on release 1.5's
+                                                            tile function
 ``spare-compare``        ``tests/spare_compare.py``         each level's final placement against the same level routed
                                                             before its spares: no cell moved, resized or removed, and only
                                                             spares and fill added

@@ -54,7 +54,7 @@ $(GAP)/gap.rst: $(GAP_REPORTS) tests/timing/gap_table.py
 # copy of the grade's own made as the change stage makes its copy (cases
 # generated again there from the patched model); the grade's design files then
 # set the clock to 1.000 ns and +period_ns=1.0 on every bench run
-.PHONY: grade grade-source grade-tile grade-top grade-signoff grade-checks grade-early grade-place grade-handoff \
+.PHONY: grade grade-source grade-tile grade-tile-layout grade-top grade-signoff grade-checks grade-early grade-place grade-handoff \
     grade-iso-check
 GRADE_PERIOD_NS := 1.0
 # threshold voltages on the routed levels: recovery keeps this setup margin in
@@ -84,6 +84,9 @@ GRADE_VARIABLES = CONSTRAINTS=$(GRADE_SDC) SYNTH_TILE=$(GRADE_DIR)/synth/dec_til
     TILE_FINAL_INPUT=5_vt TOP_FINAL_ENV="VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD)"
 
 grade-tile: grade-source
+	$(MAKE) grade-tile-layout
+
+grade-tile-layout:
 	$(MAKE) gds-tile views-tile $(GRADE_VARIABLES)
 
 grade-top: grade-tile

@@ -106,9 +106,10 @@ $(HANDOFF)/$(word 1,$(1)): $(wordlist 2,3,$(1))
 endef
 $(foreach entry,$(HANDOFF_SOURCES),$(eval $(call handoff_copy,$(subst :, ,$(entry)))))
 
-# both products' sets, each with the top change; files of an earlier set that
-# a set no longer holds are taken out, and the power report's folder stays
-handoff: top-eco-900mhz-handoff top-eco-1ghz-handoff
+# both products' sets, each with its new tile and the top change; files of an
+# earlier set that a set no longer holds are taken out, and the power report's
+# folder stays
+handoff: rules-900mhz-handoff rules-1ghz-handoff
 
 handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 	@for file in $(HANDOFF)/*; do [ -d $$file ] && continue; \
@@ -120,7 +121,7 @@ handoff-set: $(TILE_MODELS) views-top plain-sdc $(HANDOFF_FILES)
 HANDOFF_CHECK_TIMEOUT ?= 900
 HANDOFF_RTL ?= $(ECO_ROOT)rtl
 # both products' sets; handoff-check-set checks the one that the variables name
-handoff-check: top-eco-900mhz-handoff-check top-eco-1ghz-handoff-check
+handoff-check: rules-900mhz-handoff-check rules-1ghz-handoff-check
 
 handoff-check-set:
 	@mkdir -p $(TOP_VIEWS)

@@ -80,7 +80,7 @@ $(TOP_ECO_SRC)/patched: $(TOP_ECO_PATCH) $(PRODUCT_SRC_READY_$(PRODUCT)) eco/$(R
 	find $(TOP_ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	sed -i 's|$(TOP_ECO_BASE_SRC)/|$(TOP_ECO_SRC)/|g' $(addprefix $(TOP_ECO_SRC)/,$(TOP_ECO_REWRITTEN))
 	grep -q '"$(TOP_ECO_SRC)/tests/cases/"' $(TOP_ECO_SRC)/tb/dec_tb.sv
-	patch -p1 -d $(TOP_ECO_SRC) < $(TOP_ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(TOP_ECO_SRC) < $(TOP_ECO_PATCH)
 	python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_SRC) $(TOP_ECO_STACK_ARGS)
 	python3 $(TOP_ECO_SRC)/tests/gen_cases.py --out $(TOP_ECO_SRC)/tests/cases > $(TOP_ECO_SRC)/gen_cases.log
 	python3 tests/eco_cases_check.py $(TOP_ECO_BASE_SRC)/tests/cases $(TOP_ECO_SRC)/tests/cases \
@@ -127,7 +127,7 @@ $(TOP_ECO_TOP)/final.gds: $(TOP_ECO_TOP)/final.odb $(TOP_ECO_TILE)/final.gds flo
 # the top's sign-off with the change's configuration; it reads the report of
 # the product's own tile sign-off, which the product's release runs
 top-eco-signoff: top-eco-synth top-eco-layout $(PRODUCT_TILE_SIGNOFF_$(PRODUCT))/report.json
-	signoff run $(TOP_ECO_CONFIG) -j $(THREADS) --out $(TOP_ECO_SIGNOFF)
+	signoff run $(TOP_ECO_CONFIG) -j $(THREADS) --out $(TOP_ECO_SIGNOFF) $(SIGNOFF_ARGS)
 
 # every own script on the changed product, with the product's hand-off set in
 # build/handoff/PRODUCT
@@ -177,14 +177,18 @@ $(TOP_ECO_GATESIM)/%/done: $(TOP_ECO_TOP)/final.odb $(TOP_ECO_TILE)/final.v $(CE
 # The mask lists: the tile as merged into the changed top's stream against the
 # product's tile stream, where no layer may differ ("none" names no layer), and
 # the changed top's stream against the product's released one over the whole
-# hierarchy, where only layers up to M4 and V3 may differ.
+# hierarchy, where only layers up to M4 and V3 may differ. A top whose tile is
+# laid out apart from the released one compares its own cells alone
+# (TOP_ECO_MASK_SKIP names the tile).
 TOP_ECO_MASKS := $(TOP_ECO_DIR)/masks
+TOP_ECO_MASK_SKIP ?=
 top-eco-masks: $(TOP_ECO_TOP)/final.gds $(PRODUCT_RELEASED_TOP_$(PRODUCT))/final.gds
 	@mkdir -p $(TOP_ECO_MASKS)
 	$(LAYOUT_PYTHON) tests/mask_list.py $(TOP_ECO_TILE)/final.gds $(TOP_ECO_TOP)/final.gds --top dec_tile \
 	    --layers none --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(TOP_ECO_MASKS)/dec_tile.txt
 	$(LAYOUT_PYTHON) tests/mask_list.py $(PRODUCT_RELEASED_TOP_$(PRODUCT))/final.gds $(TOP_ECO_TOP)/final.gds --top dec_top \
-	    --layers $(ECO_MASK_LAYERS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(TOP_ECO_MASKS)/dec_top.txt
+	    --layers $(ECO_MASK_LAYERS) --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(TOP_ECO_MASKS)/dec_top.txt \
+	    $(if $(TOP_ECO_MASK_SKIP),--skip-cell $(TOP_ECO_MASK_SKIP))
 
 # setup at SS and hold at FF through every net that the change routed, spare
 # tie nets aside, on the changed top with its sign-off's parasitics and the
@@ -263,7 +267,7 @@ top-eco-stack-outside: $(PRODUCT_SRC_READY_$(PRODUCT))
 	cp -r $(addprefix $(TOP_ECO_BASE_SRC)/,$(ECO_COPIED)) $(TOP_ECO_OUTSIDE)
 	find $(TOP_ECO_OUTSIDE) -name __pycache__ -prune -exec rm -rf {} +
 	sed -i 's|$(TOP_ECO_BASE_SRC)/|$(TOP_ECO_OUTSIDE)/|g' $(addprefix $(TOP_ECO_OUTSIDE)/,$(TOP_ECO_REWRITTEN))
-	patch -p1 -s -d $(TOP_ECO_OUTSIDE) < $(TOP_ECO_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(TOP_ECO_OUTSIDE) < $(TOP_ECO_PATCH)
 	python3 tests/eco_stack_check.py --base $(TOP_ECO_BASE_SRC) --copy $(TOP_ECO_OUTSIDE) $(TOP_ECO_STACK_ARGS)
 	@for name in doc/release.rst tb/dec_tb.sv; do \
 	    cp $(TOP_ECO_OUTSIDE)/$$name $(TOP_ECO_OUTSIDE).kept; \

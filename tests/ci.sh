@@ -61,17 +61,11 @@ step "early sign-off (top, synthesized)" \
     signoff_only build/ci/early_top.log signoff/dec_top.toml --early build/top/synth/dec_top.v \
     --out build/signoff/ci_top_early -j "$jobs"
 
-# the released change: its patched copy of the sources, with every case file
-# generated there again, and the design and bench checks of its configurations
+# the LOCK change: its patched copy of the sources, which both products build
+# on, with every case file generated there again
 change=$(make -s --eval 'release-eco: ; @echo $(RELEASE_ECO)' release-eco)
 step "change $change: patched sources and model self-checks" \
     bash -c "make eco-copy ECO=$change && python3 build/eco/$change/src/tests/test_model.py"
-step "change $change: sign-off lock, design, bench (top)" \
-    signoff_only build/ci/eco_top.log "eco/$change/dec_top.toml" --only lock,design,bench \
-    --out build/signoff/ci_eco_top -j "$jobs"
-step "change $change: sign-off lock, design, bench (tile)" \
-    signoff_only build/ci/eco_tile.log "eco/$change/dec_tile.toml" --only lock,design,bench \
-    --out build/signoff/ci_eco_tile -j "$jobs"
 
 # the 1 GHz grade: its copy of the sources at 1.000 ns, the design and bench
 # checks of its configurations, and the early check of its placed tile
@@ -87,21 +81,32 @@ step "1 GHz grade: early sign-off (tile, placed)" \
     signoff_only build/ci/grade_early.log signoff/dec_tile_1ghz.toml --early build/1ghz/tile/3_place.def \
     --out build/signoff/ci_grade_early -j "$jobs"
 
-# the released top change on both products: each product's patched copy, with
-# its stack and case checks and every case file generated there again, the
-# model self-checks, the stack check seen to fail without the LOCK term and on
-# a line added outside the patch, and the design and bench checks of each
-# product's configuration
+# the decode rules and the top change on both products: each product's
+# copies of the sources, with their stack and case checks, every case file
+# generated there again and the model self-checks, and the design and bench
+# checks of the tile's and the top's configurations; the rules' directed cases
+# seen to fail on release 1.5's tile function and to pass on the rules' own; the
+# stack check seen to fail without the LOCK term and on a line added outside
+# the top change's patch
+rules=$(make -s --eval 'release-rules: ; @echo $(RELEASE_RULES)' release-rules)
 top_change=$(make -s --eval 'release-top-eco: ; @echo $(RELEASE_TOP_ECO)' release-top-eco)
 for product in 900mhz 1ghz; do
-    config=$([ $product = 900mhz ] && echo dec_top || echo dec_top_1ghz)
-    step "top change $top_change, $product: patched sources, stack and case checks, model self-checks" \
-        bash -c "make top-eco-copy TOP_ECO=$top_change PRODUCT=$product \
-            && python3 build/eco/$top_change/$product/src/tests/test_model.py"
-    step "top change $top_change, $product: sign-off lock, design, bench" \
-        signoff_only build/ci/top_eco_$product.log "eco/$top_change/$config.toml" --only lock,design,bench \
-        --out build/signoff/ci_top_eco_$product -j "$jobs"
+    tile=$([ $product = 900mhz ] && echo dec_tile || echo dec_tile_1ghz)
+    top=$([ $product = 900mhz ] && echo dec_top || echo dec_top_1ghz)
+    step "$rules, $product: patched sources, stack and case checks, model self-checks" \
+        bash -c "make rules-$product-copy && python3 build/eco/$rules/$product/src/tests/test_model.py"
+    step "$rules, $product: sign-off lock, design, bench (tile)" \
+        signoff_only build/ci/rules_tile_$product.log "eco/$rules/$tile.toml" --only lock,design,bench \
+        --out build/signoff/ci_rules_tile_$product -j "$jobs"
+    step "$rules and $top_change, $product: top's sources, stack and case checks, model self-checks" \
+        bash -c "make rules-$product-top-copy \
+            && python3 build/eco/$rules/$product/top_change/src/tests/test_model.py"
+    step "$rules and $top_change, $product: sign-off lock, design, bench (top)" \
+        signoff_only build/ci/rules_top_$product.log "eco/$rules/$top.toml" --only lock,design,bench \
+        --out build/signoff/ci_rules_top_$product -j "$jobs"
 done
+step "$rules: directed cases fail on release 1.5's tile function, and the check fails on the rules' own" \
+    make rules-900mhz-rule-cases rules-900mhz-rule-cases-null
 step "top change $top_change: stack check fails without the LOCK term" \
     make top-eco-stack-bad TOP_ECO=$top_change
 step "top change $top_change: stack check passes on a second copy and fails on a line added outside the patch" \

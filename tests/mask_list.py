@@ -156,12 +156,20 @@ def main():
     parser.add_argument("--layer-map", default=os.path.join(PLATFORM, "KLayout", "asap7.lyp"), help="kit layer properties")
     parser.add_argument("--threads", type=int, default=4, help="threads for the xor")
     parser.add_argument("--out", help="write the table to this file")
+    parser.add_argument("--skip-cell", help="a cell emptied in both streams before the comparison, such as a hard "
+                        "macro laid out apart")
     arguments = parser.parse_args()
 
     try:
         names = layer_names(arguments.layer_map)
         base, base_top = read(arguments.base, arguments.top)
         change, change_top = read(arguments.change, arguments.top)
+        if arguments.skip_cell:
+            for layout, path in ((base, arguments.base), (change, arguments.change)):
+                cell = layout.cell(arguments.skip_cell)
+                if cell is None:
+                    raise ValueError(f"{path} has no cell {arguments.skip_cell}")
+                cell.clear()
     except (OSError, RuntimeError, ValueError, ElementTree.ParseError) as error:
         print(f"FAIL input: {error}")
         return 2
@@ -183,6 +191,7 @@ def main():
 
     lines = [f"base:   {arguments.base} ({arguments.top}, {len(held[0])} layers)",
              f"change: {arguments.change} ({arguments.top}, {len(held[1])} layers)",
+             *([f"cell {arguments.skip_cell} emptied in both"] if arguments.skip_cell else []),
              f"{'layer':<12} {'gds':<7} {'base only':>10} {'change only':>12} {'xor um2':>11}  cells"]
     differing, same = [], []
     for layer in sorted(set(only[0]) | set(only[1])):
