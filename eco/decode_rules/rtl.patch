@@ -179,7 +179,21 @@ diff -ruN a/rtl/dec_prefix_scan.sv b/rtl/dec_prefix_scan.sv
  
  
  def prefix_soup(run, per_config=320):
-@@ -795,6 +796,44 @@
+@@ -702,10 +703,11 @@
+     run.config(MODE64)
+ 
+ 
+-# bodies whose bytes sit next to a lead, escape or prefix value, and the leads themselves
++# bodies whose bytes sit next to a lead, escape or prefix value, and the leads themselves, VEX and EVEX leads also
++# with a memory operand (LES, LDS and BOUND in compatibility mode)
+ NEAR_MISS = ("63 C8", "27", "C6 00 01", "80 38 01", "3C 38", "0F 38 00 C1", "0F 3A 0F C1 01", "0F 39",
+              "D4 0A", "D5 0A", "D5 10 50", "61", "0E", "F6 C1 01", "E3 02", "A0 11 22 33 44 55 66 77 88",
+-             "C5 F8 58 C1", "C4 E1 78 58 C1", "62 F1 7C 48 58 C1")
++             "C5 F8 58 C1", "C4 E1 78 58 C1", "62 F1 7C 48 58 C1", "C4 03", "C5 06", "62 05")
+ 
+ 
+ def slot_probes(run):
+@@ -795,6 +797,44 @@
          run.close()
  
  
