@@ -126,3 +126,15 @@ rules-900mhz-%:
 
 rules-1ghz-%:
 	$(MAKE) rules-$* PRODUCT=1ghz CONSTRAINTS=$(GRADE_SDC)
+
+# a picture of the product's new routed tile, kept in runs/decode_rules
+.PHONY: rules-picture
+RULES_PICTURE := runs/$(RULES)/dec_tile_$(PRODUCT).png
+rules-picture: $(RULES_PICTURE)
+
+$(RULES_PICTURE): $(RULES_TILE)/final.odb flow/tile/picture.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen TILE_LEFS="$(LEFS)" TILE_DEF=$(RULES_TILE)/final.def \
+	    TILE_IMAGE=$(RULES_TILE)/routed_full.png openroad -exit -no_init flow/tile/picture.tcl \
+	    > $(RULES_TILE)/picture_routed.log 2>&1
+	convert $(RULES_TILE)/routed_full.png -colors 64 $@
