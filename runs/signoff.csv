@@ -20,6 +20,27 @@ dec_tile,setup_slack_ns,0.016152
 dec_tile,synth_cells,4008
 dec_tile,timed_endpoints,3333
 dec_tile,wire_length_um,41719.9
+dec_tile-decode_rules,bench_cycles,444
+dec_tile-decode_rules,bench_evex15_end_ns,439
+dec_tile-decode_rules,bench_evex15_records_per_cycle,4.266
+dec_tile-decode_rules,bench_evex15_start_ns,31
+dec_tile-decode_rules,bench_idle_end_ns,1398
+dec_tile-decode_rules,bench_idle_start_ns,65
+dec_tile-decode_rules,bench_records_per_cycle,8
+dec_tile-decode_rules,bench_virus_end_ns,882
+dec_tile-decode_rules,bench_virus_start_ns,31
+dec_tile-decode_rules,cell_area_um2,702.071
+dec_tile-decode_rules,core_area_um2,1317.38
+dec_tile-decode_rules,die_area_um2,1495.6
+dec_tile-decode_rules,excepted_endpoints,0
+dec_tile-decode_rules,exceptions,1
+dec_tile-decode_rules,hold_slack_ns,0.003006
+dec_tile-decode_rules,period_ns,1.111
+dec_tile-decode_rules,power_mw,2.83242
+dec_tile-decode_rules,setup_slack_ns,0.010482
+dec_tile-decode_rules,synth_cells,4030
+dec_tile-decode_rules,timed_endpoints,3333
+dec_tile-decode_rules,wire_length_um,41997.6
 dec_tile_1ghz,bench_cycles,444
 dec_tile_1ghz,bench_evex15_end_ns,395
 dec_tile_1ghz,bench_evex15_records_per_cycle,4.266
@@ -41,6 +62,27 @@ dec_tile_1ghz,setup_slack_ns,0.004892
 dec_tile_1ghz,synth_cells,4011
 dec_tile_1ghz,timed_endpoints,3333
 dec_tile_1ghz,wire_length_um,40115.2
+dec_tile_1ghz-decode_rules,bench_cycles,444
+dec_tile_1ghz-decode_rules,bench_evex15_end_ns,395
+dec_tile_1ghz-decode_rules,bench_evex15_records_per_cycle,4.266
+dec_tile_1ghz-decode_rules,bench_evex15_start_ns,28
+dec_tile_1ghz-decode_rules,bench_idle_end_ns,1258
+dec_tile_1ghz-decode_rules,bench_idle_start_ns,59
+dec_tile_1ghz-decode_rules,bench_records_per_cycle,8
+dec_tile_1ghz-decode_rules,bench_virus_end_ns,794
+dec_tile_1ghz-decode_rules,bench_virus_start_ns,28
+dec_tile_1ghz-decode_rules,cell_area_um2,700.219
+dec_tile_1ghz-decode_rules,core_area_um2,1317.38
+dec_tile_1ghz-decode_rules,die_area_um2,1495.6
+dec_tile_1ghz-decode_rules,excepted_endpoints,0
+dec_tile_1ghz-decode_rules,exceptions,1
+dec_tile_1ghz-decode_rules,hold_slack_ns,0.000819
+dec_tile_1ghz-decode_rules,period_ns,1
+dec_tile_1ghz-decode_rules,power_mw,3.16974
+dec_tile_1ghz-decode_rules,setup_slack_ns,0.002322
+dec_tile_1ghz-decode_rules,synth_cells,4001
+dec_tile_1ghz-decode_rules,timed_endpoints,3333
+dec_tile_1ghz-decode_rules,wire_length_um,41735.8
 dec_top,bench_cycles,843
 dec_top,bench_evex15_end_ns,439
 dec_top,bench_evex15_records_per_cycle,4.266
@@ -62,6 +104,27 @@ dec_top,setup_slack_ns,0.043914
 dec_top,synth_cells,18038
 dec_top,timed_endpoints,33761
 dec_top,wire_length_um,489269
+dec_top-decode_rules,bench_cycles,844
+dec_top-decode_rules,bench_evex15_end_ns,440
+dec_top-decode_rules,bench_evex15_records_per_cycle,4.266
+dec_top-decode_rules,bench_evex15_start_ns,32
+dec_top-decode_rules,bench_idle_end_ns,1399
+dec_top-decode_rules,bench_idle_start_ns,67
+dec_top-decode_rules,bench_records_per_cycle,8
+dec_top-decode_rules,bench_virus_end_ns,883
+dec_top-decode_rules,bench_virus_start_ns,32
+dec_top-decode_rules,cell_area_um2,4059.86
+dec_top-decode_rules,core_area_um2,26453.1
+dec_top-decode_rules,die_area_um2,27257.7
+dec_top-decode_rules,excepted_endpoints,0
+dec_top-decode_rules,exceptions,1
+dec_top-decode_rules,hold_slack_ns,0.005753
+dec_top-decode_rules,period_ns,1.111
+dec_top-decode_rules,power_mw,41.4227
+dec_top-decode_rules,setup_slack_ns,0.043912
+dec_top-decode_rules,synth_cells,18029
+dec_top-decode_rules,timed_endpoints,33761
+dec_top-decode_rules,wire_length_um,489327
 dec_top-lock_undefined,bench_cycles,843
 dec_top-lock_undefined,bench_evex15_end_ns,439
 dec_top-lock_undefined,bench_evex15_records_per_cycle,4.266
@@ -125,6 +188,27 @@ dec_top_1ghz,setup_slack_ns,0.012529
 dec_top_1ghz,synth_cells,18213
 dec_top_1ghz,timed_endpoints,33761
 dec_top_1ghz,wire_length_um,505161
+dec_top_1ghz-decode_rules,bench_cycles,844
+dec_top_1ghz-decode_rules,bench_evex15_end_ns,396
+dec_top_1ghz-decode_rules,bench_evex15_records_per_cycle,4.266
+dec_top_1ghz-decode_rules,bench_evex15_start_ns,29
+dec_top_1ghz-decode_rules,bench_idle_end_ns,1259
+dec_top_1ghz-decode_rules,bench_idle_start_ns,60
+dec_top_1ghz-decode_rules,bench_records_per_cycle,8
+dec_top_1ghz-decode_rules,bench_virus_end_ns,795
+dec_top_1ghz-decode_rules,bench_virus_start_ns,29
+dec_top_1ghz-decode_rules,cell_area_um2,4234.75
+dec_top_1ghz-decode_rules,core_area_um2,26453.1
+dec_top_1ghz-decode_rules,die_area_um2,27257.7
+dec_top_1ghz-decode_rules,excepted_endpoints,0
+dec_top_1ghz-decode_rules,exceptions,1
+dec_top_1ghz-decode_rules,hold_slack_ns,0.010642
+dec_top_1ghz-decode_rules,period_ns,1
+dec_top_1ghz-decode_rules,power_mw,47.9948
+dec_top_1ghz-decode_rules,setup_slack_ns,-0.001681
+dec_top_1ghz-decode_rules,synth_cells,18959
+dec_top_1ghz-decode_rules,timed_endpoints,33761
+dec_top_1ghz-decode_rules,wire_length_um,505213
 dec_top_1ghz-reset_config,bench_cycles,844
 dec_top_1ghz-reset_config,bench_evex15_end_ns,396
 dec_top_1ghz-reset_config,bench_evex15_records_per_cycle,4.266
