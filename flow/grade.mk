@@ -63,6 +63,9 @@ GRADE_PERIOD_NS := 1.0
 GRADE_VT_MARGIN := 15
 GRADE_VT_HOLD := VT_HOLD_MARGIN=2 VT_HOLD_SETUP_MARGIN=5
 GRADE_SRC := $(GRADE_DIR)/src
+# the tile stage that the final database takes: 5_vt, or 5_ports for a tile
+# whose input buffers move beside their pins after it
+GRADE_TILE_FINAL ?= 5_vt
 grade-source: $(GRADE_SRC)/ready
 
 $(GRADE_SRC)/ready: eco/$(RELEASE_ECO)/rtl.patch $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py designs/*.json doc/spec.rst) \
@@ -81,7 +84,7 @@ GRADE_VARIABLES = CONSTRAINTS=$(GRADE_SDC) SYNTH_TILE=$(GRADE_DIR)/synth/dec_til
     TOP_TILE_LEF=$(GRADE_TILE)/dec_tile.lef TOP_TILE_LIB=$(GRADE_TILE)/dec_tile_SS.lib \
     TOP_TILE_FAST_LIB=$(GRADE_TILE)/dec_tile_FF.lib TOP_TILE_GDS=$(GRADE_TILE)/final.gds \
     TOP_SOURCES=$(GRADE_TOP)/dec_top_sources.toml TOP_REPAIR_PLACE="$(PNR_REPAIR_GRADE_PLACE)" \
-    TILE_FINAL_INPUT=5_vt TOP_FINAL_ENV="VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD)"
+    TILE_FINAL_INPUT=$(GRADE_TILE_FINAL) TOP_FINAL_ENV="VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD)"
 
 grade-tile: grade-source
 	$(MAKE) grade-tile-layout
@@ -105,6 +108,20 @@ $(TILE)/5_vt.odb: $(TILE)/5_vt.sum
 	    VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD) $(PNR) flow/tile/vt_recover.tcl)
 	@cat $(TILE)/5_vt.vt.rpt
 	@tail -1 $(TILE)/5_vt.hold.rpt
+
+# input buffers beside their pins on the routed tile, after the threshold
+# voltages (flow/tile/port_buffers.tcl): an input whose pin reaches its buffer
+# over more than PORT_BUFFER_REACH um of wire
+PORT_BUFFER_REACH ?= 10
+$(TILE)/5_ports.sum: $(TILE)/5_vt.odb $(TILE_LOAD) flow/tile/port_buffers.tcl flow/vt_recover.tcl flow/hold_route.tcl FORCE
+	$(call stamp,$(PNR) $(PORT_BUFFER_REACH) $(GRADE_VT_MARGIN) $(GRADE_VT_HOLD))
+
+$(TILE)/5_ports.odb: $(TILE)/5_ports.sum
+	$(call run_logged,$(TILE)/5_ports.log,$(TILE_ENV) TILE_DB=$(TILE)/5_vt.odb TILE_OUT=$(TILE)/5_ports \
+	    PORT_BUFFER_REACH=$(PORT_BUFFER_REACH) VT_MARGIN=$(GRADE_VT_MARGIN) $(GRADE_VT_HOLD) $(PNR) flow/tile/port_buffers.tcl)
+	@tail -2 $(TILE)/5_ports.ports.rpt
+	@tail -1 $(TILE)/5_ports.setup.rpt
+	@tail -1 $(TILE)/5_ports.hold.rpt
 
 # sign-off of each level with the grade's configuration, the tile first, since
 # the top's configuration reads the tile's report

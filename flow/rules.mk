@@ -50,13 +50,16 @@ $(RULES_SRC)/patched: $(RULES_PATCH) $(PRODUCT_SRC_READY_$(PRODUCT)) eco/$(RELEA
 	touch $@
 
 # the tile laid out from the patched copy by the product's own flow: release
-# 1.2's for the 900 MHz product, the grade's for the 1 GHz grade
+# 1.2's for the 900 MHz product, the grade's for the 1 GHz grade. The grade's
+# tile then takes its input buffers beside their pins (5_ports): the grade's
+# released top has little setup to spare, and a buffer far from its pin loads
+# the top's view nets with the wire between them
 RULES_TILE_RTL = $(addprefix $(RULES_SRC)/rtl/,$(notdir $(TILE_RTL)))
 RULES_RELEASED_LEF_900mhz := $(TILE)/dec_tile.lef
 RULES_RELEASED_LEF_1ghz := $(GRADE_TILE)/dec_tile.lef
 rules-tile: rules-copy
 ifeq ($(PRODUCT),1ghz)
-	$(MAKE) grade-tile-layout GRADE_DIR=$(RULES_DIR) GRADE_SRC=$(RULES_SRC) CONSTRAINTS=$(GRADE_SDC)
+	$(MAKE) grade-tile-layout GRADE_DIR=$(RULES_DIR) GRADE_SRC=$(RULES_SRC) CONSTRAINTS=$(GRADE_SDC) GRADE_TILE_FINAL=5_ports
 else
 	$(MAKE) gds-tile views-tile TILE=$(RULES_TILE) SYNTH_TILE=$(RULES_DIR)/synth/dec_tile TILE_RTL="$(RULES_TILE_RTL)"
 endif
