@@ -76,13 +76,13 @@ dec_tile_1ghz-decode_rules,core_area_um2,1317.38
 dec_tile_1ghz-decode_rules,die_area_um2,1495.6
 dec_tile_1ghz-decode_rules,excepted_endpoints,0
 dec_tile_1ghz-decode_rules,exceptions,1
-dec_tile_1ghz-decode_rules,hold_slack_ns,0.000819
+dec_tile_1ghz-decode_rules,hold_slack_ns,0.000277
 dec_tile_1ghz-decode_rules,period_ns,1
-dec_tile_1ghz-decode_rules,power_mw,3.16974
-dec_tile_1ghz-decode_rules,setup_slack_ns,0.002322
+dec_tile_1ghz-decode_rules,power_mw,3.24126
+dec_tile_1ghz-decode_rules,setup_slack_ns,0.000926
 dec_tile_1ghz-decode_rules,synth_cells,4001
 dec_tile_1ghz-decode_rules,timed_endpoints,3333
-dec_tile_1ghz-decode_rules,wire_length_um,41735.8
+dec_tile_1ghz-decode_rules,wire_length_um,42310.4
 dec_top,bench_cycles,843
 dec_top,bench_evex15_end_ns,439
 dec_top,bench_evex15_records_per_cycle,4.266
@@ -204,8 +204,8 @@ dec_top_1ghz-decode_rules,excepted_endpoints,0
 dec_top_1ghz-decode_rules,exceptions,1
 dec_top_1ghz-decode_rules,hold_slack_ns,0.010642
 dec_top_1ghz-decode_rules,period_ns,1
-dec_top_1ghz-decode_rules,power_mw,47.9948
-dec_top_1ghz-decode_rules,setup_slack_ns,-0.001681
+dec_top_1ghz-decode_rules,power_mw,48.3602
+dec_top_1ghz-decode_rules,setup_slack_ns,0.012873
 dec_top_1ghz-decode_rules,synth_cells,18959
 dec_top_1ghz-decode_rules,timed_endpoints,33761
 dec_top_1ghz-decode_rules,wire_length_um,505213
