@@ -378,7 +378,7 @@ nets routed                    8: the four new nets, both old D nets,    8, as f
 The decode rules (release 1.6)
 ------------------------------
 
-``eco/decode_rules`` corrects four rules of the tile's decode (specification, Register extension bits, Exceptions,
+``eco/decode_rules`` corrects four rules of the tile's decode (specification, Escape and encoding, Exceptions,
 Sizes, and ModRM and SIB):
 
 * in compatibility mode b3, r4 and bit 3 of ``vvvv`` are 0 (``dec_prefix_scan``);
@@ -403,6 +403,27 @@ therefore laid out again from the patched copy by its own released flow, on its 
 must equal the released one byte for byte (the stage compares them), so each product's top, which the change does
 not touch, keeps its layout.
 
+The grade's input buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An equal abstract does not make an equal timing view. The top sees each tile input as the pin's capacitance and the
+view's setup arc, and in the grade's top each net of the view drives the same pin on several tiles through chains of
+buffers, so a pin that reaches a far buffer loads the whole chain with that wire. The grade's first new tile placed
+many port buffers far from their pins (``win_bytes[177]``: 17.9 um of wire, 4.75 fF against 1.05 fF in the released
+view; 146 inputs over 10 um of wire against 79), and its top, which had 12.9 ps of setup to spare in release 1.5,
+failed by 1.68 ps into ``u_tile_7/win_bytes[177]`` (runs 81 and 83). The port budgets bound the arrival at each pin,
+not its load.
+
+The grade's new tile therefore takes one more stage on the routed tile, after the threshold voltages
+(``flow/tile/port_buffers.tcl``, ``5_ports``, ``GRADE_TILE_FINAL=5_ports`` in ``make rules-tile``). Each input whose
+pin reaches its port buffer over more than ``PORT_BUFFER_REACH`` (10 um) of wire has its buffer moved to the free
+place nearest the pin: sites that hold nothing or only filler and decap, with no clock wire on M1 or M2 near them.
+The buffer's two nets and the signal nets whose M1 or M2 wire crossed a new place lose their wire and are routed
+again with every other net held, as in the metal-only stage, and the freed sites are filled again. No other cell
+moves, none is added or resized, and the stage then tries faster twins of the same footprint on paths that fell
+below the tile's start and slower twins on the last hold misses. The 900 MHz tile and the released grade's tile do
+not take the stage, so releases 1.2 to 1.5 rebuild as released.
+
 Stacking
 ~~~~~~~~
 
@@ -419,7 +440,8 @@ item                 900 MHz product                          1 GHz grade
 ===================  =======================================  =======================================
 sources copied       ``build/eco/lock_undefined/src``         ``build/1ghz/src``
 rules' copy          ``build/eco/decode_rules/900mhz/src``    ``build/eco/decode_rules/1ghz/src``
-tile flow            release 1.2's, spares after the route    the grade's, spares with the design
+tile flow            release 1.2's, spares after the route    the grade's, spares with the design, and
+                                                              input buffers beside their pins
 tile                 ``build/eco/decode_rules/900mhz/tile``   ``build/eco/decode_rules/1ghz/tile``
 tile configuration   ``dec_tile-decode_rules``                ``dec_tile_1ghz-decode_rules``
                      (``eco/decode_rules/dec_tile.toml``)     (``eco/decode_rules/dec_tile_1ghz.toml``)

@@ -21,23 +21,23 @@ Grades
 
 The block comes in two grades (specification, Speed grades). Pick the grade by the core clock: the 900 MHz product
 (at 1.111 ns, released in 1.3) or the 1 GHz grade (at 1.000 ns, released in 1.4). From release 1.5 both carry the
-reset configuration of 000 (Reset and scan). Both hold the same function, ports and protocol, the same six cycles from window to record, and the same die, bumps, supply pads and pins: ``make
+reset configuration of 000 (Reset and scan), and from release 1.6 the decode rules in a new tile (below). Both hold the same function, ports and protocol, the same six cycles from window to record, and the same die, bumps, supply pads and pins: ``make
 grade-pins`` holds both levels' abstracts of the 1 GHz grade to release 1.3's (outline, and every pin's name,
 direction, layers and shapes), so the grade drops into the core's floorplan in place of the 900 MHz block with no
 change of routing to it. The port delays that each grade is signed off with are the same in picoseconds (500 ps for
 window, marks and type, 610 ps for ``uop_ready``, 445 ps for records out and 390 ps for ``pd_ready``), so a core at
 1 GHz gives the block's neighbours the same time as at 900 MHz and the block the rest.
 
-What differs is inside: the 1 GHz grade's own layouts at both levels, with 19.4% SLVT cells in the tile and 4.0% in
-the top's own cells against 2.5% and 3.8% (``make slvt-share``); its power, 46.99 mW in the virus and 0.498 mW idle
-against 41.02 and 0.362 mW (``make power-top``); and its drop, 1.877% on VDD and 2.105% on VSS at 1.25 times against
-1.722% and 1.925% (``make power-report``). Use each grade's own views, since its timing models and power differ.
+What differs is inside: the 1 GHz grade's own layouts at both levels, with 20.1% SLVT cells in the tile and 4.0% in
+the top's own cells against 1.4% and 3.8% (``make slvt-share``); its power, 47.86 mW in the virus and 0.509 mW idle
+against 40.91 and 0.356 mW (``make power-top``); and its drop, 1.860% on VDD and 2.095% on VSS at 1.25 times against
+1.606% and 1.805% (``make power-report``), all from release 1.6's run 86. Use each grade's own views, since its timing models and power differ.
 
 Views
 -----
 
-``make handoff`` builds every view of both grades, each with release 1.5's top change, after ``make signoff`` has
-built the layouts: the 900 MHz product's into ``build/handoff/900mhz/`` and the 1 GHz grade's into
+``make handoff`` builds every view of both grades, each with release 1.6's new tile and release 1.5's top change,
+after ``make signoff`` has built the layouts: the 900 MHz product's into ``build/handoff/900mhz/`` and the 1 GHz grade's into
 ``build/handoff/1ghz/``, with the same file names in each. Release 1.3's and 1.4's own sets are written by their
 sign-offs into ``build/eco/lock_undefined/handoff/`` and ``build/1ghz/handoff/``.
 
@@ -268,6 +268,12 @@ still passed with ``exc`` 0, and the micro-op decoders must raise #UD for it fro
 Release 1.5 is another, made in the top alone on both products (``reset_config``). It uses four spare cells of one
 top group and changes no tile, so the tile views of each product are those of its release (ECO document, section
 The reset configuration).
+
+Release 1.6 mends four decode rules in the tile (``decode_rules``; specification, Escape and encoding,
+Exceptions, Sizes, ModRM and SIB), as a new layout of each product's tile. The tile's abstract is the released
+one byte for byte, and each top's DEF is release 1.5's, but the tile's GDS, netlist, SPEF and timing models are new
+in both products, and so is each top's stream with the new tile in it: take the whole set of release 1.6 (ECO
+document, The decode rules).
 
 Scan enable
 -----------

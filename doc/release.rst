@@ -10,6 +10,9 @@ documents and the report files of those runs.
 =======  ============  ==================  ========================================================================
 release  commit        documents commit    release runs (table of runs in ``runs/README.rst``)
 =======  ============  ==================  ========================================================================
+1.6      5a4d350       the next on main    86 ``make signoff`` (both products with the decode rules' new tiles and
+                                           the top change), 87 to 90 ``--release`` of both tiles and both tops,
+                                           91 ``make signoff-base``
 1.5      a2ffadd       the next on main    69 ``make signoff`` (both products with the top change), 70 to 73
                                            ``--release`` of both tops and both tiles, ``make handoff`` and its
                                            check, 74 and 76 ``make signoff-base``, 75 ``make signoff`` again;
@@ -22,6 +25,128 @@ release  commit        documents commit    release runs (table of runs in ``runs
 1.1      7aa33ad       the next on main    31 ``make signoff``, 32 and 33 ``--release``, ``make handoff`` and its check
 1.0      95c5bd9       c93058a             18 ``make signoff``, 19 and 20 ``--release``
 =======  ============  ==================  ========================================================================
+
+Release 1.6
+-----------
+
+Release 1.6 mends four decode rules of the tile, in both products (specification, Escape and encoding,
+Exceptions, Sizes, and ModRM and SIB):
+
+* in compatibility mode VEX and EVEX B, R' and vvvv bit 3 add nothing to ``reg``, ``base`` and ``vvvv``;
+* EVEX with P0 bit 3 set or P1 bit 2 clear raises #UD;
+* in 64-bit mode 66 no longer shortens the displacement of E8, E9 and 0F 80 to 0F 8F, which take 4 bytes;
+* 0F 20 to 0F 23 take the register form whatever ModRM.mod holds: no SIB byte, displacement or RIP-relative address.
+
+The specification also states the VEX map check on all five mmmmm bits, operand size 16 with 66 or pp = 01 together
+with the branch rule, and that EVEX V' keeps its place in ``vvvv`` and ``index`` in compatibility mode. Ports, pins,
+outline, cycles and the packet format stay as released, and so does each product's top, but for release 1.5's change.
+
+What changed
+~~~~~~~~~~~~
+
+The change is ``decode_rules``: a patch (``eco/decode_rules/rtl.patch``) on each product's own sources, the LOCK
+change's copy for the 900 MHz product and the grade's copy for the grade, which mends ``dec_prefix_scan`` and
+``dec_format``, the reference model, its self-checks and the case generator, whose directed cases add the four
+rules in every slot. The rules need about 28 two-input gates against 10 a spare group, on endpoints with 32.5 and
+39.2 ps of setup in the grade's tile, so each product's tile is laid out anew from the patched copy by its own
+released flow on its released floorplan, and its abstract must equal the released one byte for byte. Release 1.5's
+top change is then made again on each product's top with the new tile, by the top change's own stage and scripts.
+The grade's new tile takes one more stage on the routed tile, which moves 146 far input buffers beside their pins
+and routes their nets again with every other net held: without it the grade's released top failed by 1.68 ps into
+``u_tile_7/win_bytes[177]``, whose pin load had grown from 1.05 to 4.75 fF (ECO document, The decode rules and The grade's
+input buffers; ``runs/decode_rules.rst``).
+
+Acceptance
+~~~~~~~~~~
+
+Figures of run 86 and of the own scripts in it, for each product against its release 1.5.
+
+=============================================  ======================================  ======================================
+figure                                         900 MHz (release 1.5 in brackets)       1 GHz grade (release 1.5 in brackets)
+=============================================  ======================================  ======================================
+sign-off of the new tile                       PASS, 28 passed, and under              PASS, 28 passed, and under
+                                               ``--release`` (runs 86, 87)             ``--release`` (86, 89)
+sign-off of the top with the new tile and      PASS, frozen and goals included, and    PASS, frozen and goals included, and
+release 1.5's change                           under ``--release`` (86, 88)            under ``--release`` (86, 90)
+rules' directed cases on release 1.5's tile    176 of 176 records fail; the check      the same
+function                                       fails on the rules' own RTL
+planted faults, tile / top                     4 of 4 / 4 of 4                         4 of 4 / 4 of 4
+tile, setup at SS / hold at FF                 +10.5 / +3.0 ps (+16.2 / +1.4)          +0.93 / +0.28 ps (+4.9 / +0.9)
+top, setup at SS / hold at FF                  +43.9 / +5.8 ps (+43.9 / +5.8)          +12.87 / +10.64 ps (+12.9 / +10.6)
+flat, setup at SS / hold at FF                 +48.6 / +10.7 ps (+36.6 / +10.7)        +14.6 / +9.9 ps (+15.6 / +10.7)
+tile budgets in the routed block               within, at SS and FF (worst view pin    within, at SS and FF (worst view pin
+                                               73.5 ps inside its budget)              25.2 ps inside its budget)
+block power in the virus, idle                 40.906 mW (41.021), 0.87% (0.88%)       47.861 mW (46.987), 1.06% (1.06%)
+IR at sign-off, tile / top, VDD                0.162% / 1.123%                         0.175% / 1.314%
+IR at sign-off, tile / top, VSS                0.142% / 1.302%                         0.171% / 1.505%
+IR at 1.25 times, both levels                  1.606% VDD, 1.805% VSS (1.722, 1.925)   1.860% VDD, 2.095% VSS (1.877, 2.105)
+SLVT share, tile / top / block                 1.36 / 3.81 / 2.43% (2.46 / 3.81 /      20.08 / 4.00 / 12.92% (19.37 / 4.00 /
+                                               3.05)                                   12.51)
+tile cells, utilization                        5,432, 53.86%                           5,449, 53.72%
+hand-off set and its check                     HANDOFF TIMING PASS, HANDOFF PASS       HANDOFF TIMING PASS, HANDOFF PASS
+mask list, top's own cells / tile              M2 V1 V2 M3 V3 M4 / every mask new      M2 V1 V2 M3 V3 M4 / every mask new
+releases kept                                  release 1.2's base rebuilt with run     release 1.4's grade rebuilt with run
+                                               69's DEF and GDS byte for byte          69's DEF and GDS byte for byte
+=============================================  ======================================  ======================================
+
+Each top's DEF equals its release 1.5 DEF byte for byte (900 MHz e9effe4d, 1 GHz 3c46a3ef): the tops are as
+released, and only their streams change, with the new tile merged in. The grade tile's setup and hold margins are
+thinner than release 1.4's tile; see Open in release 1.6.
+
+Release runs
+~~~~~~~~~~~~
+
+From a clean clone of 5a4d350, on 8 threads:
+
+* ``make signoff SIGNOFF_ARGS=--record`` (run 86), 98 minutes, exit 0. Release 1.2's base and release 1.4's grade
+  came out with the DEF and GDS of run 69 byte for byte (base tile 33d4193c and 142059ab, base top e50c1698 and
+  ab65aa52, grade tile 6a4e44ae and 3d7ee1c1, grade top a9b03bb5 and 66a23cde, the first eight hex digits of each
+  SHA-256). The new tiles: 900 MHz DEF 195a7ba0 (as in run 83) and GDS 4cab1f9a, grade DEF b1b95097 and GDS
+  fc091746 (as in run 85); the changed tops' DEFs equal release 1.5's (e9effe4d, 3c46a3ef), their streams are new
+  (900 MHz b6b2692e, grade 01b08e12). Its sign-off lines:
+
+  - ``SIGNOFF PASS dec_tile-decode_rules: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record``
+  - ``SIGNOFF PASS dec_top-decode_rules: 31 passed; not applicable: antenna, rebuilt, record``
+  - ``SIGNOFF PASS dec_tile_1ghz-decode_rules: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+    record``
+  - ``SIGNOFF PASS dec_top_1ghz-decode_rules: 31 passed; not applicable: antenna, rebuilt, record``
+
+  Every own script passed on both products: stack and case checks of the copies, hand-off set and check, floorplan
+  and spare items, scan shift of every chain, four-state runs, isolation check, power and drop, SLVT share, flat
+  timing in both modes, tile budgets, power report, mask lists, and the rules' directed cases (``RULE CASES PASS``
+  on release 1.5's tile function, and the check failing on the rules' own RTL as it must). The ``--record`` runs
+  left ``runs/signoff.csv`` as committed, and no committed file changed.
+* ``signoff run --release`` of the four configurations on the same clone (runs 87 to 90):
+
+  - run 87, ``eco/decode_rules/dec_tile.toml``: ``SIGNOFF PASS dec_tile-decode_rules: 29 passed; not applicable:
+    frozen, macros, antenna, rebuilt, levels``
+  - run 88, ``eco/decode_rules/dec_top.toml``: ``SIGNOFF PASS dec_top-decode_rules: 32 passed; not applicable:
+    antenna, rebuilt``
+  - run 89, ``eco/decode_rules/dec_tile_1ghz.toml``: ``SIGNOFF PASS dec_tile_1ghz-decode_rules: 29 passed; not
+    applicable: frozen, macros, antenna, rebuilt, levels``
+  - run 90, ``eco/decode_rules/dec_top_1ghz.toml``: ``SIGNOFF PASS dec_top_1ghz-decode_rules: 32 passed; not
+    applicable: antenna, rebuilt``
+
+* ``.ci/run`` in a second clean clone of 5a4d350 with an empty home: 27 passed, 0 failed.
+
+* ``make signoff-base`` (run 91), release 1.2's own sign-off, after runs 87 to 90 on the same clone, 37 minutes,
+  exit 0:
+  ``SIGNOFF PASS dec_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and
+  ``SIGNOFF PASS dec_top: 31 passed; not applicable: frozen, antenna, rebuilt``; every own script of the base passed,
+  flat timing, tile budgets (``BUDGETS PASS`` slow and fast), ``HANDOFF TIMING PASS``, ``HANDOFF PASS`` against
+  release 1.2's own sources and ``POWER REPORT PASS`` among them, and no committed file changed.
+
+Open in release 1.6
+~~~~~~~~~~~~~~~~~~~
+
+* The grade's new tile signs off with setup +0.93 ps at SS and hold +0.28 ps at FF, thinner than release 1.4's tile
+  (+4.9 and +0.9 ps); the setup path is SLVT throughout.
+* The input-buffer stage chooses buffers by the length of the pin's wire, not by the top's slack at the pin; 79 view
+  pins still carry more than 2 fF.
+* Release 1.3's own top configuration keeps its frozen and goals ``tool:`` rows; the sign-off command is still
+  1.6d, with which run 77 saw the frozen check stop, so they were not tried again.
+* The open items of release 1.5 stand (README, Open), but for the two release checks that d4f2035 and 0725c85 mend,
+  which release 1.6 carries.
 
 Release 1.5
 -----------

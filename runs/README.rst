@@ -151,6 +151,36 @@ without fill. The records below the table explain the runs that decided somethin
 79  tile   the same, 1 GHz tile as released  sign-off PASS        +4.9    0      +0.9 (FF)   0         0       5,416, 694.2     59.562 x 25.110
 79  top    the same, 1 GHz with              sign-off PASS        +12.9   0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
            reset_config
+80  tile   decode rules, 900 MHz new tile    final database       +6.78   0      +2.53 (f)   0         0 (r)   --               59.562 x 25.110
+80  tile   decode rules, 1 GHz new tile      slack PASS (s)       +2.3    0      +0.8 (FF)   0         0 (r)   --               59.562 x 25.110
+81  both   decode rules, make signoff,       grade top FAIL       -1.68   --     --          0         0       --               275.832 x 98.820
+           working build (lost machine)      (slack)
+82  both   900 MHz product again             sign-off PASS        --      --     --          0         0       --               as 81
+83  tile   clean clone of 35581d5: 900 MHz   sign-off PASS        +10.5   0      +3.0 (FF)   0         0       5,432, 702.1     59.562 x 25.110
+           new tile
+83  top    the same, 900 MHz top with the    sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,059.9  275.832 x 98.820
+           new tile and reset_config
+83  tile   the same, 1 GHz new tile          sign-off PASS        +2.3    0      +0.8 (FF)   0         0       5,449, 700.2     59.562 x 25.110
+83  top    the same, 1 GHz top with the      sign-off FAIL        -1.68   --     +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           new tile and reset_config         (slack)
+84  tile   1 GHz new tile, input buffers     sign-off FAIL (e)    +0.93   0      +0.28 (FF)  0         0       5,449, 700.2     59.562 x 25.110
+           beside their pins
+85  tile   the same, with --record           sign-off PASS        +0.93   0      +0.28 (FF)  0         0       5,449, 700.2     59.562 x 25.110
+85  top    1 GHz top on run 85's tile        sign-off PASS        +12.87  0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+86  tile   make signoff, clean clone of      sign-off PASS        +10.5   0      +3.0 (FF)   0         0       5,432, 702.1     59.562 x 25.110
+           5a4d350: 900 MHz new tile
+86  top    the same, 900 MHz top with the    sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,059.9  275.832 x 98.820
+           new tile and reset_config
+86  tile   the same, 1 GHz new tile          sign-off PASS        +0.93   0      +0.28 (FF)  0         0       5,449, 700.2     59.562 x 25.110
+86  top    the same, 1 GHz top with the      sign-off PASS        +12.87  0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+           new tile and reset_config
+87  tile   900 MHz new tile, release bars    sign-off PASS        +10.5   0      +3.0 (FF)   0         0       5,432, 702.1     59.562 x 25.110
+88  top    900 MHz top, release bars         sign-off PASS        +43.9   0      +5.8 (FF)   0         0       33,708, 4,059.9  275.832 x 98.820
+89  tile   1 GHz new tile, release bars      sign-off PASS        +0.93   0      +0.28 (FF)  0         0       5,449, 700.2     59.562 x 25.110
+90  top    1 GHz top, release bars           sign-off PASS        +12.87  0      +10.6 (FF)  0         0       34,938, 4,234.7  275.832 x 98.820
+91  tile   make signoff-base on the same     sign-off PASS        +16.2   0      +1.4 (FF)   0         0       5,371, 694.5     59.562 x 25.110
+           clone, release 1.2 base
+91  top    the same, release 1.2 base        sign-off PASS        +43.9   0      +5.4 (FF)   0         0       33,708, 4,060    275.832 x 98.820
 ==  =====  ================================  ===================  ======  =====  ==========  ========  ======  ===============  ===================
 
 (r) the router's own count, (i) ideal clocks before the tree, -- not kept: the report was overwritten by the
@@ -162,7 +192,9 @@ faults, whose command read a copy of the sources without its large case files; w
 passed 4 of 4 (``--only faults``). (n) total negative slack in ns. (d) failed only on the record check, for want of
 a row of its own in ``signoff.csv``; run 68 wrote it. (h) both sign-off runs and every own script before the
 hand-off check passed; the check stopped on release 1.3's LOCK copy of the sources, which its sources defaulted to
-and which only ``make signoff`` writes (``doc/release.rst``, Release 1.5).
+and which only ``make signoff`` writes (``doc/release.rst``, Release 1.5). (s) sign-off with ``--only slack``. (e)
+failed only on the record check, whose row held the figures of the tile before its input-buffer stage (power
+3.170 mW against 3.241 mW); run 85 wrote the row again.
 
 Runs 11 to 15 set the tile's port budgets from flat timing of run 8's layout, closed the tile to them and rebuilt
 the top on it. Runs 12 and 14 failed the budget check, and the top's layout is held to the budgets since run 15.
@@ -250,6 +282,13 @@ which carries the fix of run 74's hand-off check: exit 0, with the base's DEFs a
 Run 79 is ``make signoff`` on the same clone, with the mended stack check, and every DEF and GDS of run 69 byte for
 byte: the four SIGNOFF PASS lines and every own script of both products passed, exit 0, 194 minutes.
 
+Runs 80 to 90 are the decode rules (``decode_rules.rst``). Runs 80 to 82 were made on a machine that was replaced
+before their work landed. Run 83 is a clean clone of commit 35581d5: the 900 MHz product passed every step and the
+grade's top failed by 1.68 ps. Runs 84 and 85 take the grade's new tile through its input-buffer stage in the working
+build. Run 86 is ``make signoff`` from a clean clone of commit 5a4d350, runs 87 to 90 are ``signoff run
+--release`` of its four new configurations, and run 91 is ``make signoff-base`` on the same clone. These are the
+runs of release 1.6 (``doc/release.rst``).
+
 Records
 -------
 
@@ -287,6 +326,11 @@ Records
   nets routed, the function checks and the planted faults.
 * ``reset_config/``: excerpts of the reports of both changed tops' sign-off in run 69, the power reports, the mask
   lists and the nets' slack of both products.
+* ``decode_rules.rst``: runs 80 to 91, the decode rules in a new tile of each product: why not a metal-only change,
+  the grade top's miss and its cause, the input-buffer stage and the release runs.
+* ``decode_rules/``: excerpts of the reports of both products' new tiles and tops in run 86 and pictures of both new
+  routed tiles.
 * ``signoff.csv``: the figures that ``record`` holds later runs to, from runs 34 and 35 for the base and the tile's
   change, from run 44 for the top's change under its own name, from runs 60 and 61 for the 1 GHz grade, and from
-  runs 67 and 68 for both products' tops with ``reset_config``.
+  runs 67 and 68 for both products' tops with ``reset_config``, and from run 83 (900 MHz) and run 85 (1 GHz grade)
+  for the decode rules' tiles and tops, which run 86 wrote again.
